@@ -163,3 +163,13 @@ if {[info exists ::test_ports_free]} {
     # Response FIFO words: held stable while read, no hold check.
     set_false_path -hold -from [get_cells u_resp_fifo.mem*] -to [get_clocks hclk]
 }
+
+# MULTICYCLE PATHS
+# The descriptor SRAM's write data comes from the staging registers. Command
+# pops wait while an action is pending, so in every cycle with cfg_desc_we
+# high the data equals the previous cycle's, and each write edge captures a
+# value launched two edges earlier (k-induction: make proof-desc-write).
+# Descriptor SRAM write data: setup over two core cycles.
+set_multicycle_path -setup 2 -to [get_pins u_front.u_desc_cache.macro/wd_in*]
+# Descriptor SRAM write data: hold stays at the launch edge.
+set_multicycle_path -hold 1 -to [get_pins u_front.u_desc_cache.macro/wd_in*]

@@ -27,3 +27,14 @@ xprop-bank:
 
 xprop-top:
 	$(PYTHON) tests/xprop/xprop.py tfu_top --rtl-root $(XPROP_RTL_ROOT) --work $(XPROP_WORK)/top
+
+# FORMAL
+# The proof behind the multicycle path to the descriptor SRAM's wd_in pins,
+# and the same proof run on a copy of tfu_regs without its pop guard, which
+# must fail. make test runs it.
+.PHONY: proof-desc-write
+
+test: proof-desc-write
+
+proof-desc-write:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_desc_hold.py
