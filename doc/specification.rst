@@ -250,6 +250,12 @@ The macros have typical views only, so every SDC applies a 10% derate on them an
 SRAM inputs need 50 ps of hold at every corner.
 We launch ``addr_in``, ``we_in`` and ``wd_in`` from flops beside the pins and leave room for about five hold buffers per input net in the channel beside them.
 
+The descriptor SRAM's write data is the one multicycle path in the design.
+The staging registers drive ``wd_in`` directly, and no command is popped while an action is pending.
+In every cycle with ``cfg_desc_we`` high the data therefore equals the previous cycle's, so ``wd_in`` has two core cycles for setup, and hold stays at the launch edge.
+A k-induction proof on ``tfu_regs`` shows the data held in every write cycle from any reachable state, with every input free (``make proof-desc-write``, about 3 s).
+The same proof fails on a copy whose command pop ignores a pending action.
+
 Floorplan
 ---------
 

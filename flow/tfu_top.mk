@@ -63,31 +63,33 @@ tfu_top-final: tfu_top-route
 	$(MAKE) tfu_top-vt TOP_STAGE=6_final
 
 # POST-ROUTE ECO
-# Output ports that scan stitching left on their flops get a buffer, and the
-# SRAM clocks move to an earlier net of the tree (flow/scripts/eco.tcl). The ECO database and its GDS are the FLOW_VARIANT
-# eco, which sign-off reads.
+# Edits on the routed database (flow/scripts/eco.tcl with the top's edits in
+# flow/tfu_top/eco_edits.tcl): clock groups, SRAMs included, balanced to the
+# registers' median; one long gated leaf split; slew, capacitance, setup and
+# hold repaired on the final extraction; then every net routed again on the
+# incremental global routes. The ECO database and its GDS are the
+# FLOW_VARIANT eco, which sign-off reads.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco
-# The two SRAMs came out on leaves 45 to 145 ps after the registers' mean
-# (run top_cts10), which their read paths into S2 could not afford. An
-# earlier clock also leaves more hold margin at their inputs.
-TOP_ECO_EARLIER_CLOCK ?= u_front.u_desc_cache.macro/clk u_front.u_rate_cache.macro/clk
-TOP_ECO_CLOCK_TARGET_PS ?= 480
-TOP_ECO_CLOCK_DRIVERS ?= clkbuf_*
-# The first ECO run (top_eco1) stopped in its third router pass with DRT-1231
-# on this untouched pin.
-TOP_ECO_REROUTE_PINS ?= u_cmd_fifo.mem??0????1???_DFF_P_/SI
+TOP_ECO_BALANCE_MACROS ?= u_front.u_desc_cache.macro/clk u_front.u_rate_cache.macro/clk
+TOP_ECO_BALANCE_TOLERANCE_PS ?= 20
+TOP_ECO_BALANCE_RADIUS_UM ?= 60
+TOP_ECO_SPLIT_CLOCK_NETS ?= clknet_4_4_0__25071_
+TOP_ECO_SLEW_CAP_MARGIN ?= 10
+TOP_ECO_TIMING_MARGIN_PS ?= 5
 
 tfu_top-eco: tfu_top-final
 	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 8
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 10
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_RESULTS)/6_final.spef \
-	  ECO_EARLIER_CLOCK="$(TOP_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(TOP_ECO_CLOCK_TARGET_PS) \
-	  ECO_CLOCK_DRIVERS='$(TOP_ECO_CLOCK_DRIVERS)' ECO_REROUTE_PINS='$(TOP_ECO_REROUTE_PINS)'
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_edits.tcl ECO_BALANCE=1 ECO_BALANCE_MACROS="$(TOP_ECO_BALANCE_MACROS)" \
+	  ECO_BALANCE_TOLERANCE_PS=$(TOP_ECO_BALANCE_TOLERANCE_PS) ECO_BALANCE_RADIUS_UM=$(TOP_ECO_BALANCE_RADIUS_UM) \
+	  ECO_SPLIT_CLOCK_NETS="$(TOP_ECO_SPLIT_CLOCK_NETS)" ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+	  ECO_REPAIR_DESIGN=$(TOP_ECO_SLEW_CAP_MARGIN) ECO_REPAIR_TIMING=$(TOP_ECO_TIMING_MARGIN_PS) ECO_REROUTE_ALL=1
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco do-finish do-gds
 

@@ -27,11 +27,11 @@ top_cts7,tfu_top,4_cts,2026-12-25,0af7c01,-109.7,-10668.7,16.0,,,44603,6185,buff
 top_grt1,tfu_top,5_1_grt,2026-12-25,0af7c01,,,,94965,,44603,6185,stopped in extra iteration 9 of 30: overflow at iteration 5 (report capped at 20000 cells) over the banks' east edges and in the east strip; bret_data leads
 bank_grt4,tfu_bank,5_1_grt,2026-12-25,106b55f,2.6,0.0,0.1,0,,29580,,outline 169.56 x 84.78 um (52% of the current netlist); worst slack +2.6 ps slow; hold +21.6 ps slow and +0.1 ps fast; SLVT 6.2%
 top_place6,tfu_top,3_place,2026-12-25,0998668,-71.4,-1318.0,12.6,,,31138,,bank abstract and views of bank_grt4 (169.56 x 84.78 um); rate-cache rd_out -> s2_offset leads; 27363 cells at synthesis; SLVT 11.8%
-bank_route2,tfu_bank,5_2_route,2026-12-25,a66887f,,,,,9411,,,first pass of detailed route: 9411 violations (M2 eolKeepOut 2916, recheck 1555, shorts 934); stopped in its repair passes; no routed database
+bank_route2,tfu_bank,5_2_route,2026-12-25,a66887f,,,,,9411,,,"first pass of detailed route: 9411 violations (M2 eolKeepOut 2916, recheck 1555, shorts 934); stopped in its repair passes; no routed database"
 top_place7,tfu_top,3_place,2026-12-25,3157c09,-4.4,-6.5,12.4,,,30302,,S1 pick by rate code without an adder; east strip 50 um; desc rd_out -> s2_offset leads; 28152 cells at synthesis; SLVT 12.5%
-bank_route3,tfu_bank,5_2_route,2026-12-25,f69083e+changes,,,,,0,,,detailed route at 8 threads: 9411 violations after pass 0, 1220 after pass 1, 0 at the end; 29 min
+bank_route3,tfu_bank,5_2_route,2026-12-25,f69083e+changes,,,,,0,,,"detailed route at 8 threads: 9411 violations after pass 0, 1220 after pass 1, 0 at the end; 29 min"
 bank_final3,tfu_bank,6_final,2026-12-25,f69083e+changes,1.5,0.0,-2.2,,0,,,flow report with the final extraction; fast-corner hold -2.2 ps at five input-port paths (flow report only)
-signoff_bank1,tfu_bank,signoff,2026-12-25,f69083e+changes,1.5,,2.3,,0,29580,4382,SIGNOFF FAIL: structure (test_mode unread), electrical (scan_out[0:2] unbuffered), clocks (port skew 48.9 ps of 46.85), record; 24 passed
+signoff_bank1,tfu_bank,signoff,2026-12-25,f69083e+changes,1.5,,2.3,,0,29580,4382,"SIGNOFF FAIL: structure (test_mode unread), electrical (scan_out[0:2] unbuffered), clocks (port skew 48.9 ps of 46.85), record; 24 passed"
 bank_eco3,tfu_bank,eco,2026-12-25,dc2d25a+changes,,,,,0,,,post-route ECO: buffers on scan_out[0:2]; bevt_hit and bevt_merge clocks to a leaf at 340.7 ps; net of tag_store.tag[0][701]/D routed again after DRT-1231 in two earlier attempts; 0 router violations
 signoff_bank2,tfu_bank,signoff,2026-12-25,dc2d25a+changes,2.0,,3.3,,0,29580,4382,SIGNOFF FAIL on record only (no row in runs/signoff.csv); 27 passed
 top_grt2,tfu_top,5_1_grt,2026-12-25,3157c09+changes,,,,54388,,,,stopped in extra iteration 8: vertical overflow in the east strip beside banks 0 and 3 where the placer packed the east unit into two clusters; horizontal overflow over the east 25% of banks 0 and 3
@@ -43,10 +43,12 @@ top_cts9,tfu_top,4_cts,2026-12-25,3157c09+changes,-31.8,-520.1,-28.8,,,,,banks o
 signoff_bank3,tfu_bank,signoff,2026-12-25,dc2d25a+changes,2.0,,3.3,,0,29580,4382,SIGNOFF PASS with --record: 27 passed; runs/signoff.csv written
 top_cts10,tfu_top,4_cts,2026-12-25,dc2d25a+changes,-12.5,,4.9,,,,,flow figures after repair on top_place10: register tree chain cut by 2 buffers (ungated 616.3 to 571.5 ps; gated 576.2 ps); banks behind 3 to 4 stages; 9 hold buffers; SRAM clocks at 620 to 722 ps against a register mean of 575.6 ps
 top_grt3,tfu_top,5_1_grt,2026-12-25,dc2d25a+changes,-64.3,-887.2,-13.4,0,,,,overflow 0 after 7 extra iterations (1212 at the fifth); flow repair figures; tfu_top-timing re-routes globally and reads -110.1 ps (req_valid -> u_front.in_flight; desc rd_out -> s2_offset -107.2)
-top_route1,tfu_top,5_2_route,2026-12-25,dc2d25a+changes,,,,,0,,,detailed route at 8 threads from top_grt3: 15125 violations after pass 0, 2996 after pass 1, 0 at the end; 100 min
-top_final1,tfu_top,6_final,2026-12-25,dc2d25a+changes,,,,,0,,,final database, extraction and GDS with the bank's ECO layout merged
-signoff_top_base,tfu_top,signoff,2026-12-25,f76ad8c+changes,-378.4,,-77.6,,0,35735,5634,SIGNOFF FAIL: slack, clocks (port skew 123.8 ps), electrical, structure (13 unread inputs), crossings (312 unlisted), record; 24 passed incl. routing drc lvs ir (2.02%) levels; pre-ECO database
-signoff_top_sc,tfu_top,signoff,2026-12-25,f76ad8c+changes,,,,,,,,--only structure,crossings with the unread inputs and FIFO crossings listed: both pass
+top_route1,tfu_top,5_2_route,2026-12-25,dc2d25a+changes,,,,,0,,,"detailed route at 8 threads from top_grt3: 15125 violations after pass 0, 2996 after pass 1, 0 at the end; 100 min"
+top_final1,tfu_top,6_final,2026-12-25,dc2d25a+changes,,,,,0,,,"final database, extraction and GDS with the bank's ECO layout merged"
+signoff_top_base,tfu_top,signoff,2026-12-25,f76ad8c+changes,-378.4,,-77.6,,0,35735,5634,"SIGNOFF FAIL: slack, clocks (port skew 123.8 ps), electrical, structure (13 unread inputs), crossings (312 unlisted), record; 24 passed incl. routing drc lvs ir (2.02%) levels; pre-ECO database"
+signoff_top_sc,tfu_top,signoff,2026-12-25,f76ad8c+changes,,,,,,,,"--only structure,crossings with the unread inputs and FIFO crossings listed: both pass"
 flat_base,flat,6_final,2026-12-25,f76ad8c+changes,-378.4,-37313.0,-77.6,,,,,make flat-timing on the sign-off netlists and SPEF of signoff_bank3 and signoff_top_base: func SS setup -378.4 hold -57.2; func FF hold -77.6; bank-internal setup +10.0 (SS) hold +3.3 (FF); core_clk arrival spread 265.4 ps
 stacked_ir_base,flat,ir,2026-12-25,f76ad8c+changes,,,,,,,,make stacked-ir: worst 2.47% (u_bank0 VDD: 13.49 mV top at pins + 3.78 mV bank); all 8 rails pass 3%
-top_eco1,tfu_top,eco,2026-12-25,456a19a,,,,,365,,,post-route ECO on top_final1: no unbuffered output port; desc SRAM clock 643.6 -> 475.9 ps, rate SRAM 577.0 -> 502.1 ps; router 456 and 365 violations after two passes, then DRT-1231 on u_cmd_fifo.mem[0][1]/SI (untouched); no ECO database
+top_eco1,tfu_top,eco,2026-12-25,456a19a,,,,,365,,,"post-route ECO on top_final1: no unbuffered output port; desc SRAM clock 643.6 -> 475.9 ps, rate SRAM 577.0 -> 502.1 ps; router 456 and 365 violations after two passes, then DRT-1231 on u_cmd_fifo.mem[0][1]/SI (untouched); no ECO database"
+top_eco_clock1,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,post-route ECO on top_final1: 21 clock groups moved to the registers' median (517.6 ps) and 10 unloaded delay buffers removed; repair_design 34 buffers and 84 resizes; router 3777 and 724 violations after two passes then DRT-1231 on u_cmd_fifo.mem[1][1]/SI (untouched)
+top_eco_clock2,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,as top_eco_clock1 with the data and scan nets of the 172 u_cmd_fifo.mem flops routed again: 3868 and 738 violations after two passes then DRT-1231 on u_east.buffer_data[1][639]/SI (untouched); no ECO database

@@ -498,3 +498,66 @@ Post-route ECO of the top (run top_eco1)
 
 The router left 456 and 365 violations after its first two passes and then stopped with ``DRT-1231`` on ``u_cmd_fifo.mem[0][1]/SI``, which the ECO had not touched, as the bank's ECO had twice.
 ``flow/tfu_top.mk`` now names that pin for routing again; the ECO has not been run since, so no top database has the earlier SRAM clocks.
+
+Clock groups after routing (runs top_eco_clock1, top_eco_clock2, top_eco2)
+--------------------------------------------------------------------------
+
+We read every register's clock arrival on the final database of top_final1 at SS, with the sign-off run's SPEF, and grouped the registers by the clock gate or leaf buffer above them.
+After the tree build (placement estimate) all groups lay between 587 and 650 ps.
+After routing most groups came out 60 to 80 ps earlier, but eight came out 60 to 85 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (clock gate)
+     - Registers
+     - After the tree (ps)
+     - After routing (ps)
+     - Above the gate
+   * - ``_45862_``
+     - 286
+     - 624.9
+     - 710.4
+     - ``clknet_leaf_3_core_clk``, behind a 52 fF trunk wire (216 ps in one stage)
+   * - ``_45859_``
+     - 156
+     - 620.1
+     - 677.5
+     - delay chain ``delaynet_7``
+   * - ``_45860_``
+     - 148
+     - 626.5
+     - 668.6
+     - ``clknet_leaf_1_core_clk``
+   * - ``_45829_``, ``_45807_``, ``_45832_``, ``_45833_``, ``_45855_``
+     - 32 each
+     - 643 to 650
+     - 700 to 706
+     - delay chains ``delaynet_3`` and ``delaynet_6``
+
+The rest of the core_clk registers lay between 510 and 567 ps, and the two SRAMs at 683 ps (descriptor) and 613 ps (rate image).
+This spread, not logic depth, made most of the sign-off misses of run signoff_top_base: ``s3_row_shift`` into ``s4_addr`` has 800 ps of logic and missed by 82 ps because its launch was 177 ps after its capture; ``cfg_desc_data`` into the descriptor SRAM carried four hold buffers (about 500 ps) that the late launch had called for.
+The response FIFO paths (``u_regs.command_word`` into ``u_resp_fifo.mem``, -307.9 ps, 104 endpoints) add slews of 290 to 320 ps on the placement buffers of ``command_word``'s decode, which no repair after routing had seen.
+
+The ECO in ``flow/tfu_top/eco_edits.tcl`` therefore moves whole groups.
+Each clock gate's clock pin, each leaf buffer's input that drives only registers, and each SRAM's clock pin is a group.
+A group whose mean lies more than 20 ps from the median of all core_clk registers moves to the net of the ungated tree within 60 um whose arrival puts it nearest the median, with 0.1 ps/um for the new wire.
+Groups furthest off move first, a net takes at most two groups, and a buffer whose net took a group does not move itself.
+Buffers left without loads are removed.
+On the base run's own extraction (median 517.6 ps) it moved 21 groups and removed 10 delay buffers:
+
+::
+
+    ECO balance: 7108 core_clk registers, median 517.6 ps, from 433.6 to 699.0 ps
+    ECO balance: _45862_/CLK (286 registers at 666.6 ps) from clknet_leaf_3_core_clk (477.4 ps) to delaynet_14_core_clk (324.7 ps), expected mean 519.4 ps
+    ECO balance: _45829_/CLK (32 registers at 660.2 ps) from delaynet_3_core_clk (576.7 ps) to delaynet_17_core_clk (420.8 ps), expected mean 510.2 ps
+    ECO balance: u_front.u_desc_cache.macro/clk (1 registers at 643.6 ps) from clknet_leaf_83_core_clk_regs (643.6 ps) to clknet_leaf_5_core_clk_regs (509.9 ps), expected mean 511.2 ps
+    ECO balance: 21 groups moved, 10 unloaded clock buffers removed
+
+The same ECO runs repair_design (10% slew and capacitance margin: 34 buffers, 84 resizes) and repair_timing for setup and then hold (5 ps margin).
+Timing in that session uses the final stage's SPEF, so the moved clock pins see no new wire until the database is extracted again.
+
+The first two runs kept every untouched wire and routed only the touched nets.
+Both stopped at the start of the router's third pass with ``DRT-1231`` on an SI pin that no edit had touched, ``u_cmd_fifo.mem[1][1]`` in top_eco_clock1 and ``u_east.buffer_data[1][639]`` in top_eco_clock2 (after the 172 ``u_cmd_fifo.mem`` flops' nets had been routed again by name), as top_eco1 had on ``u_cmd_fifo.mem[0][1]``.
+Pin access found an access point for every one of the 126,070 pins in both runs (``#stdCellPinNoAp = 0``), so the fault lies in how the router takes over untouched wires, and naming pins one run at a time does not converge.
+Run top_eco2 therefore routes every net again on the incremental global routes (``ECO_REROUTE_ALL``).

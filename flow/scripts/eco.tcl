@@ -200,6 +200,13 @@ foreach entry [expr {[info exists ::env(ECO_EARLIER_CLOCK)] ? $::env(ECO_EARLIER
   }
 }
 
+# DESIGN EDITS
+# A level's own edits (clock balance, repairs) add to new_insts and
+# touched_nets.
+if { [env_var_exists_and_non_empty ECO_EDITS_TCL] } {
+  source $::env(ECO_EDITS_TCL)
+}
+
 # PLACEMENT
 # Every other cell is locked, so that only the new buffers move. The new
 # buffers keep two sites clear on each side: abutted to a flop, a buffer took
