@@ -80,7 +80,7 @@ TOP_ECO_TIMING_MARGIN_PS ?= 5
 tfu_top-eco: tfu_top-final
 	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 10
+$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 12
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \

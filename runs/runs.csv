@@ -52,3 +52,5 @@ stacked_ir_base,flat,ir,2026-12-25,f76ad8c+changes,,,,,,,,make stacked-ir: worst
 top_eco1,tfu_top,eco,2026-12-25,456a19a,,,,,365,,,"post-route ECO on top_final1: no unbuffered output port; desc SRAM clock 643.6 -> 475.9 ps, rate SRAM 577.0 -> 502.1 ps; router 456 and 365 violations after two passes, then DRT-1231 on u_cmd_fifo.mem[0][1]/SI (untouched); no ECO database"
 top_eco_clock1,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,post-route ECO on top_final1: 21 clock groups moved to the registers' median (517.6 ps) and 10 unloaded delay buffers removed; repair_design 34 buffers and 84 resizes; router 3777 and 724 violations after two passes then DRT-1231 on u_cmd_fifo.mem[1][1]/SI (untouched)
 top_eco_clock2,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,as top_eco_clock1 with the data and scan nets of the 172 u_cmd_fifo.mem flops routed again: 3868 and 738 violations after two passes then DRT-1231 on u_east.buffer_data[1][639]/SI (untouched); no ECO database
+top_eco2,tfu_top,eco,2026-12-25,acc0233,,,,,,,,"as top_eco_clock2 with repair_timing (setup: 307 resizes, flow WNS +5.1 ps at 5 ps margin; hold: 48 buffers) and every net marked for routing again before the incremental global route: GRT-0232 (congestion too high) there; no ECO database"
+top_eco3,tfu_top,eco,2026-12-25,acc0233+changes,,,,,0,,,"as top_eco2 with the untouched nets' wires removed after the incremental global route: full detailed route at 10 threads, 15309 violations after pass 0 and 0 after 17 passes (85 min); then check_placement failed (DPL-0033) on cells that repair had resized in place and that overlapped neighbours; no database written"

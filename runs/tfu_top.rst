@@ -560,4 +560,9 @@ Timing in that session uses the final stage's SPEF, so the moved clock pins see 
 The first two runs kept every untouched wire and routed only the touched nets.
 Both stopped at the start of the router's third pass with ``DRT-1231`` on an SI pin that no edit had touched, ``u_cmd_fifo.mem[1][1]`` in top_eco_clock1 and ``u_east.buffer_data[1][639]`` in top_eco_clock2 (after the 172 ``u_cmd_fifo.mem`` flops' nets had been routed again by name), as top_eco1 had on ``u_cmd_fifo.mem[0][1]``.
 Pin access found an access point for every one of the 126,070 pins in both runs (``#stdCellPinNoAp = 0``), so the fault lies in how the router takes over untouched wires, and naming pins one run at a time does not converge.
-Run top_eco2 therefore routes every net again on the incremental global routes (``ECO_REROUTE_ALL``).
+Run top_eco2 therefore marked every net for routing again, and its incremental global route stopped with ``GRT-0232`` (congestion too high), since it then routed every net again globally as well.
+Run top_eco3 removes the untouched nets' wires after the incremental global route, so that they keep their global routes and only the detailed router routes them again (``ECO_REROUTE_ALL``).
+
+Run top_eco3 routed every net to no violations in 17 passes (85 min at 10 threads) and then failed ``check_placement`` (``DPL-0033``): cells that repair_design and repair_timing had resized in place were locked during legalisation and overlapped their neighbours.
+No database was written, since the check came first.
+The ECO now legalises resized cells with the new ones, checks placement before routing, and writes the routed database ahead of its final checks (run top_eco4, 12 threads).

@@ -224,6 +224,7 @@ set_placement_padding -masters [$port_buffer getName] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 global_connect
 
 # ROUTING
@@ -255,14 +256,24 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 global_route -end_incremental
+# Nets that a level's edits route again in detail only keep their global
+# routes: marked before the incremental global route, every one of them
+# would be routed again there too.
+foreach net [expr {[info exists ::detail_only_nets] ? $::detail_only_nets : {}}] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(ECO_OUT)/eco_route_drc.rpt
 
+# The routed database is written ahead of the checks, so that a failed
+# check leaves it for inspection.
 filler_placement $::env(FILL_CELLS)
 global_connect
+write_db $::env(ECO_OUT)/5_route.odb
+puts "ECO: wrote $::env(ECO_OUT)/5_route.odb"
 check_placement -verbose
 if { ![design_is_routed] } {
   utl::error FLW 952 "ECO: the design has unrouted nets"
 }
-
-write_db $::env(ECO_OUT)/5_route.odb
-puts "ECO: wrote $::env(ECO_OUT)/5_route.odb"

@@ -342,6 +342,9 @@ proc collect_changes {block before} {
       touch_instance_nets $inst
       incr added
     } elseif { [dict get $before $name] ne [[$inst getMaster] getName] } {
+      # A resized cell can overlap its neighbours, so it is legalised too
+      # (DPL-0033 after routing in run top_eco3).
+      lappend new_insts $inst
       touch_instance_nets $inst
       incr resized
     }
@@ -377,13 +380,17 @@ if { [env_var_exists_and_non_empty ECO_REPAIR_TIMING] } {
 # that no edit had touched, a different one each time (runs top_eco_clock1
 # and top_eco_clock2), although pin access had found an access point for
 # every pin.
+# Their wires go after the incremental global route (flow/scripts/eco.tcl),
+# which stopped with GRT-0232 when every net was marked before it (run
+# top_eco2).
+set ::detail_only_nets {}
 if { [env_var_exists_and_non_empty ECO_REROUTE_ALL] } {
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      lappend touched_nets $net
+      lappend ::detail_only_nets $net
     }
   }
-  puts "ECO: every routed signal net is routed again"
+  puts "ECO: [llength $::detail_only_nets] routed nets are routed again in detail"
 }
 
 # New cells keep one site clear on each side (DRT-1231 beside flops)
