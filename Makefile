@@ -55,5 +55,5 @@ bank-handoff: tfu_bank-eco
 	$(MAKE) tfu_bank-views BANK_STAGE=6_final BANK_VIEW_VARIANT=eco
 
 signoff-top: bank-handoff
-	$(MAKE) tfu_top-final
+	$(MAKE) tfu_top-eco
 	signoff run signoff/tfu_top.toml -D variant=$(VARIANT) --out build/signoff/tfu_top-$(VARIANT)
