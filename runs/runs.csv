@@ -54,3 +54,5 @@ top_eco_clock1,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,post-route ECO on t
 top_eco_clock2,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,as top_eco_clock1 with the data and scan nets of the 172 u_cmd_fifo.mem flops routed again: 3868 and 738 violations after two passes then DRT-1231 on u_east.buffer_data[1][639]/SI (untouched); no ECO database
 top_eco2,tfu_top,eco,2026-12-25,acc0233,,,,,,,,"as top_eco_clock2 with repair_timing (setup: 307 resizes, flow WNS +5.1 ps at 5 ps margin; hold: 48 buffers) and every net marked for routing again before the incremental global route: GRT-0232 (congestion too high) there; no ECO database"
 top_eco3,tfu_top,eco,2026-12-25,acc0233+changes,,,,,0,,,"as top_eco2 with the untouched nets' wires removed after the incremental global route: full detailed route at 10 threads, 15309 violations after pass 0 and 0 after 17 passes (85 min); then check_placement failed (DPL-0033) on cells that repair had resized in place and that overlapped neighbours; no database written"
+top_eco4,tfu_top,eco,2026-12-25,74b6e45,,,,,2202,,,"as top_eco3 with every resized cell legalised with one site of padding (451 cells moved, 1673.8 um in all): full detailed route at 12 threads, 18217 violations after pass 0, 2374 after pass 3 and 2202 after pass 5 (100 min); stopped by hand as not converging"
+ci_688a5ef,ci,ci,2026-12-25,688a5ef,,,,,,,,".ci/run from a fresh clone with an empty HOME: checks 60 passed, 0 failed, about 18 min"

@@ -565,4 +565,8 @@ Run top_eco3 removes the untouched nets' wires after the incremental global rout
 
 Run top_eco3 routed every net to no violations in 17 passes (85 min at 10 threads) and then failed ``check_placement`` (``DPL-0033``): cells that repair_design and repair_timing had resized in place were locked during legalisation and overlapped their neighbours.
 No database was written, since the check came first.
-The ECO now legalises resized cells with the new ones, checks placement before routing, and writes the routed database ahead of its final checks (run top_eco4, 12 threads).
+The ECO then legalised every resized cell with the new ones, with one site of padding each, checked placement before routing, and wrote the routed database ahead of its final checks (run top_eco4, 12 threads).
+Legalisation moved 451 cells by 1,673.8 um in all, and the router stalled: 18,217 violations after pass 0 (top_eco3: 15,309), 2,374 after pass 3 (top_eco3: 614) and 2,202 after pass 5.
+We stopped it by hand after 100 minutes.
+Of the 368 resized cells, 288 were Vt swaps, which keep their width.
+Run top_eco5 legalises only the cells that grew, without padding; the new cells keep theirs.

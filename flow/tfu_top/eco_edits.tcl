@@ -320,6 +320,7 @@ foreach name [expr {[env_var_exists_and_non_empty ECO_SPLIT_CLOCK_NETS] ? $::env
 }
 
 # SNAPSHOT
+set ::grown_insts {}
 # Instances and masters before the repairs, so that new and resized cells
 # are placed and their nets routed again.
 proc instance_masters {block} {
@@ -342,9 +343,16 @@ proc collect_changes {block before} {
       touch_instance_nets $inst
       incr added
     } elseif { [dict get $before $name] ne [[$inst getMaster] getName] } {
-      # A resized cell can overlap its neighbours, so it is legalised too
-      # (DPL-0033 after routing in run top_eco3).
-      lappend new_insts $inst
+      # A cell that grew can overlap its neighbours, so it is legalised
+      # too, without padding (DPL-0033 after routing in run top_eco3). With
+      # padding, legalising every resized cell left the router near 2,200
+      # violations after six passes (run top_eco4). A Vt swap keeps its
+      # width and stays.
+      set old_master [[ord::get_db] findMaster [dict get $before $name]]
+      if { [[$inst getMaster] getWidth] > [$old_master getWidth] } {
+        lappend new_insts $inst
+        lappend ::grown_insts $inst
+      }
       touch_instance_nets $inst
       incr resized
     }
@@ -396,7 +404,9 @@ if { [env_var_exists_and_non_empty ECO_REROUTE_ALL] } {
 # New cells keep one site clear on each side (DRT-1231 beside flops)
 set new_names {}
 foreach inst $new_insts {
-  lappend new_names [$inst getName]
+  if { [lsearch -exact $::grown_insts $inst] < 0 } {
+    lappend new_names [$inst getName]
+  }
 }
 if { [llength $new_names] > 0 } {
   set_placement_padding -instances [get_cells $new_names] -left 1 -right 1

@@ -42,7 +42,7 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2%; top 12.7% placed | `bank_grt4`; `top_place10` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top and stacked: see Sign-off | `signoff_bank3` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | not started | |
+| Functional ECO (revision B) | signed off on top of revision A | not in this tree yet | |
 | Sign-off | SIGNOFF PASS at every level | bank PASS; top FAIL | `signoff_bank3`; `signoff_top_base` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
@@ -94,7 +94,7 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 20 min at commit 456a19a) |
+| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 18 min at commit 688a5ef, 60 checks passed) |
 | `make -f flow/tfu_bank.mk tfu_bank-place` (or `-cts`, `-grt`, `-route`, `-final`, `-eco`) | The bank flow to that stage, in `build/tfu_bank`; `-eco` is the post-route ECO (FLOW_VARIANT `eco`) that sign-off reads. | 15 min (place) to 30 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-place` (or `-cts`, `-grt`, `-route`, `-final`) | The top flow; it needs the bank's abstract and views (`tfu_bank-abstract`, `tfu_bank-views`). | 15 min (place) to 100 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-eco` | The top's post-route ECO (FLOW_VARIANT `eco`, which sign-off reads): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS. | about 100 min at 12 threads |
@@ -119,11 +119,11 @@ The flow's stages are redone when their inputs' dates change (ORFS compares date
 
 ## Open items
 
-- Top timing: setup -378.4 ps and hold -77.6 ps at sign-off; 479 setup and 505 hold endpoints miss (`signoff/pending`). The worst setup path runs from the configuration registers into the descriptor SRAM's write data; the S1 paths from the descriptor SRAM's read and the input ports into the front end follow. No timing repair has run after detailed routing.
-- Top clocks: the top's registers spread over 265 ps (flat, SS) and the two SRAMs are clocked 45 to 145 ps after the registers' mean; 14 port registers are over the port skew limit. The post-route ECO (`tfu_top-eco`, run `top_eco1`) moved the SRAM clocks to nets at 475.9 and 502.1 ps, and its router stopped in the third pass with DRT-1231 (no access point) on `u_cmd_fifo.mem[0][1]/SI`, a pin it had not touched; that pin's net is now routed again by name, but the ECO has not run since and is in no signed-off database.
-- Top electrical: slew above 0.32 ns at 195 pins and capacitance at 3 hold buffers.
+- Top timing, clocks and electrical rules: the last sign-off run of the top (`signoff_top_base`, before the post-route ECO) fails setup by 378.4 ps (479 endpoints), hold by 77.6 ps (505), port skew (123.8 ps against 46.85 ps), one clock pin's slew (80.4 ps against 60 ps) and slew at 195 pins (`signoff/pending`).
+- The cause is in the clock tree after routing: eight clock groups routed 60 to 85 ps later than the tree build estimated, and the descriptor SRAM's write data carried hold buffers that the late launch had called for (`runs/tfu_top.rst`, Clock groups after routing). The write data path is now a proven two-cycle path (`make proof-desc-write`).
+- The post-route ECO (`tfu_top-eco`) balances the groups, repairs slew, capacitance, setup and hold, and routes every net again in detail. Runs `top_eco_clock1` and `top_eco_clock2` kept the untouched wires and stopped on DRT-1231 at untouched SI pins; `top_eco2` stopped in the incremental global route (GRT-0232); `top_eco3` routed to no violations and failed its placement check on resized cells; `top_eco4` legalised every resized cell with padding and its router stalled near 2,200 violations. The ECO has not yet produced a database, so no sign-off run has judged it.
 - `runs/signoff.csv` has the bank's row only; the top's is written by its first `--record` run.
-- The functional ECO (revision B: 1x2 and 2x1 coalescing under CTRL[1]) is not started; `[vars] variant` serves only `reva`.
+- The functional ECO (revision B: 1x2 and 2x1 coalescing under CTRL[1]) is not in this tree yet; `[vars] variant` serves only `reva`.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
