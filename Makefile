@@ -10,6 +10,7 @@ include model/murphi/model.mk
 include tests/tests.mk
 include flow/flat.mk
 include flow/ir.mk
+include eco/eco.mk
 
 .PHONY: all test test-model test-function test-early signoff signoff-bank signoff-top bank-handoff
 

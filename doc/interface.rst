@@ -486,6 +486,7 @@ Coalescing.
 Each bank's previous entry is the entry written just before, in that bank's reference FIFO.
 A pass's lookup in bank b is sent as merged when coalescing is enabled (CTRL[0]), the rate has hx >= 1 and hy >= 1, bank b's previous entry was a lookup (not null), and its tag equals this one.
 A null entry, a descriptor commit, an invalidate and a reset make the previous entry null.
+In revision B, CTRL[1] extends the rule to the 1x2 and 2x1 rates (hx + hy = 1) when CTRL[0] is also set. The 1x4 and 4x1 rates never merge. CTRL[1] resets to 0 and reads back as written.
 
 Bank partition ``tfu_bank``
 ---------------------------

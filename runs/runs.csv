@@ -56,3 +56,7 @@ top_eco2,tfu_top,eco,2026-12-25,acc0233,,,,,,,,"as top_eco_clock2 with repair_ti
 top_eco3,tfu_top,eco,2026-12-25,acc0233+changes,,,,,0,,,"as top_eco2 with the untouched nets' wires removed after the incremental global route: full detailed route at 10 threads, 15309 violations after pass 0 and 0 after 17 passes (85 min); then check_placement failed (DPL-0033) on cells that repair had resized in place and that overlapped neighbours; no database written"
 top_eco4,tfu_top,eco,2026-12-25,74b6e45,,,,,2202,,,"as top_eco3 with every resized cell legalised with one site of padding (451 cells moved, 1673.8 um in all): full detailed route at 12 threads, 18217 violations after pass 0, 2374 after pass 3 and 2202 after pass 5 (100 min); stopped by hand as not converging"
 ci_688a5ef,ci,ci,2026-12-25,688a5ef,,,,,,,,".ci/run from a fresh clone with an empty HOME: checks 60 passed, 0 failed, about 18 min"
+top_eco5,tfu_top,eco,2026-12-25,936329a,,,,,0,,,"as top_eco4 with only the 93 cells that repair made wider legalised, without padding (176 cells moved, 960.8 um in all): full detailed route at 12 threads, 15364 violations after pass 0, 0 after 17 passes (68 min); final, extraction and GDS"
+revb_bench1,tfu_top,bench,2026-12-25,936329a+changes,,,,,,,,make revb-test-function: design 14/14 and bench 16/16 pass on the patched RTL (12 runs); the patched bench fails on revision A RTL (CTRL read-back and MERGES counts)
+revb_synth1,tfu_top,1_synth,2026-12-25,936329a+changes,,,,,,28108,,"make revb-synth: 7358 flops (+2), 59 clock gates; revision A 28152 cells"
+revb_eco_draft1,tfu_top,revb,2026-12-25,936329a+changes,,,-13.1,,0,,,"make revb-eco-draft on base/6_final.odb: 2 flops and 21 gates added, 6 rate registers renamed; every net routed again, 0 violations after 21 passes (169 min, 4 threads); frozen 11/11 (29 added, 0 moved); own extraction: hold -2.6 ps SS and -13.1 ps FF at s2_rate_narrow"

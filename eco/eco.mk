@@ -1,0 +1,67 @@
+# FUNCTIONAL ECO, REVISION B
+# Revision A's RTL and bench stay as they are. Revision B's are a copy in
+# build/revb with the patches of eco/ applied, and its own bench cases are
+# written there from the model. designs/tfu_top_revb.json reads that copy.
+REVB_WORK = build/revb
+
+.PHONY: revb-sources revb-test-function revb-synth
+
+# SOURCES
+# --fuzz=0 and no reject file: a hunk that does not apply exactly makes patch,
+# and so make, fail.
+REVB_PATCH = patch -p1 --forward --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(REVB_WORK)
+
+revb-sources:
+	rm -rf $(REVB_WORK)/rtl $(REVB_WORK)/tb $(REVB_WORK)/tests
+	mkdir -p $(REVB_WORK)/tests/cases
+	cp -r rtl tb $(REVB_WORK)/
+	$(REVB_PATCH) -i $(CURDIR)/eco/revb_rtl.patch
+	$(REVB_PATCH) -i $(CURDIR)/eco/revb_tb.patch
+	$(PYTHON) eco/revb_cases.py --out $(REVB_WORK)/tests/cases
+
+# BENCH
+revb-test-function: revb-sources
+	signoff run signoff/tfu_top_revb.toml --only design,bench --out $(REVB_WORK)/function
+
+# SYNTHESIS
+# Yosys alone on the patched copy, with the top's settings: ORFS only writes
+# them out (make vars), and its flow does not run. Synthesis reads no
+# floorplan, so an empty one stands in. The netlist is the ECO's reference
+# and sign-off's files.synth.
+REVB_SYNTH = $(CURDIR)/$(REVB_WORK)/synth
+REVB_VARS = $(REVB_SYNTH)/objects/asap7/tfu_top/base/vars.sh
+REVB_SYNTH_RESULTS = $(REVB_SYNTH)/results/asap7/tfu_top/base
+REVB_SYNTH_LOGS = $(REVB_SYNTH)/logs/asap7/tfu_top/base
+
+revb-synth: revb-sources
+	rm -rf $(REVB_SYNTH)
+	mkdir -p $(REVB_SYNTH_RESULTS) $(REVB_SYNTH_LOGS) $(REVB_SYNTH)/reports/asap7/tfu_top/base
+	touch $(REVB_SYNTH)/floorplan.mk
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tfu_top/config.mk WORK_HOME=$(REVB_SYNTH) \
+	  TOP_GENERATED=$(REVB_SYNTH) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  VERILOG_FILES="$$(echo $(CURDIR)/$(REVB_WORK)/rtl/common/*.sv $(CURDIR)/$(REVB_WORK)/rtl/top/*.sv)" vars
+	cd $(FLOW_HOME) && . $(REVB_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts PYTHON_EXE=$(PYTHON_EXE) && \
+	  echo $$ABC_CLOCK_PERIOD_IN_PS > $$SDC_FILE_CLOCK_PERIOD && \
+	  yosys $$YOSYS_FLAGS -c scripts/synth_canonicalize.tcl > $(REVB_SYNTH_LOGS)/1_1_yosys_canonicalize.log && \
+	  yosys $$YOSYS_FLAGS -c $$SYNTH_SCRIPT > $(REVB_SYNTH_LOGS)/1_2_yosys.log
+
+# LAYOUT (DRAFT)
+# flow/scripts/functional_eco.tcl on a copy of the routed top that revision A
+# signs off, with the top's routing layers and fill cells. The database it
+# writes is not yet finished, extracted or streamed.
+REVB_ECO = $(REVB_WORK)/eco
+REVB_ECO_START ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/eco/6_final.odb
+# Routers that kept the untouched wires lost the access point of an
+# untouched SI pin (DRT-1231), so every net is routed again in detail.
+REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+
+.PHONY: revb-eco-draft
+
+revb-eco-draft:
+	mkdir -p $(REVB_ECO)/start $(REVB_ECO)/run
+	cp $(REVB_ECO_START) $(REVB_ECO)/start/6_final.odb
+	ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_ECO)/run \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl OR_SEED=17 \
+	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1 \
+	  openroad -exit -threads 4 flow/scripts/functional_eco.tcl > $(REVB_ECO)/run/functional_eco.log 2>&1

@@ -1,0 +1,97 @@
+include = "signoff/tfu_top.limits.toml"
+design = "designs/tfu_top_revb.json"
+name = "tfu_top-revb"
+
+# Revision B is a functional ECO on revision A's routed top. Its netlist is
+# the patched RTL synthesised alone (make revb-synth), which the ECO database
+# must equal.
+[files]
+synth = "build/revb/synth/results/asap7/tfu_top/base/1_2_yosys.v"
+odb = "build/tfu_top/results/asap7/tfu_top/revb/6_final.odb"
+gds = "build/tfu_top/results/asap7/tfu_top/revb/6_final.gds"
+
+# FROZEN
+# The start is the database that revision A signs off. The banks, the clock
+# tree, the ports, the outline and the supply mesh stay as it has them. The
+# ECO adds two flops on existing clock leaves and renames the six rate
+# registers of S2 to S4 in place.
+[frozen]
+start = "build/tfu_top_reva/results/asap7/tfu_top/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["cfg_coalesce_narrow$_SDFFE_PN0P_", "u_front.u_coalescer.narrow_en$_DFF_P_",
+          "u_front.s*_coarse_*", "u_front.s*_rate_*"]
+reason = "CTRL[1] and its copy at the coalescer are new flops on existing clock leaves; the rate registers keep their cells, places and clocks under revision B's names"
+
+# At most 300 top-level cells added or moved by the ECO
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "tfu_bank"
+lef = "build/tfu_bank/tfu_bank.lef"
+gds = "build/tfu_bank/results/asap7/tfu_bank/eco/6_final.gds"
+lib = { slow = "build/tfu_bank/tfu_bank_slow.lib", typical = "build/tfu_bank/tfu_bank_typ.lib", fast = "build/tfu_bank/tfu_bank_fast.lib" }
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["req_x[0]", "req_x[1]", "req_x[2]", "req_x[3]", "req_y[0]", "req_y[1]", "req_y[2]", "req_y[3]"]
+reason = "the rate image holds one code per 16 x 16 pixels, so only the tile bits [8:4] of the pixel position select it"
+
+[[allow]]
+what = "unread_input"
+names = ["req_lod[0]", "req_lod[1]"]
+reason = "the mip is the floor of the level of detail plus a bias in quarter levels, so the two bits below a quarter level never change it"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a 32-bit word, so the byte lanes of the address are not decoded; htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is synchronised into both clock domains by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.rd_binary[2]", "u_cmd_fifo.rd_gray", "u_cmd_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_binary[2]", "u_resp_fifo.rd_gray", "u_resp_fifo.u_wr_gray_sync.d"]
+reason = "Gray read and write pointers of the command and response FIFOs, each into a two-flop synchroniser; the top bit of a Gray count equals the binary count's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.mem"]
+to = ["u_regs.command_wdata", "u_regs.command_word", "u_regs.command_write"]
+reason = "command FIFO words, read on the core side only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_resp_fifo.mem"]
+to = ["hrdata"]
+reason = "response FIFO words, read on the fabric side only once the synchronised write pointer shows them written"

@@ -42,7 +42,7 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2%; top 12.7% placed | `bank_grt4`; `top_place10` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top and stacked: see Sign-off | `signoff_bank3` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | not in this tree yet | |
+| Functional ECO (revision B) | signed off on top of revision A | RTL and bench patch pass the revision B bench; a draft layout ECO adds 2 flops and 21 gates (29 cells added, none moved, against 300) and routes clean, with one hold miss of 13.1 ps (FF, own extraction); not signed off | `revb_bench1`, `revb_eco_draft1` (`runs/revb.rst`) |
 | Sign-off | SIGNOFF PASS at every level | bank PASS; top FAIL | `signoff_bank3`; `signoff_top_base` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
@@ -123,7 +123,7 @@ The flow's stages are redone when their inputs' dates change (ORFS compares date
 - The cause is in the clock tree after routing: eight clock groups routed 60 to 85 ps later than the tree build estimated, and the descriptor SRAM's write data carried hold buffers that the late launch had called for (`runs/tfu_top.rst`, Clock groups after routing). The write data path is now a proven two-cycle path (`make proof-desc-write`).
 - The post-route ECO (`tfu_top-eco`) balances the groups, repairs slew, capacitance, setup and hold, and routes every net again in detail. Runs `top_eco_clock1` and `top_eco_clock2` kept the untouched wires and stopped on DRT-1231 at untouched SI pins; `top_eco2` stopped in the incremental global route (GRT-0232); `top_eco3` routed to no violations and failed its placement check on resized cells; `top_eco4` legalised every resized cell with padding and its router stalled near 2,200 violations. The ECO has not yet produced a database, so no sign-off run has judged it.
 - `runs/signoff.csv` has the bank's row only; the top's is written by its first `--record` run.
-- The functional ECO (revision B: 1x2 and 2x1 coalescing under CTRL[1]) is not in this tree yet; `[vars] variant` serves only `reva`.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`): the bench passes on the patched RTL and fails on revision A's; the layout ECO (`flow/scripts/functional_eco.tcl`) is a draft, run on revision A's database before its post-route ECO, with a hold miss at `s2_rate_narrow`, no finish or GDS step, no equivalence proof and no sign-off run (`runs/revb.rst`).
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
