@@ -60,3 +60,7 @@ top_eco5,tfu_top,eco,2026-12-25,936329a,,,,,0,,,"as top_eco4 with only the 93 ce
 revb_bench1,tfu_top,bench,2026-12-25,936329a+changes,,,,,,,,make revb-test-function: design 14/14 and bench 16/16 pass on the patched RTL (12 runs); the patched bench fails on revision A RTL (CTRL read-back and MERGES counts)
 revb_synth1,tfu_top,1_synth,2026-12-25,936329a+changes,,,,,,28108,,"make revb-synth: 7358 flops (+2), 59 clock gates; revision A 28152 cells"
 revb_eco_draft1,tfu_top,revb,2026-12-25,936329a+changes,,,-13.1,,0,,,"make revb-eco-draft on base/6_final.odb: 2 flops and 21 gates added, 6 rate registers renamed; every net routed again, 0 violations after 21 passes (169 min, 4 threads); frozen 11/11 (29 added, 0 moved); own extraction: hold -2.6 ps SS and -13.1 ps FF at s2_rate_narrow"
+signoff_top_eco_timing,tfu_top,signoff,2026-12-25,936329a,-287.7,-32400,-4.5,,,35808,5641,"--only slack,clocks,electrical on the top_eco5 database: slack (hold -4.5 ps FF, 5 endpoints), port skew 79.2 ps (8 of 710), electrical (105 slew, 14 capacitance) open; clock slew passes"
+signoff_top_reva,tfu_top,signoff,2026-12-25,936329a,-287.7,-32400,-4.5,,0,35808,5641,"whole run with --record on the top_eco5 database: SIGNOFF FAIL; open: slack, clocks (port skew 79.2 ps), electrical; record failed only on its now empty pending row; 26 passed incl. routing drc lvs ir (2.01%) power (126.7 mW) gatesim equiv rtl structure crossings levels"
+flat_eco,flat,6_final,2026-12-25,936329a,-287.7,-39930.3,-4.5,,,,,"make flat-timing func slow and fast on signoff_bank3 and signoff_top_reva: SS setup -287.7 hold +0.9; FF hold -4.5 setup +152.0; core_clk spread 183.5 ps SS (433.2 to 616.7), 128.1 ps FF"
+stacked_ir_eco,flat,ir,2026-12-25,936329a,,,,,,,,make stacked-ir on signoff_top_reva: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%

@@ -570,3 +570,53 @@ Legalisation moved 451 cells by 1,673.8 um in all, and the router stalled: 18,21
 We stopped it by hand after 100 minutes.
 Of the 368 resized cells, 288 were Vt swaps, which keep their width.
 Run top_eco5 legalises only the cells that grew, without padding; the new cells keep theirs.
+
+Run top_eco5 legalised only the 93 cells that repair had made wider, without padding (176 cells moved, 960.8 um in all), and routed every net to no violations in 17 passes (68 min at 12 threads), as top_eco3 had.
+Its final stage extracted the database and wrote the GDS.
+``signoff run signoff/tfu_top.toml --only slack,clocks,electrical --out build/signoff/tfu_top-eco-timing`` (run signoff_top_eco_timing) against run signoff_top_base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_top_base
+     - signoff_top_eco_timing
+   * - setup, func, SS
+     - -378.4 ps, 479 endpoints
+     - -287.7 ps, 495 endpoints
+   * - hold, func, FF
+     - -77.6 ps, 505 endpoints
+     - -4.5 ps, 5 endpoints (scan SI of ``bfill_data``)
+   * - hold, func, SS
+     - -57.2 ps
+     - +0.9 ps
+   * - port skew, SS
+     - 123.8 ps, 14 of 710 registers
+     - 79.2 ps, 8 of 710 registers
+   * - clock slew, TT
+     - 80.4 ps at one pin
+     - passes
+   * - slew over 0.32 ns, SS
+     - 195 pins
+     - 105 pins
+   * - capacitance, SS
+     - 3 pins
+     - 14 pins
+
+Hold is nearly closed, and the clock slew passes, but setup and the electrical rules are not.
+The worst setup paths now start at ``east_taken_split`` (into the front end's in-flight counters, -287.7 ps) and ``u_regs.command_word`` (into the response FIFO, -205.2 ps, 128 endpoints, and the staging registers, -183.6 ps, 152 endpoints).
+On the worst path the ECO's own slew repair is the fault:
+
+::
+
+     3   43.4798    0.7305    0.2220    0.8949 ^ wire14573/Y (HB1xp67_ASAP7_75t_SL)
+     2    1.4506    0.1480    0.2581    1.1530 v _40281_/Y (AOI21x1_ASAP7_75t_R)
+
+repair_design took the delay cell HB1xp67, which the ECO's cell list allows for hold repair, as its wire buffer, and the buffers it made (``wire14565`` to ``wire14588``) drive 43 to 50 fF against a limit of 23 fF.
+The next ECO round must bar the HB cells from repair_design and allow them only for hold repair, and read the 8 port registers that remain over the port skew limit (``east_taken``, ``fe_accept`` and others, 79.2 ps against 46.85 ps).
+
+The whole run on the same database (``signoff run signoff/tfu_top.toml --record --out build/signoff/tfu_top-reva``, run signoff_top_reva) gives the same timing and electrical figures and passes 26 checks, DRC, LVS, routing, IR drop (2.01%, 14.1 mV), gatesim, equivalence, structure and crossings among them.
+It wrote the top's row of ``runs/signoff.csv``; its record check failed only because the pending row for the record was still listed, which is now removed.
+Worst paths per mode: ``runs/reports/tfu_top_eco_signoff_paths.txt``.
+``make flat-timing`` on this run and signoff_bank3 (run flat_eco): SS setup -287.7 ps and hold +0.9 ps, FF hold -4.5 ps, the top's own figures; core_clk arrival 433.2 to 616.7 ps at SS (spread 183.5 ps, from 265.4 ps) and 128.1 ps at FF.
+``make stacked-ir`` (run stacked_ir_eco, now on the ECO database): worst 2.467% at ``u_bank0`` VDD, all 8 rails under 3%.

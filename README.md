@@ -6,16 +6,16 @@ It reads a shading-rate image to bias the level of detail, coalesces lookups at 
 The design has two levels: the bank partition `tfu_bank`, hardened once and placed four times, and the top `tfu_top`.
 It holds ten SRAMs: two fakeram7_64x256 in each bank, a fakeram7_256x32 rate-image cache and a fakeram7_64x256 descriptor cache at the top.
 
-![tfu_top after routing](runs/img/tfu_top_6_final.png)
+![tfu_top after its post-route ECO](runs/img/tfu_top_eco_6_final.png)
 
 Figures come from the runs named beside them, each with its commit; this README describes the tree as landed.
 
-The picture is the routed top (run `top_route1`, commit dc2d25a with the changes of 21c231a): four banks in one column under the M8 and M9 supply mesh, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
+The picture is the top after its post-route ECO (run `top_eco5`, commit 936329a): four banks in one column under the M8 and M9 supply mesh, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
 **The bank is signed off; the top is not.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`).
-The top has been through detailed routing, GDS and a whole `signoff run` on its final database (run `signoff_top_base`), which failed on timing, electrical rules and port clock skew; see Sign-off and Open items.
+The top has been through detailed routing, GDS and a whole `signoff run` on its final database (run `signoff_top_base`), which failed on timing, electrical rules and port clock skew.
 Most of those misses came from clock groups that routed 60 to 85 ps later than the tree build estimated.
-The top's post-route ECO (`tfu_top-eco`) moves those groups, repairs slew, capacitance, setup and hold, and routes every net again; sign-off now reads its database.
+The top's post-route ECO (`tfu_top-eco`) moves those groups, repairs slew, capacitance, setup and hold, and routes every net again. On its database (run `signoff_top_reva`) hold misses by 4.5 ps at 5 scan endpoints and setup by 287.7 ps, and DRC, LVS, IR drop and the function checks pass.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -33,9 +33,9 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | Hit throughput | 2 samples per cycle | 2.0 | top bench `+test=allhit`, commit a49c3c0 |
 | Hit latency | constant, at most 16 cycles | 16 for every on-time hit in all twelve runs | top bench, commit a49c3c0 |
 | Core clock, bank | 937 ps | sign-off setup slack +2.0 ps (func, SS) | `signoff_bank3` |
-| Core clock, top | 937 ps | placed -8.8 ps; global route -64.3 ps (flow); sign-off -378.4 ps (func, SS), 479 of 16,617 endpoints | `top_place10`, `top_grt3`, `signoff_top_base` |
-| Hold | met at SS and FF | bank +3.3 ps (FF); top -77.6 ps (FF), 505 endpoints | `signoff_bank3`; `signoff_top_base` |
-| Flat timing across the hierarchy | (project's own) | func SS setup -378.4 ps, hold -57.2 ps; func FF hold -77.6 ps; inside the banks setup +10.0 ps and hold +3.3 ps | `make flat-timing`, run `flat_base` |
+| Core clock, top | 937 ps | sign-off -287.7 ps (func, SS), 495 of 16,617 endpoints, after the post-route ECO; -378.4 ps before it | `signoff_top_reva`; `signoff_top_base` |
+| Hold | met at SS and FF | bank +3.3 ps (FF); top -4.5 ps (FF), 5 scan endpoints, and +0.9 ps (SS) after the post-route ECO; -77.6 ps (FF) before it | `signoff_bank3`; `signoff_top_reva`; `signoff_top_base` |
+| Flat timing across the hierarchy | (project's own) | func SS setup -287.7 ps, hold +0.9 ps; func FF hold -4.5 ps, the top's own figures; core_clk arrival spread 183.5 ps (SS), from 265.4 ps | `make flat-timing`, run `flat_eco`; `flat_base` |
 | Partition outline | 2:1, 52% starting utilisation | die 169.56 x 84.78 um, 51.89% at floorplan, 54.90% final | `make check-plan-bank` on the final database |
 | Bank routing layers | M1 to M6 | routed to M6, supply pins on M6 | `check-plan-bank` |
 | Top | banks in a column, channels at most 12 um, routing to M7 | 5.4 um channels with no cells; routed to M7 | `top_place10`, `top_route1` |
@@ -66,21 +66,19 @@ Each level has had a whole `signoff run` (both modes, every corner).
 | Level | Verdict | Failing checks | Run |
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
-| tfu_top | SIGNOFF FAIL | timing: slack (func and shift; setup -378.4 ps at SS, hold -77.6 ps at FF), clocks (port skew 123.8 ps against 46.85 ps; clock slew 80.4 ps at one pin); electrical: slew at 195 pins and capacitance at 3 hold buffers; logic: structure (13 unread inputs) and crossings (312 unlisted) before their entries were added; project: record | `signoff_top_base` |
+| tfu_top | SIGNOFF FAIL | after the post-route ECO: timing: slack (setup -287.7 ps at SS, 495 endpoints; hold -4.5 ps at FF, 5 scan endpoints), clocks (port skew 79.2 ps against 46.85 ps, 8 registers); electrical: slew at 105 pins and capacitance at 14 pins; project: record, only because its pending row was left after the run wrote the top's row. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps, clock slew 80.4 ps, slew at 195 pins | `signoff_top_reva` (ECO database, `--record`); `signoff_top_base` |
 
-At the top, routing, DRC, LVS, antenna (the kit has no rules), grid, IR drop (2.02%, 14.1 mV), power (126.7 mW with the banks' own runs), gatesim, equivalence, the RTL match, macros, levels, sdc, constrained and exceptions pass.
-The configuration now lists the 13 unread inputs and the FIFO crossings with their reasons; `signoff run signoff/tfu_top.toml --only structure,crossings` then passes both (run `signoff_top_sc`).
-`signoff/pending` lists what still fails at the top.
-The top's run judged the final database before its post-route ECO, with the configuration of this tree except those entries.
+At the top, in run `signoff_top_reva`, routing, DRC, LVS, antenna (the kit has no rules), grid, IR drop (2.01%, 14.1 mV), power (126.7 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass.
+`runs/signoff.csv` now holds the top's row, and `signoff/pending` lists what still fails at the top.
 
 The project's own measures:
 
 | Measure | Limit | Result | Run |
 |---|---|---|---|
-| Flat timing, func | none of its own | SS setup -378.4 ps, hold -57.2 ps; FF hold -77.6 ps; inside each bank setup +10.0 ps (SS) and hold +3.3 ps (FF), as the bank alone | `make flat-timing`, run `flat_base` |
-| Flat timing, shift | none of its own | SS setup +654.5 ps; FF hold -77.6 ps | `flat_base` |
-| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | 433.6 to 699.0 ps at 28,968 registers, spread 265.4 ps; top 433.6 to 699.0 ps; banks 527.7 to 616.3 ps | `flat_base` |
-| Static IR drop stacked | 3% per rail | worst 2.47% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV) | `make stacked-ir`, run `stacked_ir_base` |
+| Flat timing, func | none of its own | after the top's ECO: SS setup -287.7 ps, hold +0.9 ps; FF hold -4.5 ps (the top's sign-off figures). Before it: SS setup -378.4 ps, hold -57.2 ps; FF hold -77.6 ps; inside each bank setup +10.0 ps (SS) and hold +3.3 ps (FF), as the bank alone | `make flat-timing`, runs `flat_eco`, `flat_base` |
+| Flat timing, shift | none of its own | before the top's ECO: SS setup +654.5 ps; FF hold -77.6 ps; not run after it | `flat_base` |
+| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | after the top's ECO 433.2 to 616.7 ps, spread 183.5 ps (FF 128.1 ps); before it 433.6 to 699.0 ps at 28,968 registers, spread 265.4 ps, banks 527.7 to 616.3 ps | `flat_eco`; `flat_base` |
+| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the ECO database | `make stacked-ir`, run `stacked_ir_eco` |
 | Utilisation by the project's definition | bank 52% +/- 1 at floorplan | 51.89% at floorplan, 54.90% final | `make check-plan-bank` |
 | SLVT share | 32% | bank 6.2% after global route, top 12.7% placed (the script also counts fill cells, so final databases read lower) | `flow/scripts/vt_share.tcl`, runs `bank_grt4`, `top_place10` |
 | Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` |
@@ -119,10 +117,9 @@ The flow's stages are redone when their inputs' dates change (ORFS compares date
 
 ## Open items
 
-- Top timing, clocks and electrical rules: the last sign-off run of the top (`signoff_top_base`, before the post-route ECO) fails setup by 378.4 ps (479 endpoints), hold by 77.6 ps (505), port skew (123.8 ps against 46.85 ps), one clock pin's slew (80.4 ps against 60 ps) and slew at 195 pins (`signoff/pending`).
-- The cause is in the clock tree after routing: eight clock groups routed 60 to 85 ps later than the tree build estimated, and the descriptor SRAM's write data carried hold buffers that the late launch had called for (`runs/tfu_top.rst`, Clock groups after routing). The write data path is now a proven two-cycle path (`make proof-desc-write`).
-- The post-route ECO (`tfu_top-eco`) balances the groups, repairs slew, capacitance, setup and hold, and routes every net again in detail. Runs `top_eco_clock1` and `top_eco_clock2` kept the untouched wires and stopped on DRT-1231 at untouched SI pins; `top_eco2` stopped in the incremental global route (GRT-0232); `top_eco3` routed to no violations and failed its placement check on resized cells; `top_eco4` legalised every resized cell with padding and its router stalled near 2,200 violations. The ECO has not yet produced a database, so no sign-off run has judged it.
-- `runs/signoff.csv` has the bank's row only; the top's is written by its first `--record` run.
+- Top timing, clocks and electrical rules after the post-route ECO (run `signoff_top_reva`): setup -287.7 ps (495 endpoints), hold -4.5 ps (5 scan endpoints), port skew 79.2 ps against 46.85 ps (8 registers), slew at 105 pins and capacitance at 14 (`signoff/pending`). Before it (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps.
+- The ECO (`tfu_top-eco`, run `top_eco5`) balanced eight clock groups that had routed 60 to 85 ps late, which took hold from -77.6 to -4.5 ps and the flat core_clk spread from 265.4 to 183.5 ps. Its slew repair used the delay cell HB1xp67 as wire buffers, which drive 43 to 50 fF on the worst setup paths (`east_taken_split` into the front end's counters, `u_regs.command_word` into the response FIFO); the next round must bar HB cells from repair_design (`runs/tfu_top.rst`).
+- Each ECO run routes every net again (about 70 minutes at 12 threads), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`).
 - Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`): the bench passes on the patched RTL and fails on revision A's; the layout ECO (`flow/scripts/functional_eco.tcl`) is a draft, run on revision A's database before its post-route ECO, with a hold miss at `s2_rate_narrow`, no finish or GDS step, no equivalence proof and no sign-off run (`runs/revb.rst`).
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
