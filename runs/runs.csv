@@ -64,3 +64,4 @@ signoff_top_eco_timing,tfu_top,signoff,2026-12-25,936329a,-287.7,-32400,-4.5,,,3
 signoff_top_reva,tfu_top,signoff,2026-12-25,936329a,-287.7,-32400,-4.5,,0,35808,5641,"whole run with --record on the top_eco5 database: SIGNOFF FAIL; open: slack, clocks (port skew 79.2 ps), electrical; record failed only on its now empty pending row; 26 passed incl. routing drc lvs ir (2.01%) power (126.7 mW) gatesim equiv rtl structure crossings levels"
 flat_eco,flat,6_final,2026-12-25,936329a,-287.7,-39930.3,-4.5,,,,,"make flat-timing func slow and fast on signoff_bank3 and signoff_top_reva: SS setup -287.7 hold +0.9; FF hold -4.5 setup +152.0; core_clk spread 183.5 ps SS (433.2 to 616.7), 128.1 ps FF"
 stacked_ir_eco,flat,ir,2026-12-25,936329a,,,,,,,,make stacked-ir on signoff_top_reva: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
+ci_898379d,ci,ci,2026-12-25,898379d,,,,,,,,".ci/run from a fresh clone with an empty HOME: checks 60 passed, 0 failed, about 18 min"
