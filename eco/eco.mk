@@ -45,23 +45,36 @@ revb-synth: revb-sources
 	  yosys $$YOSYS_FLAGS -c scripts/synth_canonicalize.tcl > $(REVB_SYNTH_LOGS)/1_1_yosys_canonicalize.log && \
 	  yosys $$YOSYS_FLAGS -c $$SYNTH_SCRIPT > $(REVB_SYNTH_LOGS)/1_2_yosys.log
 
-# LAYOUT (DRAFT)
+# LAYOUT
 # flow/scripts/functional_eco.tcl on a copy of the routed top that revision A
-# signs off, with the top's routing layers and fill cells. The database it
-# writes is not yet finished, extracted or streamed.
+# signs off, with the top's routing layers and fill cells. Its routed
+# database then goes through the flow's finish (extraction, reports) and GDS
+# steps as the FLOW_VARIANT revb, which revision B's sign-off reads.
 REVB_ECO = $(REVB_WORK)/eco
 REVB_ECO_START ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/eco/6_final.odb
+REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
+# Detailed routing depends on the thread count, so it is pinned.
+REVB_CORES = 6
 # Routers that kept the untouched wires lost the access point of an
 # untouched SI pin (DRT-1231), so every net is routed again in detail.
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
-.PHONY: revb-eco-draft
+.PHONY: revb-eco
 
-revb-eco-draft:
-	mkdir -p $(REVB_ECO)/start $(REVB_ECO)/run
-	cp $(REVB_ECO_START) $(REVB_ECO)/start/6_final.odb
-	ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_ECO)/run \
+revb-eco:
+	$(MAKE) $(REVB_RESULTS)/6_final.gds
+
+REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl OR_SEED=17 \
-	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1 \
-	  openroad -exit -threads 4 flow/scripts/functional_eco.tcl > $(REVB_ECO)/run/functional_eco.log 2>&1
+	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1
+STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl
+STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
+$(call stamp,revb_eco): | $(REVB_ECO_START)
+
+$(REVB_RESULTS)/6_final.gds: $(call stamp,revb_eco)
+	mkdir -p $(REVB_ECO)/start $(REVB_RESULTS)
+	cp $(REVB_ECO_START) $(REVB_ECO)/start/6_final.odb
+	$(REVB_ECO_ENV) openroad -exit -threads $(REVB_CORES) flow/scripts/functional_eco.tcl > $(REVB_RESULTS)/functional_eco.log 2>&1
+	cp $(TOP_RESULTS)/5_route.sdc $(REVB_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=revb do-finish do-gds

@@ -1,4 +1,5 @@
 # BANK PARTITION FLOW
+include flow/stamps.mk
 PYTHON_EXE ?= python3
 BANK_WORK := $(CURDIR)/build/tfu_bank
 BANK_CONFIG := $(CURDIR)/flow/tfu_bank/config.mk
@@ -60,13 +61,17 @@ tfu_bank-eco: tfu_bank-final
 	$(MAKE) -f flow/tfu_bank.mk $(BANK_ECO_RESULTS)/6_final.gds
 
 $(BANK_ECO_RESULTS)/6_final.gds: BANK_CORES = 8
-$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl
-	mkdir -p $(BANK_ECO_RESULTS)
-	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) \
+BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(BANK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(BANK_RESULTS)/6_final.spef \
 	  ECO_EARLIER_CLOCK="$(BANK_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(BANK_ECO_CLOCK_TARGET_PS) \
 	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)'
+STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl
+STAMP_SETTINGS_bank_eco = $(BANK_ECO_ARGS)
+$(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.odb
+
+$(BANK_ECO_RESULTS)/6_final.gds: $(call stamp,bank_eco)
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(BANK_ECO_ARGS)
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
 	$(BANK_ORFS) FLOW_VARIANT=eco do-finish do-gds
 

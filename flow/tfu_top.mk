@@ -1,4 +1,5 @@
 # TOP LEVEL FLOW
+include flow/stamps.mk
 PYTHON_EXE ?= python3
 TOP_WORK ?= $(CURDIR)/build/tfu_top
 TOP_VARIANT ?= reva
@@ -23,7 +24,7 @@ TOP_ORFS_CLOCKED = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS="$(TOP_DONT_USE_CLOCK
 .PHONY: tfu_top-floorplan-files tfu_top-synth tfu_top-floorplan tfu_top-place
 .PHONY: tfu_top-cts tfu_top-grt tfu_top-route tfu_top-final tfu_top-eco
 .PHONY: tfu_top-timing tfu_top-vt tfu_top-image tfu_top-early
-.PHONY: tfu_top-clocks tfu_top-congestion
+.PHONY: tfu_top-clocks tfu_top-congestion tfu_top-eco2 tfu_top-eco2-dry
 
 # FLOORPLAN FILES
 # Outline, macro places and pin regions follow the bank abstract.
@@ -81,17 +82,69 @@ tfu_top-eco: tfu_top-final
 	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 12
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl
+STAMP_INPUTS_top_eco = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl
+STAMP_SETTINGS_top_eco = $(TOP_ECO_ARGS)
+$(call stamp,top_eco): | $(TOP_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(call stamp,top_eco)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco do-finish do-gds
+
+TOP_ECO_ARGS = ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_RESULTS)/6_final.spef \
 	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_edits.tcl ECO_BALANCE=1 ECO_BALANCE_MACROS="$(TOP_ECO_BALANCE_MACROS)" \
 	  ECO_BALANCE_TOLERANCE_PS=$(TOP_ECO_BALANCE_TOLERANCE_PS) ECO_BALANCE_RADIUS_UM=$(TOP_ECO_BALANCE_RADIUS_UM) \
 	  ECO_SPLIT_CLOCK_NETS="$(TOP_ECO_SPLIT_CLOCK_NETS)" ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
 	  ECO_REPAIR_DESIGN=$(TOP_ECO_SLEW_CAP_MARGIN) ECO_REPAIR_TIMING=$(TOP_ECO_TIMING_MARGIN_PS) ECO_REROUTE_ALL=1
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco do-finish do-gds
+
+# SECOND ECO ROUND
+# On the first round's routed database and its extraction
+# (flow/tfu_top/eco2_edits.tcl): the first round's delay cells that serve as
+# wire buffers become buffers, slew, capacitance, setup and hold are
+# repaired with every touched net estimated, and the port registers furthest
+# from the port registers' mean clock arrival move to a nearby clock net
+# nearer it. Sign-off reads this round's database (FLOW_VARIANT eco2).
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco2
+# The port registers over the 46.85 ps port skew limit in run
+# signoff_top_reva, and the mean clock arrival of all port registers at SS
+# there, in ps
+TOP_ECO2_PORT_REGISTERS ?= east_stall_q* east_taken* tex_mask* tex_valid* fe_accept* req_ready*
+TOP_ECO2_PORT_TARGET_PS ?= 510
+TOP_ECO2_SETUP_ARGS ?= -skip_buffer_removal
+TOP_ECO2_HOLD_ARGS ?=
+TOP_ECO2_FINAL_SETUP_ARGS ?=
+TOP_ECO2_DRY_RUN ?=
+TOP_ECO2_OUT ?= $(TOP_ECO2_RESULTS)
+
+tfu_top-eco2: tfu_top-eco
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO2_RESULTS)/6_final.gds
+
+tfu_top-eco2-dry:
+	mkdir -p $(TOP_ECO2_OUT)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO2_OUT)) $(TOP_ECO2_ARGS) ECO2_DRY_RUN=1
+
+TOP_ECO2_ARGS = ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO2_OUT) \
+	  ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_final.spef \
+	  ECO_EARLIER_CLOCK="$(TOP_ECO2_PORT_REGISTERS)" ECO_CLOCK_TARGET_PS=$(TOP_ECO2_PORT_TARGET_PS) \
+	  ECO_CLOCK_DRIVERS="clkbuf_*" \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco2_edits.tcl ECO2_WIRE_BUFFER=BUFx4f \
+	  ECO2_SLEW_CAP_MARGIN=$(TOP_ECO_SLEW_CAP_MARGIN) ECO2_TIMING_MARGIN_PS=$(TOP_ECO_TIMING_MARGIN_PS) \
+	  ECO2_SETUP_ARGS="$(TOP_ECO2_SETUP_ARGS)" ECO2_HOLD_ARGS="$(TOP_ECO2_HOLD_ARGS)" \
+	  ECO2_FINAL_SETUP_ARGS="$(TOP_ECO2_FINAL_SETUP_ARGS)"
+
+$(TOP_ECO2_RESULTS)/6_final.gds: TOP_CORES = 8
+STAMP_INPUTS_top_eco2 = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl flow/tfu_top/eco2_edits.tcl
+STAMP_SETTINGS_top_eco2 = $(TOP_ECO2_ARGS)
+$(call stamp,top_eco2): | $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(call stamp,top_eco2)
+	mkdir -p $(TOP_ECO2_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco2 $(TOP_ECO2_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco2 do-finish do-gds
 
 # REPORTS
 TOP_STAGE ?= 3_place

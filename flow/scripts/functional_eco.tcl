@@ -239,7 +239,13 @@ set fine_code [eco_cell eco_rate_fine AO22x1_ASAP7_75t_L \
 set narrow_s1 [eco_cell eco_rate_narrow AND2x2_ASAP7_75t_L [list A $one_axis B $fine_code] Y $h_x_driver]
 
 eco_move_pin [$coarse_s2 findITerm D] $coarse
-eco_move_pin [$narrow_s2 findITerm D] $narrow_s1
+
+# The path from s1_byte[1] through the new gates to s2_rate_narrow missed
+# hold by 13.1 ps at FF and 2.6 ps at SS (run revb_eco_draft1, own
+# extraction), with 369 ps of setup slack at SS. A delay cell of about
+# 100 ps at SS sits ahead of its D pin.
+set narrow_delayed [eco_cell eco_rate_narrow_hold HB4xp67_ASAP7_75t_L [list A $narrow_s1] Y $h_x_driver]
+eco_move_pin [$narrow_s2 findITerm D] $narrow_delayed
 
 # REGISTER NAMES
 foreach stage {2 3 4} {
