@@ -65,3 +65,10 @@ signoff_top_reva,tfu_top,signoff,2026-12-25,936329a,-287.7,-32400,-4.5,,0,35808,
 flat_eco,flat,6_final,2026-12-25,936329a,-287.7,-39930.3,-4.5,,,,,"make flat-timing func slow and fast on signoff_bank3 and signoff_top_reva: SS setup -287.7 hold +0.9; FF hold -4.5 setup +152.0; core_clk spread 183.5 ps SS (433.2 to 616.7), 128.1 ps FF"
 stacked_ir_eco,flat,ir,2026-12-25,936329a,,,,,,,,make stacked-ir on signoff_top_reva: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
 ci_898379d,ci,ci,2026-12-25,898379d,,,,,,,,".ci/run from a fresh clone with an empty HOME: checks 60 passed, 0 failed, about 18 min"
+top_eco2_trial1,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,,,,,,,,"make tfu_top-eco2-dry on top_eco5's database: the first round's repairs ran too (their switches shared names with this round's), so the trial was stopped; first round's code left unchanged, this round's switches renamed ECO2_*"
+top_eco2_trial2,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,,,,,,,,stopped in repair_design with EST-0104 (inconsistent parasitics state): the delay-cell swap ran after the parasitics were estimated; the swap now comes first
+top_eco2_trial3a,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,5.0,0.0,5.0,,,,,"setup repair with -skip_buffer_removal: before repairs -139.0 / hold -42.4 (port register moves); repair_design left 23 slew pins (long routed nets); setup -117.0 -> +5.0 (282 resized), hold -72.1 -> +5.0 (138 hold buffers); 219 new or grown cells"
+top_eco2_trial3b,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,,,,,,,,setup repair with buffer removal: stopped with GRT-0703 (no segment connects to the pin position) in the incremental global route; buffer removal stays off
+top_eco2_trial4,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,0.4,,-21.5,,,,,long-net pass after hold repair: 19 drivers made stronger and 1 buffer added; the buffer and a stronger trunk buffer on core_clk (wire10045) moved clock arrivals and hold fell to -21.5 ps; 7 slew pins left; the pass now runs before timing repair and only resizes clock drivers
+revb_eco1,tfu_top,revb,2026-12-25,3ae8eba,,,,,0,,,"make revb-eco on eco/6_final.odb (top_eco5, the database of signoff_top_reva): 24 new cells (2 flops, 21 gates, 1 delay cell ahead of s2_rate_narrow), 6 rate registers renamed, 132 fill cells cleared; every net routed again, 0 violations (60 min, 6 threads); finish, extraction and GDS"
+signoff_top_revb1,tfu_top,signoff,2026-12-25,3ae8eba,-386.5,-134500,-4.8,,0,,5644,"whole run on revb_eco1: SIGNOFF FAIL, 27 passed (equiv 6/6, frozen 11/11, eco_cells_added_or_moved 30 of 300, gatesim, bench, drc, lvs, ir); failed: slack (setup -386.5 ps at u_resp_fifo.mem from u_regs.command_word[8], whose QN now drives 30.5 fF to the new address decoders; 991 endpoints), clocks (port skew 79.3 ps, as revision A), electrical (151 slew, 14 capacitance), record (no revb row yet)"

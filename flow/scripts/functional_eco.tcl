@@ -131,8 +131,14 @@ set command_write_n [eco_pin_net [eco_inst {u_regs.command_write$_DFF_P_}] QN]
 set write_data [eco_net {u_regs.command_wdata\[1\]}]
 set reset_n [eco_pin_net [eco_inst u_bank0] rst_n]
 
-set is_ctrl_low [eco_cell eco_ctrl_word_low AND5x1_ASAP7_75t_L $word_low Y $ctrl0]
-set is_ctrl_high [eco_cell eco_ctrl_word_high AND5x1_ASAP7_75t_L $word_high Y $ctrl0]
+# The address decoders stand beside the command word's flops. Placed at
+# CTRL[0], they lengthened the command word's nets into the read mux, and
+# setup fell from -287.7 to -386.5 ps at u_resp_fifo.mem (run
+# signoff_top_revb1).
+set near_low [eco_inst {u_regs.command_word\[2\]$_DFF_P_}]
+set near_high [eco_inst {u_regs.command_word\[7\]$_DFF_P_}]
+set is_ctrl_low [eco_cell eco_ctrl_word_low AND5x1_ASAP7_75t_L $word_low Y $near_low]
+set is_ctrl_high [eco_cell eco_ctrl_word_high AND5x1_ASAP7_75t_L $word_high Y $near_high]
 set write_now [eco_cell eco_ctrl_write_now NOR2x1_ASAP7_75t_L \
   [list A $command_valid_n B $command_write_n] Y $ctrl0]
 set write_ctrl [eco_cell eco_ctrl_write AND3x1_ASAP7_75t_L \
