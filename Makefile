@@ -12,7 +12,7 @@ include flow/flat.mk
 include flow/ir.mk
 include eco/eco.mk
 
-.PHONY: all test test-model test-function test-early signoff signoff-bank signoff-top bank-handoff
+.PHONY: all test test-model test-function test-early signoff signoff-bank signoff-top signoff-revb bank-handoff
 
 all: tfu_bank-final tfu_top-final
 
@@ -46,7 +46,7 @@ test-flow: tfu_bank-place
 # Every level from a clean checkout to GDS, then the command at each level.
 # The top reads the bank's abstract and its views of the final database.
 # 'make -k signoff' runs the top's check even when the bank's fails.
-signoff: signoff-bank signoff-top
+signoff: signoff-bank signoff-top signoff-revb
 
 signoff-bank: tfu_bank-eco
 	signoff run signoff/tfu_bank.toml --out build/signoff/tfu_bank
@@ -56,5 +56,11 @@ bank-handoff: tfu_bank-eco
 	$(MAKE) tfu_bank-views BANK_STAGE=6_final BANK_VIEW_VARIANT=eco
 
 signoff-top: bank-handoff
-	$(MAKE) tfu_top-eco
+	$(MAKE) tfu_top-eco2
 	signoff run signoff/tfu_top.toml -D variant=$(VARIANT) --out build/signoff/tfu_top-$(VARIANT)
+
+# Revision B: its patched RTL synthesised alone, and its layout ECO on the
+# database that revision A signs off
+signoff-revb: signoff-top revb-synth
+	$(MAKE) revb-eco
+	signoff run signoff/tfu_top_revb.toml --out build/signoff/tfu_top-revb

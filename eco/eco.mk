@@ -51,17 +51,17 @@ revb-synth: revb-sources
 # database then goes through the flow's finish (extraction, reports) and GDS
 # steps as the FLOW_VARIANT revb, which revision B's sign-off reads.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/eco/6_final.odb
+REVB_ECO_START ?= $(TOP_ECO2_RESULTS)/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # Detailed routing depends on the thread count, so it is pinned.
-REVB_CORES = 6
+REVB_CORES = 8
 # Routers that kept the untouched wires lost the access point of an
 # untouched SI pin (DRT-1231), so every net is routed again in detail.
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 .PHONY: revb-eco
 
-revb-eco:
+revb-eco: tfu_top-eco2
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
 
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
@@ -70,7 +70,7 @@ REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1
 STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl
 STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
-$(call stamp,revb_eco): | $(REVB_ECO_START)
+$(call stamp,revb_eco): | $(TOP_ECO2_RESULTS)/6_final.gds
 
 $(REVB_RESULTS)/6_final.gds: $(call stamp,revb_eco)
 	mkdir -p $(REVB_ECO)/start $(REVB_RESULTS)

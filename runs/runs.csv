@@ -72,3 +72,8 @@ top_eco2_trial3b,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,,,,,,,,setup repa
 top_eco2_trial4,tfu_top,eco2 (dry),2026-12-25,7db4f47+changes,0.4,,-21.5,,,,,long-net pass after hold repair: 19 drivers made stronger and 1 buffer added; the buffer and a stronger trunk buffer on core_clk (wire10045) moved clock arrivals and hold fell to -21.5 ps; 7 slew pins left; the pass now runs before timing repair and only resizes clock drivers
 revb_eco1,tfu_top,revb,2026-12-25,3ae8eba,,,,,0,,,"make revb-eco on eco/6_final.odb (top_eco5, the database of signoff_top_reva): 24 new cells (2 flops, 21 gates, 1 delay cell ahead of s2_rate_narrow), 6 rate registers renamed, 132 fill cells cleared; every net routed again, 0 violations (60 min, 6 threads); finish, extraction and GDS"
 signoff_top_revb1,tfu_top,signoff,2026-12-25,3ae8eba,-386.5,-134500,-4.8,,0,,5644,"whole run on revb_eco1: SIGNOFF FAIL, 27 passed (equiv 6/6, frozen 11/11, eco_cells_added_or_moved 30 of 300, gatesim, bench, drc, lvs, ir); failed: slack (setup -386.5 ps at u_resp_fifo.mem from u_regs.command_word[8], whose QN now drives 30.5 fF to the new address decoders; 991 endpoints), clocks (port skew 79.3 ps, as revision A), electrical (151 slew, 14 capacitance), record (no revb row yet)"
+top_eco2,tfu_top,eco2,2026-12-25,3ae8eba,5.0,,5.1,,0,,,"make -f flow/tfu_top.mk tfu_top-eco2 on top_eco5's database: 26 delay-cell wire buffers made BUFx4f, 8 port registers moved to clock nets near 510 ps, 158 cells added and 323 resized (24 long-net drivers), own timing before routing +5.0 / +5.1 ps; every net routed again, 0 violations after 11 passes (69 min, 8 threads); final, extraction and GDS"
+signoff_top_reva2,tfu_top,signoff,2026-12-25,3ae8eba,-68.9,-367,-30.1,,0,,5663,"whole run with --record on the top_eco2 database: SIGNOFF OPEN, 26 passed (drc lvs routing ir 1.99% power 126.9 mW gatesim equiv rtl crossings); open: slack (setup -68.9 ps, 33 endpoints; hold -30.1 ps FF at the 5 moved east port registers from their input ports), clocks (clock slew 76.8 ps at east_taken/CLK, TT; port skew passes), electrical (15 slew pins; capacitance passes)"
+flat_eco2,flat,6_final,2026-12-25,3ae8eba,-72.5,-1015.9,-4.2,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva2: func SS setup -72.5 (top to u_bank0 fill data, 28 endpoints; top to top -68.9) hold +24.0; func FF hold -4.2 (1 port endpoint) setup +160.6; shift SS setup +646.8; core_clk spread 181.9 ps SS, 127.3 ps FF"
+stacked_ir_eco2,flat,ir,2026-12-25,3ae8eba,,,,,,,,make stacked-ir on signoff_top_reva2: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
+vt_eco2,tfu_top,6_final,2026-12-25,3ae8eba+changes,,,,,,35966,,"flow/scripts/vt_share.tcl on eco2/6_final.odb, taps, fill and decap left out: SLVT 6327 of 35966 cells (17.6%); bank eco/6_final: 1833 of 29583 (6.2%)"

@@ -620,3 +620,44 @@ It wrote the top's row of ``runs/signoff.csv``; its record check failed only bec
 Worst paths per mode: ``runs/reports/tfu_top_eco_signoff_paths.txt``.
 ``make flat-timing`` on this run and signoff_bank3 (run flat_eco): SS setup -287.7 ps and hold +0.9 ps, FF hold -4.5 ps, the top's own figures; core_clk arrival 433.2 to 616.7 ps at SS (spread 183.5 ps, from 265.4 ps) and 128.1 ps at FF.
 ``make stacked-ir`` (run stacked_ir_eco, now on the ECO database): worst 2.467% at ``u_bank0`` VDD, all 8 rails under 3%.
+
+Second ECO round
+----------------
+
+The second round (``make -f flow/tfu_top.mk tfu_top-eco2``, ``flow/tfu_top/eco2_edits.tcl``, FLOW_VARIANT ``eco2``) starts from the first round's routed database and its extraction.
+It makes four edits.
+
+* The 26 HB1xp67 delay cells that the first round's slew repair used as wire buffers become BUFx4f of the same threshold voltage, and the HB cells are barred until hold repair.
+* Every net is first estimated from placement and the extraction is then read over it. The first round timed the nets that its repairs made with no wire at all, which is why its repair saw a 43 fF load as a light one. With the extraction read over the estimate, the first round's database reads -287.7 ps setup and -4.5 ps hold, as sign-off did.
+* After repair_design, the driver of each pin still over the slew or capacitance limit takes the next stronger cell of its kind, or else a BUFx4f beside it drives the net. These are nets that routed far longer than their pins' spread (``_15384_`` joins two pins 17 um apart with 31 fF of wire), which repair_design judges by a Steiner estimate and leaves alone. Clock drivers may only grow.
+* The eight port registers over the port skew limit move to the clock net nearest the port registers' mean arrival (510 ps at SS) within 80 um.
+
+Setup repair then keeps the hold buffers, and hold repair follows with setup violations barred.
+Every net is routed again in detail on the incremental global routes, as in the first round.
+
+Trials on the first round's database, each stopped before placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outcome
+   * - top_eco2_trial1
+     - first version
+     - the first round's repairs ran too, since the two rounds' switches shared names; stopped
+   * - top_eco2_trial2
+     - switches renamed
+     - ``EST-0104`` (inconsistent parasitics state) in repair_design, because the delay-cell swap came after the estimate; the swap now comes first
+   * - top_eco2_trial3a
+     - setup repair with ``-skip_buffer_removal``
+     - setup -117.0 -> +5.0 ps (282 cells resized), hold -72.1 -> +5.0 ps (138 hold buffers); 23 slew pins left
+   * - top_eco2_trial3b
+     - setup repair with buffer removal
+     - ``GRT-0703`` (no segment connects to the pin position) in the incremental global route
+   * - top_eco2_trial4
+     - long-net pass after hold repair
+     - a stronger core_clk trunk buffer and a buffer beside it moved clock arrivals, and hold fell to -21.5 ps; the pass now runs before timing repair and only resizes clock drivers
+
+Run top_eco2 then gave, before routing, +5.0 ps setup and +5.1 ps hold in its own timing, with one clock pin over the slew limit (``clkbuf_leaf_1_core_clk/A``, 328 ps).
+It added 158 cells and resized 323 (24 of them drivers of long nets), and routed every net to no violations in 11 passes (69 min at 8 threads).

@@ -7,8 +7,8 @@ variant = "reva"
 
 [files]
 synth = "build/tfu_top_$variant/results/asap7/tfu_top/base/1_2_yosys.v"
-odb = "build/tfu_top_$variant/results/asap7/tfu_top/eco/6_final.odb"
-gds = "build/tfu_top_$variant/results/asap7/tfu_top/eco/6_final.gds"
+odb = "build/tfu_top_$variant/results/asap7/tfu_top/eco2/6_final.odb"
+gds = "build/tfu_top_$variant/results/asap7/tfu_top/eco2/6_final.gds"
 
 [[mode]]
 name = "func"

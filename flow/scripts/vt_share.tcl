@@ -11,7 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] } {
     continue
   }
-  if { [string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]] } {
+  # Physical-only cells (taps, fill, decap) carry no logic
+  if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     continue
   }
   dict incr counts $flavour
