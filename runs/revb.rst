@@ -29,16 +29,78 @@ Yosys on the patched copy with the top's settings (``make revb-synth``, 1 min 35
 Re-synthesis remaps more than the change, so the netlist difference does not isolate it.
 The hand-built database ECO needs 21 gates and 2 flops.
 
-Layout ECO draft (run revb_eco_draft1)
---------------------------------------
+Layout ECO
+----------
 
-``flow/scripts/functional_eco.tcl`` (``make revb-eco-draft``) adds the 2 flops and 21 gates to a copy of revision A's routed database, finds every object by its RTL name, puts each new flop on its neighbour's clock leaf and after it in its scan chain, renames the six rate registers in place, and removes fill only where new cells stand.
-The draft ran on revision A's database before the post-route ECO (``base/6_final.odb``), not on the one that revision A's sign-off now reads.
+``flow/scripts/functional_eco.tcl`` (``make revb-eco``) adds the 2 flops and 22 gates to a copy of the routed database that revision A signs off.
+It finds every object by its RTL name, puts each new flop on its neighbour's clock leaf and after it in its scan chain, renames the six rate registers in place, and removes fill only where new cells stand.
+Every net is then routed again in detail on kept global routes, since routers that kept the untouched wires stopped on DRT-1231 at untouched SI pins.
+The flow's finish and GDS steps follow (FLOW_VARIANT ``revb``), and ``signoff run signoff/tfu_top_revb.toml`` judges the result.
 
-* Every net was routed again in detail on kept global routes, after two runs that kept the untouched wires stopped on DRT-1231 at untouched SI pins; 0 violations after 21 passes, 169 min at 4 threads.
-* Gate-level simulation of the new bench run passes on the ECO netlist (three random starts and all ones) and fails on revision A's layout.
-* A ``--only frozen`` check passed 11 of 11 items: 29 cells added (23 new, 6 renamed), 6 removed (the renamed ones), none moved.
-* Own timing (OpenRCX extraction, revision A's SDC, not sign-off): hold misses at ``s2_rate_narrow`` by 2.6 ps (SS) and 13.1 ps (FF) on ``s1_byte[1]`` through the new gates; every other new endpoint meets timing.
+Draft (run revb_eco_draft1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not done: the hold fix, finish and GDS steps, a formal equivalence proof against the patched RTL, coverage, mutants, the four-state check and scan flush on revision B, and any sign-off run of a revision B database.
-The new bench cases are generated at build time under ``build/revb``, not kept in ``tests/cases``.
+The draft ran on revision A's database before its post-route ECO (``base/6_final.odb``).
+It routed to 0 violations after 21 passes (169 min at 4 threads).
+Gate-level simulation of the new bench run passed on its netlist and failed on revision A's layout.
+Own timing (OpenRCX extraction, not sign-off) showed a hold miss at ``s2_rate_narrow`` of 2.6 ps (SS) and 13.1 ps (FF), on the path from ``s1_byte[1]`` through the new gates, with 369 ps of setup slack.
+A delay cell (HB4xp67) now stands ahead of that D pin.
+
+On the first ECO round's database (runs revb_eco1, signoff_top_revb1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run revb_eco1 started from ``eco/6_final.odb`` (run top_eco5), the database of run signoff_top_reva.
+It added 24 cells, cleared 132 fill cells and routed to 0 violations (60 min at 6 threads).
+The whole sign-off run gave SIGNOFF FAIL with 27 checks passed:
+
+* equivalence with the patched RTL (6 of 6), frozen (11 of 11), the ECO goal (30 cells added or moved, at most 300), gatesim, bench, coverage, mutants, DRC, LVS and IR drop pass;
+* the hold miss at ``s2_rate_narrow`` is gone; hold misses by 4.8 ps at the five scan endpoints that revision A misses too;
+* setup falls from revision A's -287.7 ps to -386.5 ps, at ``u_resp_fifo.mem`` from ``u_regs.command_word[8]``.
+
+The cause is the ECO's own placement::
+
+     4   30.4808    0.3935    0.2053    0.7661 ^ u_regs.command_word[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+
+The two new address decoders (AND5x1) stood beside CTRL[0], 126 um from the command word's flops, and loaded ten of them with a long wire each.
+They now stand beside ``command_word[2]`` and ``command_word[7]``.
+Port skew (79.3 ps) and the electrical misses are revision A's.
+Its record check failed only because ``runs/signoff.csv`` has no revision B row yet.
+
+On the second ECO round's database (runs revb_eco2, signoff_top_revb2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run revb_eco2 started from ``eco2/6_final.odb`` (run top_eco2), the database of run signoff_top_reva2, with the decoders beside the command word's flops.
+It added 24 cells, cleared 165 fill cells and routed to 0 violations after 11 passes (76 min at 8 threads).
+``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb2) against revision A on the database it started from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - revision A (signoff_top_reva2)
+     - revision B (signoff_top_revb2)
+   * - setup, func, SS
+     - -68.9 ps, 33 endpoints
+     - -71.5 ps, 47 endpoints, 845 ps in all
+   * - hold, func, FF
+     - -30.1 ps, 5 port registers
+     - -33.2 ps, the same 5
+   * - clock slew, TT
+     - 76.8 ps at ``east_taken/CLK``
+     - 79.7 ps at the same pin
+   * - slew over 0.32 ns, SS
+     - 15 pins
+     - 29 pins
+   * - equivalence, frozen, ECO cells
+     - (not judged)
+     - 6 of 6, 11 of 11, 30 of 300
+
+The worst setup path of revision B runs from ``u_regs.command_word[0]`` through the read mux into ``u_resp_fifo.mem[3][1]``, and its last two cells are the ECO's::
+
+     1   29.8093    0.0334    0.0339    1.3587 v place7353/Y (BUFx10_ASAP7_75t_L)
+     4    2.7845    0.0257    0.0812    1.4399 v eco_ctrl_read/Y (AO31x2_ASAP7_75t_L)
+
+The read-back gate adds 81 ps to bit 1 of the read data.
+An AND3 of the decoders and CTRL[1] off that path, with only an OR2 at the read bit, would shorten it; that change has been neither made nor timed.
+Scan shift through every chain passes on this database (``make scan-flush-top`` with its netlist: 7,358 scan flops, chains of 7,243, 7,241, 7,245 and 248), and the four-state reset check passes on revision B's RTL (``make xprop-top XPROP_RTL_ROOT=build/revb``).
+Revision B has its own sign-off configuration with a ``[frozen]`` table and its own goal, where the architecture foresaw one configuration for both revisions under ``[vars] variant``.

@@ -77,3 +77,7 @@ signoff_top_reva2,tfu_top,signoff,2026-12-25,3ae8eba,-68.9,-367,-30.1,,0,,5663,"
 flat_eco2,flat,6_final,2026-12-25,3ae8eba,-72.5,-1015.9,-4.2,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva2: func SS setup -72.5 (top to u_bank0 fill data, 28 endpoints; top to top -68.9) hold +24.0; func FF hold -4.2 (1 port endpoint) setup +160.6; shift SS setup +646.8; core_clk spread 181.9 ps SS, 127.3 ps FF"
 stacked_ir_eco2,flat,ir,2026-12-25,3ae8eba,,,,,,,,make stacked-ir on signoff_top_reva2: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
 vt_eco2,tfu_top,6_final,2026-12-25,3ae8eba+changes,,,,,,35966,,"flow/scripts/vt_share.tcl on eco2/6_final.odb, taps, fill and decap left out: SLVT 6327 of 35966 cells (17.6%); bank eco/6_final: 1833 of 29583 (6.2%)"
+ci_fd6ee37,ci,test,2026-12-25,fd6ee37,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, about 27 min while revision B's ECO ran beside it"
+revb_eco2,tfu_top,revb,2026-12-25,422aa9b,,,,,0,,,"make revb-eco on eco2/6_final.odb (top_eco2), decoders beside the command word's flops: 24 new cells, 6 rate registers renamed, 165 fill cells cleared; every net routed again, 0 violations after 11 passes (76 min, 8 threads); finish, extraction and GDS"
+signoff_top_revb2,tfu_top,signoff,2026-12-25,422aa9b,-71.5,-845,-33.2,,0,,5666,"whole run with --record on revb_eco2: SIGNOFF FAIL, 27 passed (equiv 6/6, frozen 11/11, eco_cells_added_or_moved 30 of 300, bench, gatesim, coverage, mutants, drc, lvs, ir, routing); failed: slack (setup -71.5 ps at u_resp_fifo.mem[3][1] through the ECO's read-back AO31x2, 81 ps; 47 endpoints; hold -33.2 ps at the 5 moved east port registers), clocks (clock slew 79.7 ps at east_taken/CLK), electrical (29 slew pins)"
+scan_revb2,tfu_top,6_final,2026-12-25,422aa9b,,,,,,,,"make scan-flush-top on revb/6_final.odb: 4 chains (7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks; make xprop-top on build/revb: 0 failed checks"

@@ -661,3 +661,48 @@ Trials on the first round's database, each stopped before placement:
 
 Run top_eco2 then gave, before routing, +5.0 ps setup and +5.1 ps hold in its own timing, with one clock pin over the slew limit (``clkbuf_leaf_1_core_clk/A``, 328 ps).
 It added 158 cells and resized 323 (24 of them drivers of long nets), and routed every net to no violations in 11 passes (69 min at 8 threads).
+
+Its final stage extracted the database and wrote the GDS.
+``signoff run signoff/tfu_top.toml -D variant=reva --record --out build/signoff/tfu_top-reva`` (run signoff_top_reva2) against the first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_top_reva
+     - signoff_top_reva2
+   * - setup, func, SS
+     - -287.7 ps, 495 endpoints
+     - -68.9 ps, 33 endpoints, 367 ps in all
+   * - hold, func, FF
+     - -4.5 ps, 5 endpoints
+     - -30.1 ps, 5 endpoints (port registers)
+   * - port skew, every corner
+     - 79.2 ps, 8 of 710 registers
+     - passes
+   * - clock slew, TT
+     - passes
+     - 76.8 ps at ``east_taken/CLK``
+   * - slew over 0.32 ns, SS
+     - 105 pins
+     - 15 pins
+   * - capacitance, SS
+     - 14 pins
+     - passes
+
+The run passed 26 checks, DRC, LVS, routing, IR drop (1.99%, 13.9 mV), power (126.9 mW), gatesim and equivalence among them, and wrote the top's row of ``runs/signoff.csv``.
+Worst paths per mode: ``runs/reports/tfu_top_eco2_signoff_paths.txt``.
+
+What remains comes from the round's own edits:
+
+* The five east port registers that moved to ``clknet_leaf_65_core_clk_regs`` and ``clknet_leaf_60_core_clk_regs`` arrive about 50 ps later than the move predicted (``east_taken_split`` at 564 ps against 514 ps), because the move counted neither the leaves' new loads nor their wire. Their input ports' hold paths now miss by up to 30.1 ps at FF. The round's hold repair did not see them: it timed both corners in one session, where the port budgets' reference to the mean clock arrival holds for one corner only.
+* The worst setup path starts at the moved ``east_taken_split``, and its net into ``_40293_`` routed to 64 fF, so that NAND2 takes 236 ps.
+* ``east_taken`` took ``clknet_leaf_60_core_clk_regs``, whose buffer drives 14 loads and 22 fF, and its clock pin's slew is 76.8 ps at TT.
+* The 15 slew pins are again nets that routed far longer than their pins' spread, new ones after the full detailed route.
+
+A third round would aim the moved registers at the edge of the port skew window (mean minus 35 ps) on nets nearby, put delay cells on the five port registers' D pins from a fast-corner session of its own, and run the long-net pass again.
+Each round routes every net again, and the routes of untouched nets change with it, so a round's own timing before routing (+5.0 ps setup, +5.1 ps hold here) is not what sign-off then reads.
+
+``make flat-timing`` on this run and signoff_bank3 (run flat_eco2): func SS setup -72.5 ps, 3.6 ps under the top's own figure, on the fill data from the top into ``u_bank0`` (28 endpoints) and ``u_bank1`` (2); hold +24.0 ps at SS and -4.2 ps at FF, at one port endpoint; shift SS setup +646.8 ps.
+The flat FF hold differs from the top's own because there the port budgets count from the mean arrival of every register, the banks' included.
+``make stacked-ir`` (run stacked_ir_eco2): worst 2.467% at ``u_bank0`` VDD, all 8 rails under 3%.

@@ -44,8 +44,8 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,327 of 35,966), final databases, taps, fill and decap left out | `vt_eco2` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (13.9 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva2`; `stacked_ir_eco2` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | RTL and bench patch pass the revision B bench; a draft layout ECO adds 2 flops and 21 gates (29 cells added, none moved, against 300) and routes clean, with one hold miss of 13.1 ps (FF, own extraction); not signed off | `revb_bench1`, `revb_eco_draft1` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top OPEN (slack, clocks, electrical) | `signoff_bank3`; `signoff_top_reva2` |
+| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 22 gates (30 cells added or moved, against 300); equivalence with the patched RTL, frozen and the revision B bench pass; not signed off: setup -71.5 ps, hold -33.2 ps and the slew misses of revision A's database, plus 81 ps of its own on bit 1 of the read data | `signoff_top_revb2` (`runs/revb.rst`) |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A OPEN, revision B FAIL (slack, clocks, electrical) | `signoff_bank3`; `signoff_top_reva2`; `signoff_top_revb2` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -69,6 +69,7 @@ Each level has had a whole `signoff run` (both modes, every corner).
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
 | tfu_top | SIGNOFF OPEN | after the second ECO round: timing: slack (setup -68.9 ps at SS, 33 endpoints; hold -30.1 ps at FF, 5 port registers from their input ports), clocks (clock slew 76.8 ps against 60 ps at `east_taken/CLK`, TT); electrical: slew at 15 pins. After the first round (`signoff_top_reva`): setup -287.7 ps, hold -4.5 ps, port skew 79.2 ps, slew at 105 pins and capacitance at 14. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva2` (second round's database, `--record`); `signoff_top_reva`; `signoff_top_base` |
+| tfu_top revision B | SIGNOFF FAIL | timing: slack (setup -71.5 ps at SS, 47 endpoints; hold -33.2 ps at FF, the same 5 port registers as revision A), clocks (clock slew 79.7 ps at `east_taken/CLK`, TT); electrical: slew at 29 pins. Equivalence, frozen, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb2` (`--record`); `signoff_top_revb1` on the first round's database |
 
 At the top, in run `signoff_top_reva2`, routing, DRC, LVS, grid, IR drop (1.99%, 13.9 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
 `runs/signoff.csv` now holds the top's row, and `signoff/pending` lists what still fails at the top.
@@ -122,10 +123,11 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Top timing, clocks and electrical rules after the post-route ECO (run `signoff_top_reva`): setup -287.7 ps (495 endpoints), hold -4.5 ps (5 scan endpoints), port skew 79.2 ps against 46.85 ps (8 registers), slew at 105 pins and capacitance at 14 (`signoff/pending`). Before it (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps.
-- The ECO (`tfu_top-eco`, run `top_eco5`) balanced eight clock groups that had routed 60 to 85 ps late, which took hold from -77.6 to -4.5 ps and the flat core_clk spread from 265.4 to 183.5 ps. Its slew repair used the delay cell HB1xp67 as wire buffers, which drive 43 to 50 fF on the worst setup paths (`east_taken_split` into the front end's counters, `u_regs.command_word` into the response FIFO); the next round must bar HB cells from repair_design (`runs/tfu_top.rst`).
-- Each ECO run routes every net again (about 70 minutes at 12 threads), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`).
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`): the bench passes on the patched RTL and fails on revision A's; the layout ECO (`flow/scripts/functional_eco.tcl`) is a draft, run on revision A's database before its post-route ECO, with a hold miss at `s2_rate_narrow`, no finish or GDS step, no equivalence proof and no sign-off run (`runs/revb.rst`).
+- Top timing, clocks and electrical rules after the second post-route ECO round (run `signoff_top_reva2`): setup -68.9 ps (33 endpoints), hold -30.1 ps at FF (5 port registers from their input ports), clock slew 76.8 ps at `east_taken/CLK`, slew at 15 pins (`signoff/pending`). After the first round (`signoff_top_reva`): setup -287.7 ps, hold -4.5 ps, port skew 79.2 ps. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps.
+- Most of what remains comes from the second round's own port register moves: the moved registers arrive about 50 ps later than the move predicted, and its hold repair, timing both corners in one session, did not see their input ports' hold at FF. A third round is planned in `runs/tfu_top.rst` and has not been run.
+- Each ECO round routes every net again (about 70 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads.
+- Flat timing shows setup -72.5 ps on the fill data into `u_bank0`, 3.6 ps under the top's own figure (run `flat_eco2`).
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb2`, on the second round's database). Equivalence with the patched RTL, frozen (30 cells added or moved of 300), bench, gatesim, DRC and LVS pass. It carries revision A's misses (setup -71.5 ps, 47 endpoints; hold -33.2 ps; clock slew 79.7 ps; slew at 29 pins), and its read-back gate adds 81 ps to bit 1 of the read data, which sets its worst path (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
