@@ -54,7 +54,7 @@ REVB_ECO = $(REVB_WORK)/eco
 REVB_ECO_START ?= $(TOP_ECO2_RESULTS)/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # Detailed routing depends on the thread count, so it is pinned.
-REVB_CORES = 8
+REVB_CORES = 12
 # Routers that kept the untouched wires lost the access point of an
 # untouched SI pin (DRT-1231), so every net is routed again in detail.
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))

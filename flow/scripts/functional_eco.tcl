@@ -170,8 +170,12 @@ for { set word 0 } { $word < 4 } { incr word } {
   }
   lappend read_loads [$word_flop findITerm D]
 }
-set read_value [eco_cell eco_ctrl_read AO31x2_ASAP7_75t_L \
-  [list A1 $is_ctrl_low A2 $is_ctrl_high A3 $narrow B $read_bit] Y $response_flop]
+# The AND of the decoders and CTRL[1] stays off the read data's path, which
+# only gains an OR. As one AO31x2 the gate added 81 ps to that bit (run
+# signoff_top_revb2).
+set ctrl_value [eco_cell eco_ctrl_value AND3x1_ASAP7_75t_L \
+  [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $response_flop]
+set read_value [eco_cell eco_ctrl_read OR2x2_ASAP7_75t_L [list A $read_bit B $ctrl_value] Y $response_flop]
 foreach iterm $read_loads {
   eco_move_pin $iterm $read_value
 }

@@ -18,6 +18,7 @@ Most of those misses came from clock groups that routed 60 to 85 ps later than t
 The top's post-route ECO (`tfu_top-eco`) moves those groups, repairs slew, capacitance, setup and hold, and routes every net again (run `signoff_top_reva`: setup -287.7 ps).
 A second round (`tfu_top-eco2`) replaces that round's delay-cell wire buffers, times its repairs with every touched net estimated, strengthens the drivers of long routed nets and moves the port registers over the skew limit.
 On its database (run `signoff_top_reva2`) setup misses by 68.9 ps at 33 endpoints, hold by 30.1 ps at 5 port registers, clock slew at one pin and slew at 15 pins; port skew, capacitance, DRC, LVS, IR drop and the function checks pass.
+Revision B, the functional ECO, is laid out by script on that database (`make revb-eco`); its sign-off (run `signoff_top_revb2`) passes equivalence with the patched RTL, the frozen rules and the 300-cell goal, and misses timing as revision A does.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
