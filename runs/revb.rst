@@ -101,6 +101,20 @@ The worst setup path of revision B runs from ``u_regs.command_word[0]`` through 
      4    2.7845    0.0257    0.0812    1.4399 v eco_ctrl_read/Y (AO31x2_ASAP7_75t_L)
 
 The read-back gate adds 81 ps to bit 1 of the read data.
-An AND3 of the decoders and CTRL[1] off that path, with only an OR2 at the read bit, would shorten it; that change has been neither made nor timed.
+The next run moves the AND of the decoders and CTRL[1] off that path.
 Scan shift through every chain passes on this database (``make scan-flush-top`` with its netlist: 7,358 scan flops, chains of 7,243, 7,241, 7,245 and 248), and the four-state reset check passes on revision B's RTL (``make xprop-top XPROP_RTL_ROOT=build/revb``).
 Revision B has its own sign-off configuration with a ``[frozen]`` table and its own goal, where the architecture foresaw one configuration for both revisions under ``[vars] variant``.
+
+Read-back with an OR2 (runs revb_eco3, signoff_top_revb3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run revb_eco3 builds CTRL[1]'s read value in an AND3 of the two decoders and CTRL[1], and joins it to the read bit with an OR2x2 (25 new cells).
+It routed to 0 violations after 9 passes (44 min at 12 threads).
+``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb3) gives setup -68.9 ps (50 endpoints, 830 ps in all), hold -31.6 ps at the same five port registers, and slew at 26 pins.
+The OR2x2 still takes 77 ps at SS, so the read bit gained only 2.6 ps::
+
+     1   27.0761    0.0328    0.0338    1.3601 v place7353/Y (BUFx10_ASAP7_75t_L)
+     4    2.6232    0.0222    0.0769    1.4369 v eco_ctrl_read/Y (OR2x2_ASAP7_75t_L)
+
+The read bit comes from a NAND2 (``_34142_``), so the OR can be folded into it: NAND2(a, b) | c equals NAND3(a, b, ~c), with ~c from a NAND3 of the decoders and CTRL[1].
+That change has not been made.

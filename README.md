@@ -18,7 +18,7 @@ Most of those misses came from clock groups that routed 60 to 85 ps later than t
 The top's post-route ECO (`tfu_top-eco`) moves those groups, repairs slew, capacitance, setup and hold, and routes every net again (run `signoff_top_reva`: setup -287.7 ps).
 A second round (`tfu_top-eco2`) replaces that round's delay-cell wire buffers, times its repairs with every touched net estimated, strengthens the drivers of long routed nets and moves the port registers over the skew limit.
 On its database (run `signoff_top_reva2`) setup misses by 68.9 ps at 33 endpoints, hold by 30.1 ps at 5 port registers, clock slew at one pin and slew at 15 pins; port skew, capacitance, DRC, LVS, IR drop and the function checks pass.
-Revision B, the functional ECO, is laid out by script on that database (`make revb-eco`); its sign-off (run `signoff_top_revb2`) passes equivalence with the patched RTL, the frozen rules and the 300-cell goal, and misses timing as revision A does.
+Revision B, the functional ECO, is laid out by script on that database (`make revb-eco`); its sign-off (run `signoff_top_revb3`) passes equivalence with the patched RTL, the frozen rules and the 300-cell goal, and misses timing as revision A does.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -45,8 +45,8 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,327 of 35,966), final databases, taps, fill and decap left out | `vt_eco2` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (13.9 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva2`; `stacked_ir_eco2` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 22 gates (30 cells added or moved, against 300); equivalence with the patched RTL, frozen and the revision B bench pass; not signed off: setup -71.5 ps, hold -33.2 ps and the slew misses of revision A's database, plus 81 ps of its own on bit 1 of the read data | `signoff_top_revb2` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A OPEN, revision B FAIL (slack, clocks, electrical) | `signoff_bank3`; `signoff_top_reva2`; `signoff_top_revb2` |
+| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates (31 cells added or moved, against 300); equivalence with the patched RTL, frozen and the revision B bench pass; not signed off: setup -68.9 ps (50 endpoints), hold -31.6 ps, clock slew and 26 slew pins, revision A's misses plus its own read-back OR on bit 1 of the read data | `signoff_top_revb3`; `signoff_top_revb2` (`runs/revb.rst`) |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A OPEN, revision B FAIL (slack, clocks, electrical) | `signoff_bank3`; `signoff_top_reva2`; `signoff_top_revb3` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -70,7 +70,7 @@ Each level has had a whole `signoff run` (both modes, every corner).
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
 | tfu_top | SIGNOFF OPEN | after the second ECO round: timing: slack (setup -68.9 ps at SS, 33 endpoints; hold -30.1 ps at FF, 5 port registers from their input ports), clocks (clock slew 76.8 ps against 60 ps at `east_taken/CLK`, TT); electrical: slew at 15 pins. After the first round (`signoff_top_reva`): setup -287.7 ps, hold -4.5 ps, port skew 79.2 ps, slew at 105 pins and capacitance at 14. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva2` (second round's database, `--record`); `signoff_top_reva`; `signoff_top_base` |
-| tfu_top revision B | SIGNOFF FAIL | timing: slack (setup -71.5 ps at SS, 47 endpoints; hold -33.2 ps at FF, the same 5 port registers as revision A), clocks (clock slew 79.7 ps at `east_taken/CLK`, TT); electrical: slew at 29 pins. Equivalence, frozen, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb2` (`--record`); `signoff_top_revb1` on the first round's database |
+| tfu_top revision B | SIGNOFF FAIL | timing: slack (setup -68.9 ps at SS, 50 endpoints; hold -31.6 ps at FF, the same 5 port registers as revision A), clocks (clock slew 76.6 ps at `east_taken/CLK`, TT); electrical: slew at 26 pins. Equivalence, frozen, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb3` (`--record`); `signoff_top_revb2`; `signoff_top_revb1` on the first round's database |
 
 At the top, in run `signoff_top_reva2`, routing, DRC, LVS, grid, IR drop (1.99%, 13.9 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
 `runs/signoff.csv` now holds the top's row, and `signoff/pending` lists what still fails at the top.
@@ -96,12 +96,12 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 18 min at commit 898379d, 60 checks passed) |
+| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 22 min at commit 60a3889, 60 checks passed) |
 | `make -f flow/tfu_bank.mk tfu_bank-place` (or `-cts`, `-grt`, `-route`, `-final`, `-eco`) | The bank flow to that stage, in `build/tfu_bank`; `-eco` is the post-route ECO (FLOW_VARIANT `eco`) that sign-off reads. | 15 min (place) to 30 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-place` (or `-cts`, `-grt`, `-route`, `-final`) | The top flow; it needs the bank's abstract and views (`tfu_bank-abstract`, `tfu_bank-views`). | 15 min (place) to 100 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-eco` | The top's first post-route ECO round (FLOW_VARIANT `eco`): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS. | about 100 min at 12 threads |
 | `make -f flow/tfu_top.mk tfu_top-eco2` | The second round on the first's database (FLOW_VARIANT `eco2`, which sign-off reads): delay-cell wire buffers replaced, port registers moved, long nets' drivers strengthened, repairs timed with every touched net estimated, every net routed again. | about 90 min at 8 threads |
-| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`). | about 75 min at 8 threads |
+| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`). | about 55 min at 12 threads |
 | `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS and both ECO rounds, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 8 hours |
 | `make flat-timing FLAT_CORNER=slow FLAT_MODE=func` | Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF. | 2 min a run |
 | `make stacked-ir` | Stacked static IR drop from both levels' sign-off runs. | 2 min |
@@ -128,7 +128,7 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 - Most of what remains comes from the second round's own port register moves: the moved registers arrive about 50 ps later than the move predicted, and its hold repair, timing both corners in one session, did not see their input ports' hold at FF. A third round is planned in `runs/tfu_top.rst` and has not been run.
 - Each ECO round routes every net again (about 70 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads.
 - Flat timing shows setup -72.5 ps on the fill data into `u_bank0`, 3.6 ps under the top's own figure (run `flat_eco2`).
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb2`, on the second round's database). Equivalence with the patched RTL, frozen (30 cells added or moved of 300), bench, gatesim, DRC and LVS pass. It carries revision A's misses (setup -71.5 ps, 47 endpoints; hold -33.2 ps; clock slew 79.7 ps; slew at 29 pins), and its read-back gate adds 81 ps to bit 1 of the read data, which sets its worst path (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb3`, on the second round's database). Equivalence with the patched RTL, frozen (31 cells added or moved of 300), bench, gatesim, DRC and LVS pass. It carries revision A's misses (hold -31.6 ps; clock slew 76.6 ps; slew at 26 pins), and its read-back OR2 (77 ps) on bit 1 of the read data sets its worst setup path, -68.9 ps. Folding that OR into the read mux's last NAND2 has not been done (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
