@@ -118,3 +118,4 @@ The OR2x2 still takes 77 ps at SS, so the read bit gained only 2.6 ps::
 
 The read bit comes from a NAND2 (``_34142_``), so the OR can be folded into it: NAND2(a, b) | c equals NAND3(a, b, ~c), with ~c from a NAND3 of the decoders and CTRL[1].
 That change has not been made.
+Scan shift through every chain passes on this database too (run scan_revb3).

@@ -84,3 +84,4 @@ scan_revb2,tfu_top,6_final,2026-12-25,422aa9b,,,,,,,,"make scan-flush-top on rev
 revb_eco3,tfu_top,revb,2026-12-25,60a3889,,,,,0,,,"make revb-eco on eco2/6_final.odb with the read-back AND3 off the read path and an OR2x2 at the read bit: 25 new cells, 6 rate registers renamed, 165 fill cells cleared; every net routed again, 0 violations after 9 passes (44 min, 12 threads); finish, extraction and GDS"
 signoff_top_revb3,tfu_top,signoff,2026-12-25,60a3889,-68.9,-829.8,-31.6,,0,,5666,"whole run with --record on revb_eco3: SIGNOFF FAIL, 27 passed (equiv 6/6, frozen 11/11, eco_cells_added_or_moved 31 of 300, bench, gatesim, coverage, mutants, drc, lvs, ir, routing); failed: slack (setup -68.9 ps at u_resp_fifo.mem[3][1], the OR2x2 takes 77 ps; 50 endpoints; hold -31.6 ps at the 5 moved east port registers), clocks (clock slew 76.6 ps at east_taken/CLK), electrical (26 slew pins)"
 ci_60a3889,ci,test,2026-12-25,60a3889,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, about 22 min"
+scan_revb3,tfu_top,6_final,2026-12-25,60a3889,,,,,,,,"make scan-flush-top on revb/6_final.odb of revb_eco3: 4 chains (7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks"
