@@ -51,8 +51,11 @@ revb-synth: revb-sources
 # database then goes through the flow's finish (extraction, reports) and GDS
 # steps as the FLOW_VARIANT revb, which revision B's sign-off reads.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(TOP_ECO2_RESULTS)/6_final.odb
+REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
+# Revision B's own threshold-voltage stage (flow/tfu_top.mk) on its routed
+# database; sign-off reads this one.
+REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
 # Detailed routing depends on the thread count, so it is pinned.
 REVB_CORES = 12
 # Routers that kept the untouched wires lost the access point of an
@@ -61,8 +64,9 @@ REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAP
 
 .PHONY: revb-eco
 
-revb-eco: tfu_top-eco2
+revb-eco: tfu_top-vt-stage
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
+	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
 
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -70,7 +74,7 @@ REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1
 STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl
 STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
-$(call stamp,revb_eco): | $(TOP_ECO2_RESULTS)/6_final.gds
+$(call stamp,revb_eco): | $(REVB_ECO_START)
 
 $(REVB_RESULTS)/6_final.gds: $(call stamp,revb_eco)
 	mkdir -p $(REVB_ECO)/start $(REVB_RESULTS)

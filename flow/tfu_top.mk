@@ -146,6 +146,102 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(call stamp,top_eco2)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
 	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco2 do-finish do-gds
 
+# THIRD ECO ROUND
+# On the second round's routed database and its extraction
+# (flow/tfu_top/eco3_edits.tcl): east_taken's clock pin moves to the leaf of
+# the port registers beside it, a chain of delay cells follows the tex_stall
+# input buffer, the drivers of pins over the slew limit take stronger
+# cells, and nets across the banks get a new buffer and routes on M6 and
+# M7. No timing repair runs; every net is routed again in detail.
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco3
+TOP_ECO3_CLOCK_MOVES ?= east_taken?_SDFF_PN0_:clknet_leaf_65_core_clk_regs
+TOP_ECO3_DELAY_DRIVER ?= input448/Y
+TOP_ECO3_DELAY_CELLS ?= HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+TOP_ECO3_CROSSING_UM ?= 100
+# Nets across the banks get a new buffer and upper-layer routes
+TOP_ECO3_CROSSING_BUFFER ?= BUFx16f_ASAP7_75t_SL
+TOP_ECO3_CROSSING_LAYERS ?= M6-M7
+TOP_ECO3_OUT ?= $(TOP_ECO3_RESULTS)
+
+tfu_top-eco3: tfu_top-eco2
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO3_RESULTS)/6_final.gds
+
+tfu_top-eco3-dry:
+	mkdir -p $(TOP_ECO3_OUT)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO3_OUT)) $(TOP_ECO3_ARGS) ECO3_DRY_RUN=1
+
+TOP_ECO3_ARGS = ECO_ODB=$(TOP_ECO2_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO3_OUT) \
+	  ECO_SPEF_SLOW=$(TOP_ECO2_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_ECO2_RESULTS)/6_final.spef \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco3_edits.tcl \
+	  ECO3_CLOCK_MOVES="$(TOP_ECO3_CLOCK_MOVES)" ECO3_DELAY_DRIVER=$(TOP_ECO3_DELAY_DRIVER) \
+	  ECO3_DELAY_CELLS="$(TOP_ECO3_DELAY_CELLS)" ECO3_CROSSING_UM=$(TOP_ECO3_CROSSING_UM) \
+	  ECO3_CROSSING_BUFFER=$(TOP_ECO3_CROSSING_BUFFER) ECO3_CROSSING_LAYERS=$(TOP_ECO3_CROSSING_LAYERS)
+
+$(TOP_ECO3_RESULTS)/6_final.gds: TOP_CORES = 12
+STAMP_INPUTS_top_eco3 = $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef \
+	flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl flow/tfu_top/eco3_edits.tcl
+STAMP_SETTINGS_top_eco3 = $(TOP_ECO3_ARGS)
+$(call stamp,top_eco3): | $(TOP_ECO2_RESULTS)/6_final.gds
+
+$(TOP_ECO3_RESULTS)/6_final.gds: $(call stamp,top_eco3)
+	mkdir -p $(TOP_ECO3_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco3 $(TOP_ECO3_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO3_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco3 do-finish do-gds
+
+# THRESHOLD-VOLTAGE STAGE
+# On a routed database and its extraction (flow/scripts/vt_swap.tcl): cells
+# on paths that miss setup at SS take their faster twins of the same
+# footprint, which keeps every route. A session at FF then lists each
+# swapped cell on a path within TOP_VT_HOLD_MARGIN_PS of missing hold, and
+# the setup session runs again without them, until that list stays the
+# same. The swaps are made on the routed database, which the stock finish
+# and GDS steps then take as the FLOW_VARIANT TOP_VT_VARIANT. Revision A's
+# stage runs on the third round (eco3 -> vt), revision B's on its ECO
+# (revb -> revb_vt, eco/eco.mk).
+TOP_VT_START ?= eco3
+TOP_VT_VARIANT ?= vt
+TOP_VT_FROM = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_VT_START)
+TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_VT_VARIANT)
+TOP_VT_MARGIN_PS ?= 5
+TOP_VT_HOLD_MARGIN_PS ?= 5
+TOP_VT_MAX ?= 400
+TOP_VT_PASSES ?= 4
+TOP_VT_ARGS = VT_SWAP_ODB=$(TOP_VT_FROM)/6_final.odb VT_SWAP_SPEF=$(TOP_VT_FROM)/6_final.spef \
+	  VT_SWAP_SDC=$(CURDIR)/constraints/tfu_top_func.sdc VT_SWAP_MARGIN_PS=$(TOP_VT_MARGIN_PS) \
+	  VT_SWAP_HOLD_MARGIN_PS=$(TOP_VT_HOLD_MARGIN_PS) VT_SWAP_MAX=$(TOP_VT_MAX)
+TOP_VT_RUN = $(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl $(TOP_VT_ARGS)
+
+tfu_top-vt-stage: tfu_top-eco3
+	$(MAKE) -f flow/tfu_top.mk $(TOP_VT_RESULTS)/6_final.gds
+
+STAMP_INPUTS_$(TOP_VT_VARIANT)_stage = $(TOP_VT_FROM)/6_final.odb $(TOP_VT_FROM)/6_final.spef \
+	$(TOP_VT_FROM)/5_route.odb flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc
+STAMP_SETTINGS_$(TOP_VT_VARIANT)_stage = $(TOP_VT_ARGS) $(TOP_VT_PASSES)
+$(call stamp,$(TOP_VT_VARIANT)_stage): | $(TOP_VT_FROM)/6_final.gds
+
+$(TOP_VT_RESULTS)/6_final.gds: TOP_CORES = 2
+$(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
+	mkdir -p $(TOP_VT_RESULTS)
+	: > $(TOP_VT_RESULTS)/vt_keep.txt
+	settled=0; \
+	for pass in $$(seq 1 $(TOP_VT_PASSES)); do \
+	  $(TOP_VT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(TOP_VT_VARIANT)_setup_$$pass VT_SWAP_MODE=setup \
+	    VT_SWAP_KEEP=$(TOP_VT_RESULTS)/vt_keep.txt VT_SWAP_LIST=$(TOP_VT_RESULTS)/vt_swaps.txt || exit 1; \
+	  $(TOP_VT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(TOP_VT_VARIANT)_hold_$$pass VT_SWAP_MODE=hold \
+	    VT_SWAP_APPLY=$(TOP_VT_RESULTS)/vt_swaps.txt VT_SWAP_KEEP=$(TOP_VT_RESULTS)/vt_keep.txt \
+	    VT_SWAP_KEEP_OUT=$(TOP_VT_RESULTS)/vt_keep_next.txt || exit 1; \
+	  if cmp -s $(TOP_VT_RESULTS)/vt_keep_next.txt $(TOP_VT_RESULTS)/vt_keep.txt; then settled=1; break; fi; \
+	  mv $(TOP_VT_RESULTS)/vt_keep_next.txt $(TOP_VT_RESULTS)/vt_keep.txt; \
+	done; \
+	if [ $$settled -ne 1 ]; then echo "VT stage: the cells kept for hold still changed after $(TOP_VT_PASSES) passes"; exit 1; fi
+	$(TOP_VT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(TOP_VT_VARIANT)_apply VT_SWAP_MODE=apply \
+	  VT_SWAP_ODB=$(TOP_VT_FROM)/5_route.odb VT_SWAP_APPLY=$(TOP_VT_RESULTS)/vt_swaps.txt VT_SWAP_OUT=$(TOP_VT_RESULTS)/5_route.odb
+	cp $(TOP_VT_FROM)/5_route.sdc $(TOP_VT_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=$(TOP_VT_VARIANT) do-finish do-gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_$(TOP_VT_VARIANT) \
+	  VT_ODB=$(TOP_VT_RESULTS)/6_final.odb SLVT_MAX_PCT=32
+
 # REPORTS
 TOP_STAGE ?= 3_place
 TOP_CORNER ?= slow

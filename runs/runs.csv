@@ -85,3 +85,8 @@ revb_eco3,tfu_top,revb,2026-12-25,60a3889,,,,,0,,,"make revb-eco on eco2/6_final
 signoff_top_revb3,tfu_top,signoff,2026-12-25,60a3889,-68.9,-829.8,-31.6,,0,,5666,"whole run with --record on revb_eco3: SIGNOFF FAIL, 27 passed (equiv 6/6, frozen 11/11, eco_cells_added_or_moved 31 of 300, bench, gatesim, coverage, mutants, drc, lvs, ir, routing); failed: slack (setup -68.9 ps at u_resp_fifo.mem[3][1], the OR2x2 takes 77 ps; 50 endpoints; hold -31.6 ps at the 5 moved east port registers), clocks (clock slew 76.6 ps at east_taken/CLK), electrical (26 slew pins)"
 ci_60a3889,ci,test,2026-12-25,60a3889,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, about 22 min"
 scan_revb3,tfu_top,6_final,2026-12-25,60a3889,,,,,,,,"make scan-flush-top on revb/6_final.odb of revb_eco3: 4 chains (7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks"
+vt_try,tfu_top,6_final,2026-12-26,92778a9,-68.9,-367.2,-30.1,,,,,"flow/scripts/vt_swap.tcl sessions on eco2/6_final.odb with its extraction, one corner each: SS setup swaps 34 cells, -68.9 -> +3.7 ps at a 3 ps margin; FF hold -30.1 ps at the 5 tex_stall endpoints as sign-off, +11.8 ps at east_taken with the SDC read before the extraction (reference register 337 ps against sign-off's 295 ps)"
+top_vt_eco2,tfu_top,vt,2026-12-26,92778a9,6.1,0.0,-30.1,,,35966,,"make -f flow/tfu_top.mk vt/6_final.gds TOP_VT_START=eco2: 34 threshold-voltage swaps (13 of them HB4xp67 on setup paths), none kept back for hold at FF; finish and GDS; SLVT 17.6%; 4.6 min"
+signoff_top_vt0,tfu_top,signoff,2026-12-26,92778a9,6.1,,-30.1,,0,,5663,"signoff run -D stage=vt on top_vt_eco2, not recorded: SIGNOFF FAIL, 26 passed (drc, lvs, equiv, gatesim, ir); open: slack (hold -30.1 ps FF at the 5 tex_stall endpoints, TT -15.8 ps), clocks (76.8 ps at east_taken/CLK), electrical (15 slew pins); record fails as the run was not recorded; setup +6.05 ps SS"
+top_eco3_trial1,tfu_top,eco3,2026-12-26,92778a9,,,,,,,,"third round with the clock move, the tex_stall delay chain and stronger drivers only; stopped in the first detailed-route pass to add the nets across the banks"
+top_eco3_trial2,tfu_top,eco3,2026-12-26,92778a9,,,,,,,,"third round with new buffers on 8 nets across the banks and signal layers M6-M7 for new nets: the range stayed in force for the detailed route, DRT-0255 181 times, 38 GB, killed by the kernel's out-of-memory handler; the range is now set back after the incremental global route"

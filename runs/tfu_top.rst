@@ -706,3 +706,34 @@ Each round routes every net again, and the routes of untouched nets change with 
 ``make flat-timing`` on this run and signoff_bank3 (run flat_eco2): func SS setup -72.5 ps, 3.6 ps under the top's own figure, on the fill data from the top into ``u_bank0`` (28 endpoints) and ``u_bank1`` (2); hold +24.0 ps at SS and -4.2 ps at FF, at one port endpoint; shift SS setup +646.8 ps.
 The flat FF hold differs from the top's own because there the port budgets count from the mean arrival of every register, the banks' included.
 ``make stacked-ir`` (run stacked_ir_eco2): worst 2.467% at ``u_bank0`` VDD, all 8 rails under 3%.
+
+The reference of the port budgets
+---------------------------------
+
+The port budgets count from the register whose clock arrival lies nearest the mean (``at_mean_arrival`` in the SDC).
+That register is chosen when the SDC is read.
+``flow/scripts/eco.tcl`` reads the SDC before the extraction, so it chose ``cfg_desc_data[179]``, whose clock arrives at 337 ps at FF once the wires are read.
+Sign-off reads the extraction first and chose ``u_regs.counter[3][16]``, at 295 ps.
+Every ECO round therefore judged the input ports' hold about 42 ps better than sign-off did.
+A session at FF alone on the second round's database, with the extraction read first, gives sign-off's -30.1 ps at ``east_taken`` and the same five endpoints (run vt_try).
+With the SDC read first it gives +11.8 ps there.
+The two ECO rounds' own hold repair could not see these misses.
+``flow/scripts/vt_swap.tcl`` reads the extraction first.
+``flow/scripts/eco.tcl`` is left as it is, since its content is an input of both rounds' results; the third round runs no timing repair, so its own timing is not used.
+
+Threshold-voltage stage
+-----------------------
+
+A cell and its SLVT, LVT and RVT twins share one footprint and one pin layout, so a swap keeps every route and the extraction.
+``flow/scripts/vt_swap.tcl`` swaps, in a session at SS alone, the cell of the largest stage delay on the worst path to its next faster twin until the worst setup slack reaches the margin, and undoes a swap that does not improve its path.
+A session at FF alone then lists every swapped cell on a path within 5 ps of missing hold; the setup session runs again without them until that list stays the same.
+The swaps are then made on the routed database, and the stock finish and GDS steps run on it (``make -f flow/tfu_top.mk tfu_top-vt-stage``, FLOW_VARIANT ``vt``).
+
+On the second round's database (run top_vt_eco2, 4.6 min):
+
+* 34 swaps, all R to L or L to SL, 13 of them hold delay cells (HB4xp67) on setup paths; SS setup -68.9 -> +6.1 ps in the stage's own session, TNS -367.2 -> 0 ps.
+* The FF session found no swapped cell on a path within 5 ps of missing hold; FF hold stayed at -30.1 ps (the five tex_stall endpoints).
+* SLVT share 17.6% (6,329 of 35,966 cells).
+
+``signoff run signoff/tfu_top.toml -D variant=reva -D stage=vt`` on it (run signoff_top_vt0, not recorded): setup +6.05 ps at SS, as the stage predicted; DRC, LVS, equivalence, gatesim and IR pass; hold -30.1 ps (FF), clock slew at ``east_taken/CLK`` and the 15 slew pins stay, since the stage changes no wire.
+Its ``record`` check fails only because the run was not recorded and the recorded setup slack is the second round's.

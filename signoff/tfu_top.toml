@@ -4,11 +4,14 @@ name = "tfu_top-$variant"
 
 [vars]
 variant = "reva"
+# The flow variant of the final database: the threshold-voltage stage after
+# the third post-route ECO round
+stage = "vt"
 
 [files]
 synth = "build/tfu_top_$variant/results/asap7/tfu_top/base/1_2_yosys.v"
-odb = "build/tfu_top_$variant/results/asap7/tfu_top/eco2/6_final.odb"
-gds = "build/tfu_top_$variant/results/asap7/tfu_top/eco2/6_final.gds"
+odb = "build/tfu_top_$variant/results/asap7/tfu_top/$stage/6_final.odb"
+gds = "build/tfu_top_$variant/results/asap7/tfu_top/$stage/6_final.gds"
 
 [[mode]]
 name = "func"

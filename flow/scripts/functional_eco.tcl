@@ -158,27 +158,49 @@ eco_cell eco_narrow_load AO33x2_ASAP7_75t_L \
 
 # READ-BACK
 # Bit 1 of the read data is CTRL[1] when the word address is 0. Every other
-# register reads 0 there in revision A's mux, so an OR adds it.
+# register reads 0 there in revision A's mux, so the bit gains an OR with
+# CTRL[1] and the decoders. The mux's last gate is a NAND2, and
+# NAND2(a, b) | c = NAND3(a, b, ~c), so that gate becomes a NAND3 whose third
+# input is NAND3(decoders, CTRL[1]), and the read data's path gains no gate.
+# As an AO31x2 at the read bit the OR added 81 ps (run signoff_top_revb2),
+# and as an OR2x2 77 ps (run signoff_top_revb3).
 # The four response words must take bit 1 from one net.
 set response_flop [eco_inst {u_resp_fifo.mem\[0\]\[1\]$_DFF_P_}]
 set read_bit [eco_pin_net $response_flop D]
-set read_loads {}
-for { set word 0 } { $word < 4 } { incr word } {
+for { set word 1 } { $word < 4 } { incr word } {
   set word_flop [eco_inst "u_resp_fifo.mem\\\[$word\\\]\\\[1\\\]\$_DFF_P_"]
   if { [eco_pin_net $word_flop D] ne $read_bit } {
     utl::error FLW 967 "ECO: response word $word takes bit 1 from another net"
   }
-  lappend read_loads [$word_flop findITerm D]
 }
-# The AND of the decoders and CTRL[1] stays off the read data's path, which
-# only gains an OR. As one AO31x2 the gate added 81 ps to that bit (run
-# signoff_top_revb2).
-set ctrl_value [eco_cell eco_ctrl_value AND3x1_ASAP7_75t_L \
-  [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $response_flop]
-set read_value [eco_cell eco_ctrl_read OR2x2_ASAP7_75t_L [list A $read_bit B $ctrl_value] Y $response_flop]
-foreach iterm $read_loads {
-  eco_move_pin $iterm $read_value
+
+# The mux's last gate: the first driver behind the read bit that is not a
+# buffer.
+set mux_net $read_bit
+for { set level 0 } { $level < 8 } { incr level } {
+  set mux_gate [[$mux_net getFirstOutput] getInst]
+  if { ![string match BUF* [[$mux_gate getMaster] getName]] } {
+    break
+  }
+  set mux_net [eco_pin_net $mux_gate A]
 }
+set mux_master [[$mux_gate getMaster] getName]
+if { ![regexp {^NAND2x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
+  utl::error FLW 969 "ECO: the read bit's last gate [$mux_gate getName] is $mux_master, not a NAND2"
+}
+set mux_a [eco_pin_net $mux_gate A]
+set mux_b [eco_pin_net $mux_gate B]
+set ctrl_value_n [eco_cell eco_ctrl_value_n NAND3x1_ASAP7_75t_L \
+  [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $mux_gate]
+set mux_name [$mux_gate getName]
+foreach iterm [$mux_gate getITerms] {
+  if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+    $iterm disconnect
+  }
+}
+eco_cell eco_ctrl_read NAND3x1_ASAP7_75t_$mux_vt [list A $mux_a B $mux_b C $ctrl_value_n] Y $mux_gate $mux_net
+odb::dbInst_destroy $mux_gate
+puts "ECO: read mux gate $mux_name ($mux_master) became eco_ctrl_read (NAND3x1) with CTRL\[1\] on C"
 
 # COALESCER
 # The copy of CTRL[1] at the coalescer, on the clock leaf of the copy of
@@ -308,6 +330,12 @@ check_placement -verbose
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts [format "ECO: placed %s at %.3f %.3f" [$inst getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+
+# A dry run stops before routing, with the edits placed.
+if { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) ne "" } {
+  puts "ECO: dry run, [llength $new_insts] new cells, [llength [lsort -unique $touched_nets]] nets to route again"
+  exit
 }
 
 # ROUTING
