@@ -105,7 +105,7 @@ TOP_ECO_ARGS = ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
 # wire buffers become buffers, slew, capacitance, setup and hold are
 # repaired with every touched net estimated, and the port registers furthest
 # from the port registers' mean clock arrival move to a nearby clock net
-# nearer it. Sign-off reads this round's database (FLOW_VARIANT eco2).
+# nearer it (FLOW_VARIANT eco2).
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco2
 # The port registers over the 46.85 ps port skew limit in run
 # signoff_top_reva, and the mean clock arrival of all port registers at SS
@@ -194,8 +194,9 @@ $(TOP_ECO3_RESULTS)/6_final.gds: $(call stamp,top_eco3)
 # on paths that miss setup at SS take their faster twins of the same
 # footprint, which keeps every route. A session at FF then lists each
 # swapped cell on a path within TOP_VT_HOLD_MARGIN_PS of missing hold, and
-# the setup session runs again without them, until that list stays the
-# same. The swaps are made on the routed database, which the stock finish
+# gives cells on paths under TOP_VT_HOLD_FIX_PS of hold slack their slower
+# twins; the setup session runs again without those cells, until the list
+# of kept cells stays the same. The swaps are made on the routed database, which the stock finish
 # and GDS steps then take as the FLOW_VARIANT TOP_VT_VARIANT. Revision A's
 # stage runs on the third round (eco3 -> vt), revision B's on its ECO
 # (revb -> revb_vt, eco/eco.mk).
@@ -205,11 +206,13 @@ TOP_VT_FROM = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_VT_START)
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_VT_VARIANT)
 TOP_VT_MARGIN_PS ?= 5
 TOP_VT_HOLD_MARGIN_PS ?= 5
+# Endpoints under this hold slack at FF get slower twins on their paths
+TOP_VT_HOLD_FIX_PS ?= 2
 TOP_VT_MAX ?= 400
 TOP_VT_PASSES ?= 4
 TOP_VT_ARGS = VT_SWAP_ODB=$(TOP_VT_FROM)/6_final.odb VT_SWAP_SPEF=$(TOP_VT_FROM)/6_final.spef \
 	  VT_SWAP_SDC=$(CURDIR)/constraints/tfu_top_func.sdc VT_SWAP_MARGIN_PS=$(TOP_VT_MARGIN_PS) \
-	  VT_SWAP_HOLD_MARGIN_PS=$(TOP_VT_HOLD_MARGIN_PS) VT_SWAP_MAX=$(TOP_VT_MAX)
+	  VT_SWAP_HOLD_MARGIN_PS=$(TOP_VT_HOLD_MARGIN_PS) VT_SWAP_MAX=$(TOP_VT_MAX) VT_SWAP_HOLD_FIX_PS=$(TOP_VT_HOLD_FIX_PS)
 TOP_VT_RUN = $(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl $(TOP_VT_ARGS)
 
 tfu_top-vt-stage: tfu_top-eco3
@@ -224,13 +227,17 @@ $(TOP_VT_RESULTS)/6_final.gds: TOP_CORES = 2
 $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 	mkdir -p $(TOP_VT_RESULTS)
 	: > $(TOP_VT_RESULTS)/vt_keep.txt
+	: > $(TOP_VT_RESULTS)/vt_hold.txt
 	settled=0; \
 	for pass in $$(seq 1 $(TOP_VT_PASSES)); do \
 	  $(TOP_VT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(TOP_VT_VARIANT)_setup_$$pass VT_SWAP_MODE=setup \
-	    VT_SWAP_KEEP=$(TOP_VT_RESULTS)/vt_keep.txt VT_SWAP_LIST=$(TOP_VT_RESULTS)/vt_swaps.txt || exit 1; \
+	    VT_SWAP_APPLY=$(TOP_VT_RESULTS)/vt_hold.txt VT_SWAP_KEEP=$(TOP_VT_RESULTS)/vt_keep.txt \
+	    VT_SWAP_LIST=$(TOP_VT_RESULTS)/vt_swaps.txt || exit 1; \
 	  $(TOP_VT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(TOP_VT_VARIANT)_hold_$$pass VT_SWAP_MODE=hold \
 	    VT_SWAP_APPLY=$(TOP_VT_RESULTS)/vt_swaps.txt VT_SWAP_KEEP=$(TOP_VT_RESULTS)/vt_keep.txt \
-	    VT_SWAP_KEEP_OUT=$(TOP_VT_RESULTS)/vt_keep_next.txt || exit 1; \
+	    VT_SWAP_HOLD_IN=$(TOP_VT_RESULTS)/vt_hold.txt \
+	    VT_SWAP_HOLD_OUT=$(TOP_VT_RESULTS)/vt_hold_next.txt VT_SWAP_KEEP_OUT=$(TOP_VT_RESULTS)/vt_keep_next.txt || exit 1; \
+	  mv $(TOP_VT_RESULTS)/vt_hold_next.txt $(TOP_VT_RESULTS)/vt_hold.txt; \
 	  if cmp -s $(TOP_VT_RESULTS)/vt_keep_next.txt $(TOP_VT_RESULTS)/vt_keep.txt; then settled=1; break; fi; \
 	  mv $(TOP_VT_RESULTS)/vt_keep_next.txt $(TOP_VT_RESULTS)/vt_keep.txt; \
 	done; \

@@ -14,6 +14,8 @@
 #   by less than VT_SWAP_HOLD_MARGIN_PS is written to VT_SWAP_KEEP_OUT, for
 #   the next setup session to leave alone.
 #
+#   With VT_SWAP_HOLD_FIX_PS set, cells on paths that miss hold take their
+#   slower twins (VT_SWAP_HOLD_OUT) and are kept from later setup sessions.
 # VT_SWAP_APPLY: swaps to make first, one "instance master" a line.
 # VT_SWAP_KEEP: instances never to swap, one a line.
 # VT_SWAP_LIST: every swap the session holds at its end is written here.
@@ -86,6 +88,23 @@ proc faster_twin {master} {
     return ""
   }
   set twin ${base}_ASAP7_75t_[lindex $::vt_order [expr { $index + 1 }]]
+  if { [get_lib_cells -quiet $twin] eq "" } {
+    return ""
+  }
+  return $twin
+}
+
+proc slower_twin {master} {
+  set split [vt_of $master]
+  if { $split eq {} } {
+    return ""
+  }
+  lassign $split base vt
+  set index [lsearch -exact $::vt_order $vt]
+  if { $index <= 0 } {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[lindex $::vt_order [expr { $index - 1 }]]
   if { [get_lib_cells -quiet $twin] eq "" } {
     return ""
   }
@@ -233,8 +252,87 @@ if { $::env(VT_SWAP_MODE) eq "setup" } {
   }
   set risky [lsort -unique $risky]
   puts "VT swap: [llength $risky] swapped cells on paths under $margin ps of hold slack"
+
+  # Hold misses: the cell of the largest stage delay on the worst hold path
+  # takes its next slower twin, until every endpoint meets hold by
+  # VT_SWAP_HOLD_FIX_PS or its path has no cell left. Registers keep their
+  # flavour. These swaps are written to VT_SWAP_HOLD_OUT, with those of
+  # VT_SWAP_HOLD_IN, and their cells are kept from the next setup session.
+  set held [read_lines [env_or_empty VT_SWAP_HOLD_IN]]
+  set fixed {}
+  if { [env_or_empty VT_SWAP_HOLD_FIX_PS] ne "" } {
+    set target $::env(VT_SWAP_HOLD_FIX_PS)
+    set tried [dict create]
+    set stuck {}
+    for { set count 0 } { $count < $::env(VT_SWAP_MAX) } { } {
+      set path_end ""
+      foreach candidate [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+        if { [lsearch -exact $stuck [get_full_name [get_property $candidate endpoint]]] < 0 } {
+          set path_end $candidate
+          break
+        }
+      }
+      if { $path_end eq "" } {
+        break
+      }
+      set slack [get_property $path_end slack]
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      set best ""
+      set best_delay -1
+      foreach stage [path_stages $path_end] {
+        lassign $stage inst_name delay
+        if { [dict exists $tried $inst_name] } {
+          continue
+        }
+        set cell [get_cells $inst_name]
+        if { [regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $cell ref_name]] } {
+          continue
+        }
+        if { [slower_twin [get_property $cell ref_name]] eq "" } {
+          continue
+        }
+        if { $delay > $best_delay } {
+          set best $inst_name
+          set best_delay $delay
+        }
+      }
+      if { $best eq "" } {
+        puts [format "VT swap: no cell left to slow on the hold path to %s (%.1f ps)" $endpoint $slack]
+        lappend stuck $endpoint
+        continue
+      }
+      set master [get_property [get_cells $best] ref_name]
+      swap_to $best [slower_twin $master]
+      set path_after [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+      set after [get_property $path_after slack]
+      if { $after <= $slack } {
+        undo_swap $best $master
+        dict set tried $best 1
+        continue
+      }
+      incr count
+      lappend fixed $best
+      puts [format "VT swap: hold %s %s -> %s, %s %.1f -> %.1f ps" $best $master [slower_twin $master] $endpoint $slack $after]
+    }
+    puts "VT swap: [llength [lsort -unique $fixed]] cells slowed for hold"
+  }
+  set f [open $::env(VT_SWAP_HOLD_OUT) w]
+  set written {}
+  foreach line $held {
+    set name [lindex $line 0]
+    if { [lsearch -exact $fixed $name] < 0 } {
+      puts $f $line
+      lappend written $name
+    }
+  }
+  foreach name [lsort -unique $fixed] {
+    puts $f "$name [lindex [dict get $swaps $name] 1]"
+    lappend written $name
+  }
+  close $f
+
   set f [open $::env(VT_SWAP_KEEP_OUT) w]
-  foreach name [lsort -unique [concat $keep $risky]] {
+  foreach name [lsort -unique [concat $keep $risky $written]] {
     puts $f $name
   }
   close $f
