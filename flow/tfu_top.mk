@@ -249,6 +249,49 @@ $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_$(TOP_VT_VARIANT) \
 	  VT_ODB=$(TOP_VT_RESULTS)/6_final.odb SLVT_MAX_PCT=32
 
+# FOURTH ECO ROUND
+# On the threshold-voltage stage's database after the third round
+# (flow/tfu_top/eco4_edits.tcl): the nets of the pins still over the slew
+# limit, all across the banks, get a rule of triple spacing and their
+# drivers a faster twin of the same footprint; every net is routed again in detail. The
+# threshold-voltage stage then runs again on it (eco4 -> vt4), and sign-off
+# reads that database.
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco4
+TOP_ECO4_FROM = $(TOP_WORK)/results/asap7/tfu_top/vt
+# Three times the least spacing of each layer, in um
+TOP_ECO4_NDR_SPACING ?= M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096
+# Sign-off's pins over the slew limit in run signoff_top_reva3
+TOP_ECO4_NDR_PINS ?= place8840/A u_front.stall_seen?_SDFF_PN0_/D clkbuf_leaf_1_core_clk/A _41615_/A \
+	_41578_/A place9850/A _40292_/A _40281_/B
+TOP_ECO4_OUT ?= $(TOP_ECO4_RESULTS)
+
+tfu_top-eco4: tfu_top-vt-stage
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO4_RESULTS)/6_final.gds
+
+tfu_top-vt4-stage: tfu_top-eco4
+	$(MAKE) -f flow/tfu_top.mk $(TOP_WORK)/results/asap7/tfu_top/vt4/6_final.gds TOP_VT_START=eco4 TOP_VT_VARIANT=vt4
+
+tfu_top-eco4-dry:
+	mkdir -p $(TOP_ECO4_OUT)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO4_OUT)) $(TOP_ECO4_ARGS) ECO4_DRY_RUN=1
+
+TOP_ECO4_ARGS = ECO_ODB=$(TOP_ECO4_FROM)/6_final.odb ECO_OUT=$(TOP_ECO4_OUT) \
+	  ECO_SPEF_SLOW=$(TOP_ECO4_FROM)/6_final.spef ECO_SPEF_FAST=$(TOP_ECO4_FROM)/6_final.spef \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco4_edits.tcl ECO4_NDR_SPACING="$(TOP_ECO4_NDR_SPACING)" \
+	  ECO4_NDR_PINS="$(TOP_ECO4_NDR_PINS)"
+
+$(TOP_ECO4_RESULTS)/6_final.gds: TOP_CORES = 12
+STAMP_INPUTS_top_eco4 = $(TOP_ECO4_FROM)/6_final.odb $(TOP_ECO4_FROM)/6_final.spef \
+	flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl flow/tfu_top/eco4_edits.tcl
+STAMP_SETTINGS_top_eco4 = $(TOP_ECO4_ARGS)
+$(call stamp,top_eco4): | $(TOP_ECO4_FROM)/6_final.gds
+
+$(TOP_ECO4_RESULTS)/6_final.gds: $(call stamp,top_eco4)
+	mkdir -p $(TOP_ECO4_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco4 $(TOP_ECO4_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO4_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco4 do-finish do-gds
+
 # REPORTS
 TOP_STAGE ?= 3_place
 TOP_CORNER ?= slow

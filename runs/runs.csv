@@ -90,3 +90,8 @@ top_vt_eco2,tfu_top,vt,2026-12-26,92778a9,6.1,0.0,-30.1,,,35966,,"make -f flow/t
 signoff_top_vt0,tfu_top,signoff,2026-12-26,92778a9,6.1,,-30.1,,0,,5663,"signoff run -D stage=vt on top_vt_eco2, not recorded: SIGNOFF FAIL, 26 passed (drc, lvs, equiv, gatesim, ir); open: slack (hold -30.1 ps FF at the 5 tex_stall endpoints, TT -15.8 ps), clocks (76.8 ps at east_taken/CLK), electrical (15 slew pins); record fails as the run was not recorded; setup +6.05 ps SS"
 top_eco3_trial1,tfu_top,eco3,2026-12-26,92778a9,,,,,,,,"third round with the clock move, the tex_stall delay chain and stronger drivers only; stopped in the first detailed-route pass to add the nets across the banks"
 top_eco3_trial2,tfu_top,eco3,2026-12-26,92778a9,,,,,,,,"third round with new buffers on 8 nets across the banks and signal layers M6-M7 for new nets: the range stayed in force for the detailed route, DRT-0255 181 times, 38 GB, killed by the kernel's out-of-memory handler; the range is now set back after the incremental global route"
+top_eco3,tfu_top,eco3,2026-12-26,70c233e,-22.0,-220.8,0.2,,0,,,"make -f flow/tfu_top.mk tfu_top-eco3 on eco2/6_final.odb: east_taken to clknet_leaf_65_core_clk_regs, HB4xp67 and HB1xp67 after the tex_stall buffer, 8 nets across the banks with a new BUFx16f and routes on M6-M7; 10 cells added, no timing repair; every net routed again, 0 violations after 8 passes (64.5 min, 12 threads); finish and GDS; slacks from the threshold-voltage stage's first sessions (SS setup, FF hold)"
+top_vt,tfu_top,vt,2026-12-26,70c233e,5.3,0.0,2.1,,,35976,,"make -f flow/tfu_top.mk tfu_top-vt-stage on eco3: 25 swaps to faster twins, 3 hold buffers to slower twins; settled in the second pass; SLVT 17.6% (6,334 of 35,976); 5.9 min"
+signoff_top_reva3,tfu_top,signoff,2026-12-26,70c233e,5.3,0.0,2.1,,0,,5666,"whole run with --record on top_vt: SIGNOFF FAIL, 26 passed (drc, lvs, equiv, gatesim, ir 1.99%, power 126.9 mW); open: electrical (slew over 0.32 ns at 8 pins, worst place8840/A 0.346 ns, nets across the banks); slack and clocks fail only on their stale pending rows; port skew 33.4 ps; 26.5 min"
+scan_vt,tfu_top,vt,2026-12-26,70c233e,,,,,,,,"make scan-flush-top on vt/6_final.odb: 5 chains (7241, 7241, 7241, 7245, 248 flops), 7356 scan flops, 0 failed checks"
+revb_eco4_stopped,tfu_top,revb,2026-12-26,70c233e,,,,,,,,"make revb/6_final.gds on vt/6_final.odb with the read-back OR folded into a NAND3: stopped by hand in the second detailed-route pass, to give the cores to the fourth round of revision A, on which revision B is then laid out"

@@ -737,3 +737,68 @@ On the second round's database (run top_vt_eco2, 4.6 min):
 
 ``signoff run signoff/tfu_top.toml -D variant=reva -D stage=vt`` on it (run signoff_top_vt0, not recorded): setup +6.05 ps at SS, as the stage predicted; DRC, LVS, equivalence, gatesim and IR pass; hold -30.1 ps (FF), clock slew at ``east_taken/CLK`` and the 15 slew pins stay, since the stage changes no wire.
 Its ``record`` check fails only because the run was not recorded and the recorded setup slack is the second round's.
+
+Third ECO round (runs top_eco3_trial1, top_eco3_trial2, top_eco3)
+-----------------------------------------------------------------
+
+``make -f flow/tfu_top.mk tfu_top-eco3`` (``flow/tfu_top/eco3_edits.tcl``, FLOW_VARIANT ``eco3``) starts from the second round's routed database and its extraction, and runs no timing repair.
+Its edits, each chosen in sessions of one corner on that database:
+
+* ``east_taken`` moves off ``clknet_leaf_60_core_clk_regs``, whose buffer stands 80 um away, onto ``clknet_leaf_65_core_clk_regs`` of ``tex_valid`` and ``east_stall_q``, 2 um from it. That leaf arrives 27 ps after the port registers' mean at SS, inside the port skew limit of 46.85 ps.
+* HB4xp67 and HB1xp67 (RVT) follow the buffer of the input ``tex_stall`` and drive its five loads. At FF alone they gave ``east_taken`` +49.6 ps; the five endpoints' setup slack from that port is 157 ps or more at SS.
+* Every pin over the slew limit lay on a net 180 to 210 um long across the banks (``net14644`` ran 172 um on M2, 46 ohm/um, in the 5.4 um channel between ``u_bank0`` and ``u_bank1``). No row lies between or over the banks, and a wider wire breaks the deck's width rules (M4.W.3, V3.M4.AUX.2). Eight such nets got a new BUFx16f (SLVT) beside their driver, and the new nets were routed globally on M6 and M7 (12 ohm/um). A trial showed that the incremental global route keeps the routes of nets whose wires alone are removed, and routes new nets on the layers set at the time.
+
+Trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Outcome
+   * - top_eco3_trial1
+     - clock move, delay chain, stronger drivers only
+     - stopped by hand in the first detailed-route pass, to add the nets across the banks
+   * - top_eco3_trial2
+     - with the new buffers and signal layers M6-M7
+     - the layer range stayed in force for the detailed route: DRT-0255 181 times, 38 GB, killed by the kernel's out-of-memory handler. The script now wraps ``global_route`` once to set the whole range again as soon as the incremental route ends.
+   * - top_eco3
+     - as trial 2, with the range set back
+     - 10 cells added; every net routed again in detail, 0 violations after 8 passes (64.5 min at 12 threads); finish and GDS
+
+On its database the threshold-voltage stage read SS setup -22.0 ps (TNS -220.8 ps) and FF hold +0.2 ps before any swap (run top_vt).
+It made 25 swaps (23 of them HB4xp67 hold cells RVT to LVT on paths into ``u_resp_fifo``), which gave +5.3 ps, and gave three hold buffers on the ``l2_fill_data`` inputs of ``bfill_data[52]``, ``[64]`` and ``[70]`` their slower twins, which took FF hold from +0.2 to +2.1 ps; the second pass found nothing new (5.9 min in all).
+The SLVT share is 17.6% (6,334 of 35,976 cells).
+
+``signoff run signoff/tfu_top.toml -D variant=reva --record --out build/signoff/tfu_top-reva`` (run signoff_top_reva3, 26.5 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_top_reva2
+     - signoff_top_reva3
+   * - setup, func, SS
+     - -68.9 ps, 33 endpoints
+     - +5.3 ps
+   * - hold, func, FF
+     - -30.1 ps, 5 endpoints
+     - +2.1 ps
+   * - clock slew, TT
+     - 76.8 ps at ``east_taken/CLK``
+     - passes
+   * - port skew, every corner
+     - passes
+     - passes (33.4 ps at SS, limit 46.85 ps)
+   * - slew over 0.32 ns, SS
+     - 15 pins
+     - 8 pins, worst ``place8840/A`` 0.346 ns
+
+Slack and clocks now fail only because their pending rows no longer match a miss, and the rows are gone.
+DRC, LVS, routing, IR drop (1.99%, 14.0 mV), power (126.9 mW), gatesim, equivalence and the function checks pass: 26 checks.
+The 8 slew pins are the far pins of nets across the banks; ``net10039`` of the clock gives 0.332 ns at ``clkbuf_leaf_1_core_clk/A`` on M6.
+Worst paths per mode and the slew report: ``runs/reports/tfu_top_vt_signoff_paths.txt``.
+Scan shift through every chain passes on this database (run scan_vt: chains of 7,241, 7,241, 7,241, 7,245 and 248 flops).
+
+Pins of the banks carry no slew limit in their views, so neither the flow nor sign-off checks them: with the limit set on the whole design, fill-data inputs of ``u_bank0`` read up to 1.42 ns (``u_bank0/bfill_data[189]``) at SS.
+The bank's views time those inputs from their tables, which end at 320 ps, so the setup figures through them are extrapolated.
