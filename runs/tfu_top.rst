@@ -767,7 +767,7 @@ Trials:
      - 10 cells added; every net routed again in detail, 0 violations after 8 passes (64.5 min at 12 threads); finish and GDS
 
 On its database the threshold-voltage stage read SS setup -22.0 ps (TNS -220.8 ps) and FF hold +0.2 ps before any swap (run top_vt).
-It made 25 swaps (23 of them HB4xp67 hold cells RVT to LVT on paths into ``u_resp_fifo``), which gave +5.3 ps, and gave three hold buffers on the ``l2_fill_data`` inputs of ``bfill_data[52]``, ``[64]`` and ``[70]`` their slower twins, which took FF hold from +0.2 to +2.1 ps; the second pass found nothing new (5.9 min in all).
+It made 25 swaps (14 of them HB4xp67 hold cells RVT to LVT on paths into ``u_resp_fifo``, 11 logic cells and buffers), which gave +5.3 ps, and gave three hold buffers on the ``l2_fill_data`` inputs of ``bfill_data[52]``, ``[64]`` and ``[70]`` their slower twins, which took FF hold from +0.2 to +2.1 ps; the second pass found nothing new (5.9 min in all).
 The SLVT share is 17.6% (6,334 of 35,976 cells).
 
 ``signoff run signoff/tfu_top.toml -D variant=reva --record --out build/signoff/tfu_top-reva`` (run signoff_top_reva3, 26.5 min):
