@@ -6,19 +6,17 @@ It reads a shading-rate image to bias the level of detail, coalesces lookups at 
 The design has two levels: the bank partition `tfu_bank`, hardened once and placed four times, and the top `tfu_top`.
 It holds ten SRAMs: two fakeram7_64x256 in each bank, a fakeram7_256x32 rate-image cache and a fakeram7_64x256 descriptor cache at the top.
 
-![tfu_top after its second post-route ECO round](runs/img/tfu_top_eco2_6_final.png)
+![tfu_top after its third post-route ECO round and the threshold-voltage stage](runs/img/tfu_top_vt_6_final.png)
 
 Figures come from the runs named beside them, each with its commit; this README describes the tree as landed.
 
-The picture is the top after its second post-route ECO round (run `top_eco2`, commit 3ae8eba): four banks in one column under the M8 and M9 supply mesh, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
+The picture is the routed top after its third post-route ECO round and the threshold-voltage stage (runs `top_eco3` and `top_vt`, commit 70c233e): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
-**The bank is signed off; the top is not.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`).
-The top has been through detailed routing, GDS and a whole `signoff run` on its final database (run `signoff_top_base`), which failed on timing, electrical rules and port clock skew.
-Most of those misses came from clock groups that routed 60 to 85 ps later than the tree build estimated.
-The top's post-route ECO (`tfu_top-eco`) moves those groups, repairs slew, capacitance, setup and hold, and routes every net again (run `signoff_top_reva`: setup -287.7 ps).
-A second round (`tfu_top-eco2`) replaces that round's delay-cell wire buffers, times its repairs with every touched net estimated, strengthens the drivers of long routed nets and moves the port registers over the skew limit.
-On its database (run `signoff_top_reva2`) setup misses by 68.9 ps at 33 endpoints, hold by 30.1 ps at 5 port registers, clock slew at one pin and slew at 15 pins; port skew, capacitance, DRC, LVS, IR drop and the function checks pass.
-Revision B, the functional ECO, is laid out by script on that database (`make revb-eco`); its sign-off (run `signoff_top_revb3`) passes equivalence with the patched RTL, the frozen rules and the 300-cell goal, and misses timing as revision A does.
+**The bank is signed off; the top meets timing at sign-off but is not signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`).
+The top has been through detailed routing, GDS and whole `signoff run`s on each of its databases.
+Three post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`) and a threshold-voltage stage (`tfu_top-vt-stage`) took it from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.3 ps and hold +2.1 ps (run `signoff_top_reva3`).
+Clock slew, port skew, capacitance, DRC, LVS, IR drop and the function checks pass there; slew misses at 8 pins, each the far pin of a net 180 to 200 um long across the banks.
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`); its last sign-off (run `signoff_top_revb3`) was on the second round's database and passed equivalence with the patched RTL, the frozen rules and the 300-cell goal.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -36,17 +34,17 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | Hit throughput | 2 samples per cycle | 2.0 | top bench `+test=allhit`, commit a49c3c0 |
 | Hit latency | constant, at most 16 cycles | 16 for every on-time hit in all twelve runs | top bench, commit a49c3c0 |
 | Core clock, bank | 937 ps | sign-off setup slack +2.0 ps (func, SS) | `signoff_bank3` |
-| Core clock, top | 937 ps | sign-off -68.9 ps (func, SS), 33 of 16,617 endpoints, after the second post-route ECO round; -287.7 ps after the first, -378.4 ps before it | `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
-| Hold | met at SS and FF | bank +3.3 ps (FF); top -30.1 ps (FF) at 5 port registers after the second ECO round, -4.5 ps after the first, -77.6 ps before it | `signoff_bank3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
-| Flat timing across the hierarchy | (project's own) | func SS setup -72.5 ps (top into u_bank0, 3.6 ps under the top's own -68.9 ps), hold +24.0 ps; func FF hold -4.2 ps; core_clk arrival spread 181.9 ps (SS) | `make flat-timing`, run `flat_eco2` |
+| Core clock, top | 937 ps | sign-off +5.3 ps (func, SS) after the third post-route ECO round and the threshold-voltage stage; -68.9 ps after the second round, -287.7 ps after the first, -378.4 ps before them | `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
+| Hold | met at SS and FF | bank +3.3 ps (FF); top +2.1 ps (FF) after the third round; -30.1 ps after the second, -4.5 ps after the first, -77.6 ps before them | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
+| Flat timing across the hierarchy | (project's own) | func SS setup -88.2 ps on the fill data from the top into `u_bank0` (29 endpoints) and `u_bank1` (2), where the top's own timing with the banks' views passes; top to top +5.3 ps; hold +24.4 ps; func FF hold +3.3 ps; core_clk arrival spread 182.8 ps (SS) | `make flat-timing`, run `flat_vt` |
 | Partition outline | 2:1, 52% starting utilisation | die 169.56 x 84.78 um, 51.89% at floorplan, 54.90% final | `make check-plan-bank` on the final database |
 | Bank routing layers | M1 to M6 | routed to M6, supply pins on M6 | `check-plan-bank` |
 | Top | banks in a column, channels at most 12 um, routing to M7 | 5.4 um channels with no cells; routed to M7 | `top_place10`, `top_route1` |
-| SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,327 of 35,966), final databases, taps, fill and decap left out | `vt_eco2` |
-| Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (13.9 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva2`; `stacked_ir_eco2` |
+| SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,334 of 35,976), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_vt` |
+| Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva3`; `stacked_ir_vt` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
 | Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates (31 cells added or moved, against 300); equivalence with the patched RTL, frozen and the revision B bench pass; not signed off: setup -68.9 ps (50 endpoints), hold -31.6 ps, clock slew and 26 slew pins, revision A's misses plus its own read-back OR on bit 1 of the read data | `signoff_top_revb3`; `signoff_top_revb2` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A OPEN, revision B FAIL (slack, clocks, electrical) | `signoff_bank3`; `signoff_top_reva2`; `signoff_top_revb3` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A not signed off (electrical: slew at 8 pins), revision B FAIL (slack, clocks, electrical, on the second round's database) | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_revb3` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -69,23 +67,24 @@ Each level has had a whole `signoff run` (both modes, every corner).
 | Level | Verdict | Failing checks | Run |
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
-| tfu_top | SIGNOFF OPEN | after the second ECO round: timing: slack (setup -68.9 ps at SS, 33 endpoints; hold -30.1 ps at FF, 5 port registers from their input ports), clocks (clock slew 76.8 ps against 60 ps at `east_taken/CLK`, TT); electrical: slew at 15 pins. After the first round (`signoff_top_reva`): setup -287.7 ps, hold -4.5 ps, port skew 79.2 ps, slew at 105 pins and capacitance at 14. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva2` (second round's database, `--record`); `signoff_top_reva`; `signoff_top_base` |
+| tfu_top | SIGNOFF FAIL | after the third round and the threshold-voltage stage: electrical: slew over 0.32 ns at 8 pins (SS; worst `place8840/A` 0.346 ns), the far pins of nets across the banks. Slack (setup +5.3 ps, hold +2.1 ps) and clocks pass their checks; both fail only on their pending rows, which no miss matches any more and which are now removed. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva3` (`--record`); `signoff_top_reva2`; `signoff_top_base` |
 | tfu_top revision B | SIGNOFF FAIL | timing: slack (setup -68.9 ps at SS, 50 endpoints; hold -31.6 ps at FF, the same 5 port registers as revision A), clocks (clock slew 76.6 ps at `east_taken/CLK`, TT); electrical: slew at 26 pins. Equivalence, frozen, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb3` (`--record`); `signoff_top_revb2`; `signoff_top_revb1` on the first round's database |
 
-At the top, in run `signoff_top_reva2`, routing, DRC, LVS, grid, IR drop (1.99%, 13.9 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
-`runs/signoff.csv` now holds the top's row, and `signoff/pending` lists what still fails at the top.
+At the top, in run `signoff_top_reva3`, routing, DRC, LVS, grid, IR drop (1.99%, 14.0 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
+`runs/signoff.csv` holds the top's row of that run, and `signoff/pending` lists what still fails at the top.
+Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt_signoff_paths.txt`.
 
 The project's own measures:
 
 | Measure | Limit | Result | Run |
 |---|---|---|---|
-| Flat timing, func | none of its own | after the second ECO round: SS setup -72.5 ps (top into `u_bank0` fill data, 28 endpoints; top to top -68.9 ps, the top's own figure), hold +24.0 ps; FF hold -4.2 ps at one port endpoint, setup +160.6 ps; inside each bank setup +10.0 ps (SS), as the bank alone. The top's own FF hold (-30.1 ps) is worse than flat, since flat port budgets count from the mean clock arrival of every register of the hierarchy, the banks' included | `make flat-timing`, run `flat_eco2` |
-| Flat timing, shift | none of its own | after the second ECO round: SS setup +646.8 ps; FF hold -4.2 ps | `flat_eco2` |
-| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | after the second ECO round 434.2 to 616.2 ps, spread 181.9 ps (FF 127.3 ps); before the ECO 433.6 to 699.0 ps, spread 265.4 ps | `flat_eco2`; `flat_base` |
-| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the second round's database | `make stacked-ir`, run `stacked_ir_eco2` |
+| Flat timing, func | none of its own | after the threshold-voltage stage: SS setup -88.2 ps on the fill data from the top into `u_bank0` (29 endpoints) and `u_bank1` (2): one BUFx6f drives each fill bit into all four banks, and the wire to `u_bank0` takes 690 ps with a slew of 1.4 ns at its pin, which the bank's views neither limit nor tabulate (their tables end at 320 ps); top to top +5.3 ps, the top's own figure; port to top -12.4 ps at 2 endpoints, since flat port budgets count from the mean clock arrival of every register, the banks' included; hold +24.4 ps. FF hold +3.3 ps (inside `u_bank0`), setup +147.6 ps; inside each bank setup +10.0 ps (SS), as the bank alone | `make flat-timing`, run `flat_vt` |
+| Flat timing, shift | none of its own | after the threshold-voltage stage: SS setup +647.2 ps; FF hold +3.3 ps | `flat_vt` |
+| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | after the threshold-voltage stage 433.6 to 616.4 ps, spread 182.8 ps (FF 127.4 ps); before the ECO rounds 433.6 to 699.0 ps, spread 265.4 ps | `flat_vt`; `flat_base` |
+| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the threshold-voltage stage's database | `make stacked-ir`, run `stacked_ir_vt` |
 | Utilisation by the project's definition | bank 52% +/- 1 at floorplan | 51.89% at floorplan, 54.90% final | `make check-plan-bank` |
-| SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, run `vt_eco2` |
-| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` |
+| SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, runs `vt_eco2` (bank), `top_vt` |
+| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (run `scan_vt` on the top) |
 
 The stacked figure treats each bank as one load at the middle of each of its supply pin straps, as the solver does, which is the worst place; the top's own drop along a strap is mostly under 0.4 mV.
 
@@ -100,9 +99,11 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 | `make -f flow/tfu_bank.mk tfu_bank-place` (or `-cts`, `-grt`, `-route`, `-final`, `-eco`) | The bank flow to that stage, in `build/tfu_bank`; `-eco` is the post-route ECO (FLOW_VARIANT `eco`) that sign-off reads. | 15 min (place) to 30 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-place` (or `-cts`, `-grt`, `-route`, `-final`) | The top flow; it needs the bank's abstract and views (`tfu_bank-abstract`, `tfu_bank-views`). | 15 min (place) to 100 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-eco` | The top's first post-route ECO round (FLOW_VARIANT `eco`): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS. | about 100 min at 12 threads |
-| `make -f flow/tfu_top.mk tfu_top-eco2` | The second round on the first's database (FLOW_VARIANT `eco2`, which sign-off reads): delay-cell wire buffers replaced, port registers moved, long nets' drivers strengthened, repairs timed with every touched net estimated, every net routed again. | about 90 min at 8 threads |
-| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`). | about 55 min at 12 threads |
-| `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS and both ECO rounds, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 8 hours |
+| `make -f flow/tfu_top.mk tfu_top-eco2` | The second round on the first's database (FLOW_VARIANT `eco2`): delay-cell wire buffers replaced, port registers moved, long nets' drivers strengthened, repairs timed with every touched net estimated, every net routed again. | about 90 min at 8 threads |
+| `make -f flow/tfu_top.mk tfu_top-eco3` | The third round (FLOW_VARIANT `eco3`): one clock pin moved, a delay chain after the `tex_stall` input buffer, new buffers and M6-M7 routes on nets across the banks, no timing repair, every net routed again. | about 70 min at 12 threads |
+| `make -f flow/tfu_top.mk tfu_top-vt-stage` | The threshold-voltage stage (`flow/scripts/vt_swap.tcl`, FLOW_VARIANT `vt`, which sign-off reads): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, with no route changed; then extraction and GDS. | about 6 min |
+| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`), then its own threshold-voltage stage (FLOW_VARIANT `revb_vt`, which its sign-off reads). | about 60 min at 12 threads |
+| `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its three ECO rounds and threshold-voltage stage, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 10 hours |
 | `make flat-timing FLAT_CORNER=slow FLAT_MODE=func` | Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF. | 2 min a run |
 | `make stacked-ir` | Stacked static IR drop from both levels' sign-off runs. | 2 min |
 | `make model` | The Murphi protocol models (outside CI). | about 5 min |
@@ -124,11 +125,11 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Top timing, clocks and electrical rules after the second post-route ECO round (run `signoff_top_reva2`): setup -68.9 ps (33 endpoints), hold -30.1 ps at FF (5 port registers from their input ports), clock slew 76.8 ps at `east_taken/CLK`, slew at 15 pins (`signoff/pending`). After the first round (`signoff_top_reva`): setup -287.7 ps, hold -4.5 ps, port skew 79.2 ps. Before the ECO (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps.
-- Most of what remains comes from the second round's own port register moves: the moved registers arrive about 50 ps later than the move predicted, and its hold repair, timing both corners in one session, did not see their input ports' hold at FF. A third round is planned in `runs/tfu_top.rst` and has not been run.
-- Each ECO round routes every net again (about 70 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads.
-- Flat timing shows setup -72.5 ps on the fill data into `u_bank0`, 3.6 ps under the top's own figure (run `flat_eco2`).
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb3`, on the second round's database). Equivalence with the patched RTL, frozen (31 cells added or moved of 300), bench, gatesim, DRC and LVS pass. It carries revision A's misses (hold -31.6 ps; clock slew 76.6 ps; slew at 26 pins), and its read-back OR2 (77 ps) on bit 1 of the read data sets its worst setup path, -68.9 ps. Folding that OR into the read mux's last NAND2 has not been done (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
+- Top electrical rules after the third post-route ECO round and the threshold-voltage stage (run `signoff_top_reva3`): slew over 0.32 ns at 8 pins, worst 0.346 ns at `place8840/A` (`signoff/pending`). Each is the far pin of a net 180 to 200 um long across the banks. No row lies between or over the banks for a repeater, a wider wire breaks the deck's width rules (M4.W.3, V3.M4.AUX.2), and the clock net `net10039` gives 0.332 ns even on M6. A fourth round that gives these nets a rule of triple spacing is written (`tfu_top-eco4`, `flow/tfu_top/eco4_edits.tcl`).
+- Flat timing shows setup -88.2 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt`), which the top's own timing and sign-off pass. One BUFx6f drives each fill bit into all four banks along the west edge, and the pin of `u_bank0` sees a slew of 1.4 ns. The bank's views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. Repeaters in the west strip beside each bank would cut those nets; they have not been placed.
+- The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
+- Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off. Its last sign-off (run `signoff_top_revb3`) was on the second round's database: equivalence with the patched RTL, frozen (31 cells added or moved of 300), bench, gatesim, DRC and LVS passed; it carried revision A's misses of that time and its read-back OR2 (77 ps). The ECO now folds that OR into the read mux's last NAND2 as a NAND3 and starts from the threshold-voltage stage's database, with a threshold-voltage stage of its own (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
