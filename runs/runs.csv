@@ -97,3 +97,4 @@ scan_vt,tfu_top,vt,2026-12-26,70c233e,,,,,,,,"make scan-flush-top on vt/6_final.
 revb_eco4_stopped,tfu_top,revb,2026-12-26,70c233e,,,,,,,,"make revb/6_final.gds on vt/6_final.odb with the read-back OR folded into a NAND3: stopped by hand in the second detailed-route pass, to give the cores to the fourth round of revision A, on which revision B is then laid out"
 flat_vt,flat,6_final,2026-12-26,994ace7,-88.2,-741.0,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva3: func SS setup -88.2 (top to u_bank0 fill data, 29 endpoints, and u_bank1, 2; place9211 BUFx6f drives one fill bit into all four banks, 690 ps of wire to u_bank0; port to top -12.4, 2 endpoints; top to top +5.3) hold +24.4; func FF hold +3.3 (inside u_bank0) setup +147.6; shift SS setup +647.2, FF hold +3.3; core_clk arrival 433.6 to 616.4 ps at SS"
 stacked_ir_vt,flat,ir,2026-12-26,994ace7,,,,,,,,make stacked-ir on signoff_top_reva3: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
+ci_994ace7,ci,test,2026-12-26,994ace7,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17 min (a top ECO round ran beside it)"
