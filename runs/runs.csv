@@ -98,3 +98,5 @@ revb_eco4_stopped,tfu_top,revb,2026-12-26,70c233e,,,,,,,,"make revb/6_final.gds 
 flat_vt,flat,6_final,2026-12-26,994ace7,-88.2,-741.0,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva3: func SS setup -88.2 (top to u_bank0 fill data, 29 endpoints, and u_bank1, 2; place9211 BUFx6f drives one fill bit into all four banks, 690 ps of wire to u_bank0; port to top -12.4, 2 endpoints; top to top +5.3) hold +24.4; func FF hold +3.3 (inside u_bank0) setup +147.6; shift SS setup +647.2, FF hold +3.3; core_clk arrival 433.6 to 616.4 ps at SS"
 stacked_ir_vt,flat,ir,2026-12-26,994ace7,,,,,,,,make stacked-ir on signoff_top_reva3: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
 ci_994ace7,ci,test,2026-12-26,994ace7,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17 min (a top ECO round ran beside it)"
+top_eco4,tfu_top,eco4,2026-12-26,82840b1,-25.1,-63.5,-28.8,,0,,,"make -f flow/tfu_top.mk tfu_top-eco4 on vt/6_final.odb: triple-spacing rule on the 5 nets of sign-off's 8 slew pins (net10039 of the clock among them), 2 drivers to faster twins; every net routed again, 115 violations for three passes, 0 after 12 (75.8 min, 12 threads); slacks from the next stage's first sessions"
+top_vt4,tfu_top,vt4,2026-12-26,82840b1,5.3,0.0,-28.8,,,35976,,"make -f flow/tfu_top.mk vt4/6_final.gds TOP_VT_START=eco4 TOP_VT_VARIANT=vt4: 12 swaps, setup +5.3 ps; FF hold -28.8 ps at u_fill.miss_addr[56]/SI (launch clock through net10039, 143 ps before capture, only RVT hold cells on the path, nothing to slow); own SS session: the 8 pins pass, place9168/Y 329 ps; not adopted, no sign-off run"

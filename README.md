@@ -125,7 +125,7 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Top electrical rules after the third post-route ECO round and the threshold-voltage stage (run `signoff_top_reva3`): slew over 0.32 ns at 8 pins, worst 0.346 ns at `place8840/A` (`signoff/pending`). Each is the far pin of a net 180 to 200 um long across the banks. No row lies between or over the banks for a repeater, a wider wire breaks the deck's width rules (M4.W.3, V3.M4.AUX.2), and the clock net `net10039` gives 0.332 ns even on M6. A fourth round that gives these nets a rule of triple spacing is written (`tfu_top-eco4`, `flow/tfu_top/eco4_edits.tcl`).
+- Top electrical rules after the third post-route ECO round and the threshold-voltage stage (run `signoff_top_reva3`): slew over 0.32 ns at 8 pins, worst 0.346 ns at `place8840/A` (`signoff/pending`). Each is the far pin of a net 180 to 200 um long across the banks. No row lies between or over the banks for a repeater, a wider wire breaks the deck's width rules (M4.W.3, V3.M4.AUX.2), and the clock net `net10039` gives 0.332 ns even on M6. A fourth round gave these nets a rule of triple spacing (`tfu_top-eco4`, `flow/tfu_top/eco4_edits.tcl`, runs `top_eco4` and `top_vt4`): the 8 pins came under the limit and one new pin went over it (329 ps), and FF hold fell to -28.8 ps on a scan path whose launch clock runs through the spaced clock net `net10039`. It is not adopted (`runs/tfu_top.rst`).
 - Flat timing shows setup -88.2 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt`), which the top's own timing and sign-off pass. One BUFx6f drives each fill bit into all four banks along the west edge, and the pin of `u_bank0` sees a slew of 1.4 ns. The bank's views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. Repeaters in the west strip beside each bank would cut those nets; they have not been placed.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
