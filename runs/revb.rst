@@ -119,3 +119,21 @@ The OR2x2 still takes 77 ps at SS, so the read bit gained only 2.6 ps::
 The read bit comes from a NAND2 (``_34142_``), so the OR can be folded into it: NAND2(a, b) | c equals NAND3(a, b, ~c), with ~c from a NAND3 of the decoders and CTRL[1].
 That change has not been made.
 Scan shift through every chain passes on this database too (run scan_revb3).
+
+Read-back folded into the read mux, on the third round's database (runs revb_eco5, revb_vt, signoff_top_revb4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/functional_eco.tcl`` now replaces the read mux's last gate on bit 1 (``_34142_``, NAND2x1, RVT) with the NAND3x1 ``eco_ctrl_read``, whose third input is ``eco_ctrl_value_n``, a NAND3 of the two decoders and CTRL[1]: NAND2(a, b) | c = NAND3(a, b, ~c).
+The script finds that gate by walking back from the response flops' D net through buffers, and stops if it is not a NAND2.
+The ECO starts from the database that revision A signs off (FLOW_VARIANT ``vt``, run top_vt) and adds 25 cells.
+Run revb_eco5 routed every net to 0 violations (81.5 min at 12 threads, with a top round running beside it).
+Revision B's own threshold-voltage stage (``revb -> revb_vt``, run revb_vt) read SS setup -16.7 ps and FF hold +0.4 ps, and made 15 faster and 4 slower swaps: +5.5 ps and +2.0 ps (6.0 min).
+A first layout of this version on the same database (revb_eco4_stopped) was stopped by hand in its second detailed-route pass, to give the cores to revision A's fourth round.
+
+``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb4): SIGNOFF FAIL, 28 checks pass, equivalence, slack (setup +5.5 ps, hold +2.0 ps), clocks, DRC, LVS, gatesim and the ECO goal (31 cells added or moved, of 300) among them.
+Two checks fail:
+
+* frozen: the removed ``_34142_``, which ``[frozen]`` did not list. It is now listed under ``except`` with its reason; ``signoff run --only frozen`` then passes (11 of 11, run signoff_revb_frozen). The whole run has not been repeated.
+* electrical: slew over 0.32 ns at 17 pins at SS. Revision A's 8 pins are among them; the worst are new: ``eco_ctrl_write/C`` and ``eco_ctrl_value_n/B`` at 0.414 ns, driven by the AND5x1 decoders beside the command word's flops (``u_regs.command_word[2]`` and ``[7]``), 73 and 114 um away. ``eco_rate_fine/B1`` (0.354 ns) and four more ECO pins follow. Stronger decoder cells (AND5x2) or buffers beside the loads would mend them; they need another layout run, which has not been made.
+
+Scan shift through every chain passes on this database (run scan_revb_vt: chains of 7,241, 7,243, 7,241, 7,245 and 248 flops).

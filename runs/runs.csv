@@ -100,3 +100,8 @@ stacked_ir_vt,flat,ir,2026-12-26,994ace7,,,,,,,,make stacked-ir on signoff_top_r
 ci_994ace7,ci,test,2026-12-26,994ace7,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17 min (a top ECO round ran beside it)"
 top_eco4,tfu_top,eco4,2026-12-26,82840b1,-25.1,-63.5,-28.8,,0,,,"make -f flow/tfu_top.mk tfu_top-eco4 on vt/6_final.odb: triple-spacing rule on the 5 nets of sign-off's 8 slew pins (net10039 of the clock among them), 2 drivers to faster twins; every net routed again, 115 violations for three passes, 0 after 12 (75.8 min, 12 threads); slacks from the next stage's first sessions"
 top_vt4,tfu_top,vt4,2026-12-26,82840b1,5.3,0.0,-28.8,,,35976,,"make -f flow/tfu_top.mk vt4/6_final.gds TOP_VT_START=eco4 TOP_VT_VARIANT=vt4: 12 swaps, setup +5.3 ps; FF hold -28.8 ps at u_fill.miss_addr[56]/SI (launch clock through net10039, 143 ps before capture, only RVT hold cells on the path, nothing to slow); own SS session: the 8 pins pass, place9168/Y 329 ps; not adopted, no sign-off run"
+revb_eco5,tfu_top,revb,2026-12-26,58a8c38,-16.7,-46.9,0.4,,0,,,"make revb/6_final.gds on vt/6_final.odb with the read-back folded into the read mux (_34142_ NAND2 replaced by NAND3 eco_ctrl_read): 25 new cells; every net routed again, 0 violations (81.5 min, 12 threads, a top round beside it); finish and GDS; slacks from the next stage's first sessions"
+revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,5.5,0.0,2.0,,,36000,,"threshold-voltage stage revb -> revb_vt: 15 faster and 4 slower swaps; SLVT 17.6% (6,334 of 36,000); 6.0 min"
+signoff_top_revb4,tfu_top,signoff,2026-12-26,58a8c38,5.5,0.0,2.0,,0,,5669,"whole run with --record on revb_vt: SIGNOFF FAIL, 28 passed (equiv, slack, clocks, drc, lvs, gatesim, eco_cells_added_or_moved 31 of 300); failed: frozen (_34142_ removed, not listed), electrical (17 slew pins at SS, worst eco_ctrl_write/C and eco_ctrl_value_n/B 0.414 ns behind the AND5x1 decoders, revision A's 8 pins among them)"
+signoff_revb_frozen,tfu_top,signoff,2026-12-26,58a8c38,,,,,,,,signoff run --only frozen on revb_vt with _34142_ listed under [frozen] except: 11 of 11 pass
+scan_revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,,,,,,,,"make scan-flush-top on revb_vt/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 0 failed checks"

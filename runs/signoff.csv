@@ -20,30 +20,30 @@ tfu_top-reva,core_area_um2,101113
 tfu_top-reva,die_area_um2,103912
 tfu_top-reva,excepted_endpoints,876
 tfu_top-reva,exceptions,35
-tfu_top-reva,hold_slack_ns,0.002092
+tfu_top-reva,hold_slack_ns,-0.028754
 tfu_top-reva,max_delays_ns,13.437
 tfu_top-reva,multicycles,3
 tfu_top-reva,period_ns,0.937
-tfu_top-reva,power_mw,126.854
-tfu_top-reva,setup_slack_ns,0.005295
+tfu_top-reva,power_mw,126.844
+tfu_top-reva,setup_slack_ns,0.005254
 tfu_top-reva,synth_cells,28146
 tfu_top-reva,timed_endpoints,33918
-tfu_top-reva,wire_length_um,517679
+tfu_top-reva,wire_length_um,517702
 tfu_top-revb,bench_cycles,20033
 tfu_top-revb,bench_hit_latency_cycles,16
 tfu_top-revb,bench_hit_samples_per_cycle,2
-tfu_top-revb,cell_area_um2,5666.04
+tfu_top-revb,cell_area_um2,5668.82
 tfu_top-revb,core_area_um2,101113
 tfu_top-revb,die_area_um2,103912
 tfu_top-revb,eco_cells_added_or_moved,31
 tfu_top-revb,excepted_endpoints,876
 tfu_top-revb,exceptions,35
-tfu_top-revb,hold_slack_ns,-0.031608
+tfu_top-revb,hold_slack_ns,0.002004
 tfu_top-revb,max_delays_ns,13.437
 tfu_top-revb,multicycles,3
 tfu_top-revb,period_ns,0.937
-tfu_top-revb,power_mw,126.864
-tfu_top-revb,setup_slack_ns,-0.068894
+tfu_top-revb,power_mw,126.87
+tfu_top-revb,setup_slack_ns,0.005461
 tfu_top-revb,synth_cells,28102
 tfu_top-revb,timed_endpoints,33926
-tfu_top-revb,wire_length_um,520074
+tfu_top-revb,wire_length_um,519837

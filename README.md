@@ -16,7 +16,7 @@ The picture is the routed top after its third post-route ECO round and the thres
 The top has been through detailed routing, GDS and whole `signoff run`s on each of its databases.
 Three post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`) and a threshold-voltage stage (`tfu_top-vt-stage`) took it from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.3 ps and hold +2.1 ps (run `signoff_top_reva3`).
 Clock slew, port skew, capacitance, DRC, LVS, IR drop and the function checks pass there; slew misses at 8 pins, each the far pin of a net 180 to 200 um long across the banks.
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`); its last sign-off (run `signoff_top_revb3`) was on the second round's database and passed equivalence with the patched RTL, the frozen rules and the 300-cell goal.
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with a threshold-voltage stage of its own. Its sign-off (run `signoff_top_revb4`) passes equivalence with the patched RTL, timing (setup +5.5 ps, hold +2.0 ps), clocks and the 300-cell goal, and fails on slew at 17 pins and on one removed cell that its frozen rules did not list (now listed; `--only frozen` passes).
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -43,8 +43,8 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,334 of 35,976), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_vt` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva3`; `stacked_ir_vt` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates (31 cells added or moved, against 300); equivalence with the patched RTL, frozen and the revision B bench pass; not signed off: setup -68.9 ps (50 endpoints), hold -31.6 ps, clock slew and 26 slew pins, revision A's misses plus its own read-back OR on bit 1 of the read data | `signoff_top_revb3`; `signoff_top_revb2` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A not signed off (electrical: slew at 8 pins), revision B FAIL (slack, clocks, electrical, on the second round's database) | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_revb3` |
+| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates and replaces one NAND2 with a NAND3 (31 cells added or moved, against 300); equivalence with the patched RTL, setup +5.5 ps, hold +2.0 ps, clocks and the revision B bench pass; not signed off: slew at 17 pins (worst 0.414 ns behind the ECO's AND5x1 decoders) and frozen (one removed cell, now listed) | `signoff_top_revb4`; `signoff_revb_frozen` (`runs/revb.rst`) |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A not signed off (electrical: slew at 8 pins), revision B FAIL (electrical, frozen) | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_revb4` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -68,7 +68,7 @@ Each level has had a whole `signoff run` (both modes, every corner).
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
 | tfu_top | SIGNOFF FAIL | after the third round and the threshold-voltage stage: electrical: slew over 0.32 ns at 8 pins (SS; worst `place8840/A` 0.346 ns), the far pins of nets across the banks. Slack (setup +5.3 ps, hold +2.1 ps) and clocks pass their checks; both fail only on their pending rows, which no miss matches any more and which are now removed. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva3` (`--record`); `signoff_top_reva2`; `signoff_top_base` |
-| tfu_top revision B | SIGNOFF FAIL | timing: slack (setup -68.9 ps at SS, 50 endpoints; hold -31.6 ps at FF, the same 5 port registers as revision A), clocks (clock slew 76.6 ps at `east_taken/CLK`, TT); electrical: slew at 26 pins. Equivalence, frozen, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb3` (`--record`); `signoff_top_revb2`; `signoff_top_revb1` on the first round's database |
+| tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 17 pins (SS), worst `eco_ctrl_write/C` and `eco_ctrl_value_n/B` 0.414 ns behind the ECO's AND5x1 decoders, revision A's 8 pins among them; frozen: `_34142_` removed and not listed (now listed under `except`; `signoff run --only frozen` passes, run `signoff_revb_frozen`). Equivalence, slack (setup +5.5 ps, hold +2.0 ps), clocks, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb4` (`--record`); `signoff_top_revb3` on the second round's database |
 
 At the top, in run `signoff_top_reva3`, routing, DRC, LVS, grid, IR drop (1.99%, 14.0 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
 `runs/signoff.csv` holds the top's row of that run, and `signoff/pending` lists what still fails at the top.
@@ -129,7 +129,7 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 - Flat timing shows setup -88.2 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt`), which the top's own timing and sign-off pass. One BUFx6f drives each fill bit into all four banks along the west edge, and the pin of `u_bank0` sees a slew of 1.4 ns. The bank's views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. Repeaters in the west strip beside each bank would cut those nets; they have not been placed.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off. Its last sign-off (run `signoff_top_revb3`) was on the second round's database: equivalence with the patched RTL, frozen (31 cells added or moved of 300), bench, gatesim, DRC and LVS passed; it carried revision A's misses of that time and its read-back OR2 (77 ps). The ECO now folds that OR into the read mux's last NAND2 as a NAND3 and starts from the threshold-voltage stage's database, with a threshold-voltage stage of its own (`runs/revb.rst`). Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb4`, on the database that revision A signs off). Timing, clocks, equivalence, the ECO goal, DRC and LVS pass. Slew misses at 17 pins: revision A's 8 and 9 of its own, the worst (0.414 ns) on the nets of the two AND5x1 decoders, which stand beside the command word's flops 73 and 114 um from their loads; stronger decoder cells need another layout run. The frozen rules now list the replaced read-mux gate `_34142_`; only `signoff run --only frozen` has run since. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
