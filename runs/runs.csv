@@ -105,3 +105,4 @@ revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,5.5,0.0,2.0,,,36000,,"threshold-volta
 signoff_top_revb4,tfu_top,signoff,2026-12-26,58a8c38,5.5,0.0,2.0,,0,,5669,"whole run with --record on revb_vt: SIGNOFF FAIL, 28 passed (equiv, slack, clocks, drc, lvs, gatesim, eco_cells_added_or_moved 31 of 300); failed: frozen (_34142_ removed, not listed), electrical (17 slew pins at SS, worst eco_ctrl_write/C and eco_ctrl_value_n/B 0.414 ns behind the AND5x1 decoders, revision A's 8 pins among them)"
 signoff_revb_frozen,tfu_top,signoff,2026-12-26,58a8c38,,,,,,,,signoff run --only frozen on revb_vt with _34142_ listed under [frozen] except: 11 of 11 pass
 scan_revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,,,,,,,,"make scan-flush-top on revb_vt/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 0 failed checks"
+ci_f8b38f8,ci,test,2026-12-26,f8b38f8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.6 min"
