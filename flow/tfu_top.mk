@@ -292,6 +292,57 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(call stamp,top_eco4)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO4_RESULTS)/5_route.sdc
 	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco4 do-finish do-gds
 
+# FIFTH ECO ROUND
+# On the threshold-voltage stage's database after the third round
+# (flow/tfu_top/eco5_edits.tcl): the fourth round's spacing rule, a delay
+# cell ahead of the scan inputs that it made miss hold, and buffer chains on
+# the fill-data nets to the banks; every net is routed again in detail. The
+# threshold-voltage stage then runs again on it (eco5 -> vt5).
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco5
+TOP_ECO5_FROM = $(TOP_WORK)/results/asap7/tfu_top/vt
+# Scan inputs that missed hold at FF after the fourth round (run top_vt4)
+TOP_ECO5_HOLD_PINS ?= u_fill.miss_addr??56???_DFF_P_/SI u_fill.miss_addr??55???_DFF_P_/SI \
+	u_fill.miss_addr??39???_DFF_P_/SI bmiss_pop??0???_SDFF_PN0_/SI
+TOP_ECO5_OUT ?= $(TOP_ECO5_RESULTS)
+
+tfu_top-eco5: tfu_top-vt-stage
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO5_RESULTS)/6_final.gds
+
+tfu_top-vt5-stage: tfu_top-eco5
+	$(MAKE) -f flow/tfu_top.mk $(TOP_WORK)/results/asap7/tfu_top/vt5/6_final.gds TOP_VT_START=eco5 TOP_VT_VARIANT=vt5
+
+tfu_top-eco5-dry:
+	mkdir -p $(TOP_ECO5_OUT)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO5_OUT))_dry $(TOP_ECO5_ARGS) ECO5_DRY_RUN=1
+
+TOP_ECO5_ARGS = ECO_ODB=$(TOP_ECO5_FROM)/6_final.odb ECO_OUT=$(TOP_ECO5_OUT) \
+	  ECO_SPEF_SLOW=$(TOP_ECO5_FROM)/6_final.spef ECO_SPEF_FAST=$(TOP_ECO5_FROM)/6_final.spef \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco5_edits.tcl ECO5_NDR_SPACING="$(TOP_ECO4_NDR_SPACING)" \
+	  ECO5_NDR_PINS="$(TOP_ECO4_NDR_PINS)" ECO5_HOLD_PINS="$(TOP_ECO5_HOLD_PINS)" \
+	  ECO5_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO5_CHAIN_CELL=BUFx6f_ASAP7_75t_L \
+	  ECO5_BANK_SLEW_PS=320 ECO5_NEAR_UM=45 ECO5_CHAIN_OFFSET_UM=14 \
+	  ECO5_CHAIN_COLUMNS=6 ECO5_CHAIN_STEP_UM=1.8 ECO5_SKIP_Y="110 170"
+
+$(TOP_ECO5_RESULTS)/6_final.gds: TOP_CORES = 12
+STAMP_INPUTS_top_eco5 = $(TOP_ECO5_FROM)/6_final.odb $(TOP_ECO5_FROM)/6_final.spef \
+	flow/scripts/eco.tcl flow/tfu_top/eco_edits.tcl flow/tfu_top/eco5_edits.tcl
+STAMP_SETTINGS_top_eco5 = $(TOP_ECO5_ARGS)
+$(call stamp,top_eco5): | $(TOP_ECO5_FROM)/6_final.gds
+
+$(TOP_ECO5_RESULTS)/6_final.gds: $(call stamp,top_eco5)
+	mkdir -p $(TOP_ECO5_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco5 $(TOP_ECO5_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO5_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco5 do-finish do-gds
+
+# Global-route probe of the fifth round's new nets on the routed design
+# (flow/scripts/grt_probe.tcl): a few minutes, against the hour of a round.
+TOP_ECO5_PROBE_OUT ?= $(CURDIR)/build/tfu_top_eco5_probe
+tfu_top-eco5-grt-probe:
+	mkdir -p $(TOP_ECO5_PROBE_OUT)
+	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=eco5_grt_probe \
+	  GR_EDITS=1 GR_OUT=$(TOP_ECO5_PROBE_OUT) $(TOP_ECO5_ARGS)
+
 # REPORTS
 TOP_STAGE ?= 3_place
 TOP_CORNER ?= slow

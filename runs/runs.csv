@@ -106,3 +106,8 @@ signoff_top_revb4,tfu_top,signoff,2026-12-26,58a8c38,5.5,0.0,2.0,,0,,5669,"whole
 signoff_revb_frozen,tfu_top,signoff,2026-12-26,58a8c38,,,,,,,,signoff run --only frozen on revb_vt with _34142_ listed under [frozen] except: 11 of 11 pass
 scan_revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,,,,,,,,"make scan-flush-top on revb_vt/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 0 failed checks"
 ci_f8b38f8,ci,test,2026-12-26,f8b38f8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.6 min"
+top_eco5_dry,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"make tfu_top-eco5-dry (ECO5_DRY_RUN) on vt/6_final.odb, first chain placement (every buffer 4 um west of its pin): 5 nets spaced, 4 delay cells, 273 nets with a bank pin over 320 ps, 743 chain buffers, 747 cells added; legalised with max displacement 6.6 um; wires estimated from placement"
+top_eco5_trial1,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with the first chain placement: stopped by hand after 28 min in the incremental global route (maze routing; GRT-0273 dropped the spacing rule of u_regs.command_wdata[27] to relieve congestion)"
+top_eco5_trial2,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with each bank's buffers in six columns 1.8 um apart from 4 um west of the pins (max displacement 10.1 um): stopped by hand after 14 min in the incremental global route"
+grtest_eco5,tfu_top,eco5,2026-12-26,7384707,,,,73,,,,"flow/scripts/grt_probe.tcl with the trial2 edits on vt/6_final.odb: global route of the 744 new nets over the routed design; overflow 73 after 50 extra iterations, every overflow beside u_bank1 (x 34 to 52 um, y 112 to 145 um), where the descriptor SRAM leaves a 15 um band"
+grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"flow/scripts/grt_probe.tcl with the buffers 14 to 23 um west of their pins and none in the band y 110 to 170 um: 619 chain buffers (124 pins of u_bank1 left on their chain's net), 620 new nets routed with 0 overflow after 28 extra iterations, 121 s; max displacement 25.5 um"
