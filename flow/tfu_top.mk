@@ -249,6 +249,42 @@ $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_$(TOP_VT_VARIANT) \
 	  VT_ODB=$(TOP_VT_RESULTS)/6_final.odb SLVT_MAX_PCT=32
 
+# SLEW STAGE
+# On a routed database after its threshold-voltage stage
+# (flow/scripts/slew_swap.tcl): the driver of each standard-cell pin over
+# TOP_SLEW_LIMIT_PS at SS takes its faster twin of the same footprint, which
+# keeps every route; the swaps are made on the routed database (the mode
+# apply of flow/scripts/vt_swap.tcl), which the stock finish and GDS steps
+# then take as the FLOW_VARIANT TOP_SLEW_VARIANT. The limit stands 10 ps
+# under the library's 320 ps for the difference between the flow's
+# extraction and sign-off's.
+TOP_SLEW_START ?= vt5b
+TOP_SLEW_VARIANT ?= vt5b_slew
+TOP_SLEW_LIMIT_PS ?= 310
+TOP_SLEW_FROM = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_START)
+TOP_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_VARIANT)
+TOP_SLEW_ARGS = SLEW_SWAP_ODB=$(TOP_SLEW_FROM)/6_final.odb SLEW_SWAP_SPEF=$(TOP_SLEW_FROM)/6_final.spef \
+	  SLEW_SWAP_SDC=$(CURDIR)/constraints/tfu_top_func.sdc SLEW_SWAP_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_ROUNDS=3
+
+tfu_top-slew-stage: tfu_top-vt5b-stage
+	$(MAKE) -f flow/tfu_top.mk $(TOP_SLEW_RESULTS)/6_final.gds
+
+STAMP_INPUTS_$(TOP_SLEW_VARIANT)_stage = $(TOP_SLEW_FROM)/6_final.odb $(TOP_SLEW_FROM)/6_final.spef \
+	$(TOP_SLEW_FROM)/5_route.odb flow/scripts/slew_swap.tcl flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc
+STAMP_SETTINGS_$(TOP_SLEW_VARIANT)_stage = $(TOP_SLEW_ARGS)
+$(call stamp,$(TOP_SLEW_VARIANT)_stage): | $(TOP_SLEW_FROM)/6_final.gds
+
+$(TOP_SLEW_RESULTS)/6_final.gds: TOP_CORES = 2
+$(TOP_SLEW_RESULTS)/6_final.gds: $(call stamp,$(TOP_SLEW_VARIANT)_stage)
+	mkdir -p $(TOP_SLEW_RESULTS)
+	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_swap.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_SLEW_VARIANT)_swaps $(TOP_SLEW_ARGS) SLEW_SWAP_LIST=$(TOP_SLEW_RESULTS)/slew_swaps.txt
+	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_SLEW_VARIANT)_apply VT_SWAP_MODE=apply VT_SWAP_ODB=$(TOP_SLEW_FROM)/5_route.odb \
+	  VT_SWAP_APPLY=$(TOP_SLEW_RESULTS)/slew_swaps.txt VT_SWAP_OUT=$(TOP_SLEW_RESULTS)/5_route.odb
+	cp $(TOP_SLEW_FROM)/5_route.sdc $(TOP_SLEW_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=$(TOP_SLEW_VARIANT) do-finish do-gds
+
 # FOURTH ECO ROUND
 # On the threshold-voltage stage's database after the third round
 # (flow/tfu_top/eco4_edits.tcl): the nets of the pins still over the slew
@@ -334,6 +370,29 @@ $(TOP_ECO5_RESULTS)/6_final.gds: $(call stamp,top_eco5)
 	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco5 $(TOP_ECO5_ARGS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO5_RESULTS)/5_route.sdc
 	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco5 do-finish do-gds
+
+# The fifth round without the fill-data chains (FLOW_VARIANT eco5b): the
+# spacing rule and the delay cells alone, whose incremental global route took
+# minutes in the fourth round. ECO5_BANK_SLEW_PS above any slew picks no net.
+TOP_ECO5B_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco5b
+TOP_ECO5B_ARGS = $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO5B_RESULTS),$(subst ECO5_BANK_SLEW_PS=320,ECO5_BANK_SLEW_PS=1000000,$(TOP_ECO5_ARGS)))
+
+tfu_top-eco5b: tfu_top-vt-stage
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO5B_RESULTS)/6_final.gds
+
+tfu_top-vt5b-stage: tfu_top-eco5b
+	$(MAKE) -f flow/tfu_top.mk $(TOP_WORK)/results/asap7/tfu_top/vt5b/6_final.gds TOP_VT_START=eco5b TOP_VT_VARIANT=vt5b
+
+$(TOP_ECO5B_RESULTS)/6_final.gds: TOP_CORES = 8
+STAMP_INPUTS_top_eco5b = $(STAMP_INPUTS_top_eco5)
+STAMP_SETTINGS_top_eco5b = $(TOP_ECO5B_ARGS)
+$(call stamp,top_eco5b): | $(TOP_ECO5_FROM)/6_final.gds
+
+$(TOP_ECO5B_RESULTS)/6_final.gds: $(call stamp,top_eco5b)
+	mkdir -p $(TOP_ECO5B_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco5b $(TOP_ECO5B_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO5B_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco5b do-finish do-gds
 
 # Global-route probe of the fifth round's new nets on the routed design
 # (flow/scripts/grt_probe.tcl): a few minutes, against the hour of a round.

@@ -76,3 +76,11 @@ Final bank netlist
 On the first whole sign-off runs, ``make stacked-ir`` stopped on the real power file (rows added to 18.0 mW against the report's 126.7 mW), because sign-off lists each bank at 0 W and adds the banks' own runs and the SRAMs' ``macro_mw`` to its total; the script now does the same, and ``ir_at_pins.tcl`` escapes bus indices to find the database's instances.
 It then passed at 2.47% (run stacked_ir_base).
 ``make flat-timing`` ran on the sign-off outputs of both levels in both modes and corners and exited 2, because the top's timing fails (run flat_base).
+
+Slew stage
+----------
+
+``flow/scripts/slew_swap.tcl`` (``make -f flow/tfu_top.mk tfu_top-slew-stage``) sets a slew limit on the whole design in a session at SS alone, gives the driver of each standard-cell pin over it the faster twin of the same footprint, and fails (FLW-0987) when a standard-cell pin is still over the limit after its rounds.
+Macro pins are left out: the banks' and the SRAMs' views carry no limit.
+On the fourth round's database (``vt4``) with sign-off's SS extraction of it (run signoff_top_reva4) and the library's 320 ps, it found one pin over, ``place9168/Y`` at 329.1 ps, swapped ``place9168`` from BUFx2 LVT to SLVT, and ended with none (run slew_test1).
+With no round allowed, it stopped with FLW-0987 and listed ``place9168/Y`` (run slew_test0).

@@ -111,3 +111,6 @@ top_eco5_trial1,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with the fi
 top_eco5_trial2,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with each bank's buffers in six columns 1.8 um apart from 4 um west of the pins (max displacement 10.1 um): stopped by hand after 14 min in the incremental global route"
 grtest_eco5,tfu_top,eco5,2026-12-26,7384707,,,,73,,,,"flow/scripts/grt_probe.tcl with the trial2 edits on vt/6_final.odb: global route of the 744 new nets over the routed design; overflow 73 after 50 extra iterations, every overflow beside u_bank1 (x 34 to 52 um, y 112 to 145 um), where the descriptor SRAM leaves a 15 um band"
 grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"flow/scripts/grt_probe.tcl with the buffers 14 to 23 um west of their pins and none in the band y 110 to 170 um: 619 chain buffers (124 pins of u_bank1 left on their chain's net), 620 new nets routed with 0 overflow after 28 extra iterations, 121 s; max displacement 25.5 um"
+top_eco5_trial3,tfu_top,eco5,2026-12-26,e2e9859,,,,,,,,"tfu_top-eco5 with the chain placement of run grtest_eco5b (619 buffers, 623 cells added): stopped by hand after 23 min in the incremental global route, which had again dropped the spacing rule of u_regs.command_wdata[27] (GRT-0273); the probe's global route over detailed wires had passed in 2 min, the incremental one reroutes the changed fill nets over the other nets' guides"
+slew_test1,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"flow/scripts/slew_swap.tcl at SS on vt4/6_final.odb with the SS extraction of run signoff_top_reva4, limit 320 ps: 1 standard-cell pin over (place9168/Y 329.1 ps); place9168 BUFx2 LVT -> SLVT; 0 over after it"
+slew_test0,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"as slew_test1 with SLEW_SWAP_ROUNDS=0: stopped with FLW-0987, place9168/Y still over the limit (the check seen failing)"
