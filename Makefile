@@ -56,7 +56,7 @@ bank-handoff: tfu_bank-eco
 	$(MAKE) tfu_bank-views BANK_STAGE=6_final BANK_VIEW_VARIANT=eco
 
 signoff-top: bank-handoff
-	$(MAKE) tfu_top-vt-stage
+	$(MAKE) tfu_top-slew-stage
 	signoff run signoff/tfu_top.toml -D variant=$(VARIANT) --out build/signoff/tfu_top-$(VARIANT)
 
 # Revision B: its patched RTL synthesised alone, and its layout ECO on the

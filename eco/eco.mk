@@ -49,13 +49,15 @@ revb-synth: revb-sources
 # flow/scripts/functional_eco.tcl on a copy of the routed top that revision A
 # signs off, with the top's routing layers and fill cells. Its routed
 # database then goes through the flow's finish (extraction, reports) and GDS
-# steps as the FLOW_VARIANT revb, which revision B's sign-off reads.
+# steps as the FLOW_VARIANT revb.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt/6_final.odb
+REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt5b_slew/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # Revision B's own threshold-voltage stage (flow/tfu_top.mk) on its routed
-# database; sign-off reads this one.
+# database.
 REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
+# Then the slew stage (flow/tfu_top.mk) on that one; sign-off reads this.
+REVB_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_slew
 # Detailed routing depends on the thread count, so it is pinned.
 REVB_CORES = 12
 # Routers that kept the untouched wires lost the access point of an
@@ -64,9 +66,10 @@ REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAP
 
 .PHONY: revb-eco
 
-revb-eco: tfu_top-vt-stage
+revb-eco: tfu_top-slew-stage
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
 	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
+	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew
 
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \

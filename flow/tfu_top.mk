@@ -334,6 +334,9 @@ $(TOP_ECO4_RESULTS)/6_final.gds: $(call stamp,top_eco4)
 # cell ahead of the scan inputs that it made miss hold, and buffer chains on
 # the fill-data nets to the banks; every net is routed again in detail. The
 # threshold-voltage stage then runs again on it (eco5 -> vt5).
+# With the chains, the incremental global route did not end in any of three
+# trials (runs top_eco5_trial1 to 3, runs/tfu_top.rst); sign-off reads the
+# round without them (eco5b, below).
 TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco5
 TOP_ECO5_FROM = $(TOP_WORK)/results/asap7/tfu_top/vt
 # Scan inputs that missed hold at FF after the fourth round (run top_vt4)

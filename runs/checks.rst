@@ -84,3 +84,9 @@ Slew stage
 Macro pins are left out: the banks' and the SRAMs' views carry no limit.
 On the fourth round's database (``vt4``) with sign-off's SS extraction of it (run signoff_top_reva4) and the library's 320 ps, it found one pin over, ``place9168/Y`` at 329.1 ps, swapped ``place9168`` from BUFx2 LVT to SLVT, and ended with none (run slew_test1).
 With no round allowed, it stopped with FLW-0987 and listed ``place9168/Y`` (run slew_test0).
+
+Sign-off excerpts
+-----------------
+
+``flow/scripts/signoff_excerpt.py`` writes the worst setup and hold path of each mode and the slew violators at SS from a ``signoff run``'s reports into ``runs/reports/``, for the records; it checks nothing of the design.
+It stopped with exit 1 on a missing report folder and on a setup report cut before its first slack line.

@@ -114,3 +114,10 @@ grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"flow/scripts/grt_probe.tcl
 top_eco5_trial3,tfu_top,eco5,2026-12-26,e2e9859,,,,,,,,"tfu_top-eco5 with the chain placement of run grtest_eco5b (619 buffers, 623 cells added): stopped by hand after 23 min in the incremental global route, which had again dropped the spacing rule of u_regs.command_wdata[27] (GRT-0273); the probe's global route over detailed wires had passed in 2 min, the incremental one reroutes the changed fill nets over the other nets' guides"
 slew_test1,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"flow/scripts/slew_swap.tcl at SS on vt4/6_final.odb with the SS extraction of run signoff_top_reva4, limit 320 ps: 1 standard-cell pin over (place9168/Y 329.1 ps); place9168 BUFx2 LVT -> SLVT; 0 over after it"
 slew_test0,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"as slew_test1 with SLEW_SWAP_ROUNDS=0: stopped with FLW-0987, place9168/Y still over the limit (the check seen failing)"
+top_eco5b,tfu_top,eco5b,2026-12-26,28170f4,,,,,0,,,"make tfu_top-eco5b on vt/6_final.odb: triple spacing on the 5 nets of sign-off's 8 slew pins (2 drivers to faster twins), an HB4xp67 RVT ahead of u_fill.miss_addr[56], [55], [39] and bmiss_pop[0] SI; 4 cells added, 2 resized; every net routed again in detail, 0 violations after 17 passes (76.2 min at 8 threads, 18.0 GB peak); finish and GDS; 82.4 min in all"
+top_vt5b,tfu_top,vt5b,2026-12-26,28170f4,5.1,0.0,2.9,,,35980,,"threshold-voltage stage eco5b -> vt5b: SS setup -25.3 ps before, +5.1 ps after 10 swaps (9 HB4xp67 hold cells RVT to LVT on paths into u_fill, one XNOR2); FF hold +2.9 ps, no cell slowed; SLVT 17.6% (6,334 of 35,980)"
+top_slew5b,tfu_top,vt5b_slew,2026-12-26,28170f4,,,,,,35980,,"make tfu_top-slew-stage (vt5b -> vt5b_slew) with the flow's extraction: 13 standard-cell pins over 310 ps at SS (worst place8956/Y 326.8 ps; 11 are BUFx2 and BUFx3 driving bfill_data and breq_slot_texel into the banks), 13 drivers to faster twins, 0 over after; SLVT 17.6% (6,344 of 35,980); finish and GDS"
+ci_28170f4,ci,test,2026-12-26,28170f4,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 14.2 min"
+scan_vt5b_slew,tfu_top,vt5b_slew,2026-12-26,28170f4,,,,,,,,"make scan-flush-top on vt5b_slew/6_final.odb with the bank ECO netlist: 5 chains (7241, 7241, 7241, 7245, 248 flops), 7356 scan flops, 0 failed checks"
+signoff_top_reva5_stopped,tfu_top,signoff,2026-12-26,28170f4,,,,,,,,"signoff run on vt5b_slew, stopped by hand after 2 min: electrical failed only because nothing matched its pending row (slew passes); the row was removed and the run started again"
+signoff_top_reva5,tfu_top,signoff,2026-12-26,28170f4,5.1,0.0,2.9,,0,,5666,"whole run with --record on vt5b_slew: SIGNOFF PASS, 29 passed; setup +5.1 ps (func SS), hold +2.9 ps (func FF), slew worst place8157/A 0.310 ns (limit 0.32), clock slew 45.9 ps (TT, limit 60), port skew 32.6 ps (SS, limit 46.85), IR 1.997% (14.0 mV), power 126.8 mW, DRC, LVS, routing, equivalence and the function checks pass; 26.1 min"
