@@ -47,3 +47,19 @@ flat-timing:
 	FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/flow/scripts/flat_timing.tcl \
 	  2>&1 | tee $(FLAT_OUT)/flat_timing.log
+
+# The records' excerpt: each run's summary and its paths by level, from the
+# four runs under FLAT_EXCERPT_FROM (MODE_CORNER folders), into FLAT_EXCERPT.
+FLAT_EXCERPT_FROM ?= $(CURDIR)/build/flat
+FLAT_EXCERPT ?= runs/reports/flat_timing.txt
+FLAT_EXCERPT_RUN ?= flat
+.PHONY: flat-excerpt
+flat-excerpt:
+	{ echo "Flat timing (make flat-timing, run $(FLAT_EXCERPT_RUN)), written by make flat-excerpt from $(FLAT_EXCERPT_FROM)"; \
+	  for run in func_slow func_fast shift_slow shift_fast; do \
+	    test -s $(FLAT_EXCERPT_FROM)/$$run/summary.txt || { echo "flat-excerpt: no summary for $$run" >&2; exit 1; }; \
+	    echo; echo "== $$run =="; sed -n '/^setup:/,/^clock arrival hclk/p' $(FLAT_EXCERPT_FROM)/$$run/summary.txt; \
+	  done; \
+	  echo; echo "== func_slow, setup by level (ps) =="; cat $(FLAT_EXCERPT_FROM)/func_slow/setup_levels.txt; \
+	  echo; echo "== func_fast, hold by level (ps) =="; cat $(FLAT_EXCERPT_FROM)/func_fast/hold_levels.txt; \
+	} > $(FLAT_EXCERPT).tmp && mv $(FLAT_EXCERPT).tmp $(FLAT_EXCERPT)

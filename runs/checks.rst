@@ -90,3 +90,4 @@ Sign-off excerpts
 
 ``flow/scripts/signoff_excerpt.py`` writes the worst setup and hold path of each mode and the slew violators at SS from a ``signoff run``'s reports into ``runs/reports/``, for the records; it checks nothing of the design.
 It stopped with exit 1 on a missing report folder and on a setup report cut before its first slack line.
+``make flat-excerpt`` writes ``runs/reports/flat_timing.txt`` from four flat-timing runs; it stopped with exit 1 and named the first missing summary when pointed at a folder without them.

@@ -121,3 +121,5 @@ ci_28170f4,ci,test,2026-12-26,28170f4,,,,,,,,"fresh clone, empty HOME, .ci/run: 
 scan_vt5b_slew,tfu_top,vt5b_slew,2026-12-26,28170f4,,,,,,,,"make scan-flush-top on vt5b_slew/6_final.odb with the bank ECO netlist: 5 chains (7241, 7241, 7241, 7245, 248 flops), 7356 scan flops, 0 failed checks"
 signoff_top_reva5_stopped,tfu_top,signoff,2026-12-26,28170f4,,,,,,,,"signoff run on vt5b_slew, stopped by hand after 2 min: electrical failed only because nothing matched its pending row (slew passes); the row was removed and the run started again"
 signoff_top_reva5,tfu_top,signoff,2026-12-26,28170f4,5.1,0.0,2.9,,0,,5666,"whole run with --record on vt5b_slew: SIGNOFF PASS, 29 passed; setup +5.1 ps (func SS), hold +2.9 ps (func FF), slew worst place8157/A 0.310 ns (limit 0.32), clock slew 45.9 ps (TT, limit 60), port skew 32.6 ps (SS, limit 46.85), IR 1.997% (14.0 mV), power 126.8 mW, DRC, LVS, routing, equivalence and the function checks pass; 26.1 min"
+flat_vt5b,flat,6_final,2026-12-26,4c0b895,-91.8,-772.6,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva5: func SS setup -91.8 (top to u_bank0 fill data, 28 endpoints, and u_bank1, 2; place9211 to the first cell inside u_bank0 695 ps, 1.4 ns slew at the pin; port to top -7.2, 1 endpoint; top to top +5.1) hold +24.4; func FF hold +3.3 (inside the banks) setup +143.3; shift SS setup +646.7, FF hold +3.3; core_clk arrival 414.2 to 615.7 ps at SS"
+stacked_ir_vt5b,flat,ir,2026-12-26,4c0b895,,,,,,,,make stacked-ir on signoff_top_reva5 and vt5b_slew: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%

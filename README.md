@@ -6,17 +6,16 @@ It reads a shading-rate image to bias the level of detail, coalesces lookups at 
 The design has two levels: the bank partition `tfu_bank`, hardened once and placed four times, and the top `tfu_top`.
 It holds ten SRAMs: two fakeram7_64x256 in each bank, a fakeram7_256x32 rate-image cache and a fakeram7_64x256 descriptor cache at the top.
 
-![tfu_top after its third post-route ECO round and the threshold-voltage stage](runs/img/tfu_top_vt_6_final.png)
+![tfu_top after its fifth post-route ECO round, the threshold-voltage stage and the slew stage](runs/img/tfu_top_vt5b_slew_6_final.png)
 
 Figures come from the runs named beside them, each with its commit; this README describes the tree as landed.
 
-The picture is the routed top after its third post-route ECO round and the threshold-voltage stage (runs `top_eco3` and `top_vt`, commit 70c233e): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
+The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_vt5b` and `top_slew5b`, commit 28170f4): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
-**The bank is signed off; the top meets timing at sign-off but is not signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`).
-The top has been through detailed routing, GDS and whole `signoff run`s on each of its databases.
-Three post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`) and a threshold-voltage stage (`tfu_top-vt-stage`) took it from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.3 ps and hold +2.1 ps (run `signoff_top_reva3`).
-Clock slew, port skew, capacitance, DRC, LVS, IR drop and the function checks pass there; slew misses at 8 pins, each the far pin of a net 180 to 200 um long across the banks.
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with a threshold-voltage stage of its own. Its sign-off (run `signoff_top_revb4`) passes equivalence with the patched RTL, timing (setup +5.5 ps, hold +2.0 ps), clocks and the 300-cell goal, and fails on slew at 17 pins and on one removed cell that its frozen rules did not list (now listed; `--only frozen` passes).
+**The bank and the top's revision A are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
+Five post-route ECO rounds, a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
+The fourth round and the fill-data chains of the fifth were tried and not adopted (`runs/tfu_top.rst`).
+REVB_STATUS
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -34,14 +33,14 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | Hit throughput | 2 samples per cycle | 2.0 | top bench `+test=allhit`, commit a49c3c0 |
 | Hit latency | constant, at most 16 cycles | 16 for every on-time hit in all twelve runs | top bench, commit a49c3c0 |
 | Core clock, bank | 937 ps | sign-off setup slack +2.0 ps (func, SS) | `signoff_bank3` |
-| Core clock, top | 937 ps | sign-off +5.3 ps (func, SS) after the third post-route ECO round and the threshold-voltage stage; -68.9 ps after the second round, -287.7 ps after the first, -378.4 ps before them | `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
-| Hold | met at SS and FF | bank +3.3 ps (FF); top +2.1 ps (FF) after the third round; -30.1 ps after the second, -4.5 ps after the first, -77.6 ps before them | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
-| Flat timing across the hierarchy | (project's own) | func SS setup -88.2 ps on the fill data from the top into `u_bank0` (29 endpoints) and `u_bank1` (2), where the top's own timing with the banks' views passes; top to top +5.3 ps; hold +24.4 ps; func FF hold +3.3 ps; core_clk arrival spread 182.8 ps (SS) | `make flat-timing`, run `flat_vt` |
+| Core clock, top | 937 ps | sign-off +5.1 ps (func, SS) on the final database (fifth round, threshold-voltage and slew stages); +5.3 ps after the third round, -68.9 ps after the second, -287.7 ps after the first, -378.4 ps before them | `signoff_top_reva5`; `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
+| Hold | met at SS and FF | bank +3.3 ps (FF); top +2.9 ps (FF) on the final database; +2.1 ps after the third round, -30.1 ps after the second, -4.5 ps after the first, -77.6 ps before them | `signoff_bank3`; `signoff_top_reva5`; `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_reva`; `signoff_top_base` |
+| Flat timing across the hierarchy | (project's own) | func SS setup -91.8 ps on the fill data from the top into `u_bank0` (28 endpoints) and `u_bank1` (2), where the top's own timing with the banks' views passes; top to top +5.1 ps; port to top -7.2 ps (1 endpoint); hold +24.4 ps; func FF hold +3.3 ps; core_clk arrival spread 201.5 ps (SS) | `make flat-timing`, run `flat_vt5b` |
 | Partition outline | 2:1, 52% starting utilisation | die 169.56 x 84.78 um, 51.89% at floorplan, 54.90% final | `make check-plan-bank` on the final database |
 | Bank routing layers | M1 to M6 | routed to M6, supply pins on M6 | `check-plan-bank` |
 | Top | banks in a column, channels at most 12 um, routing to M7 | 5.4 um channels with no cells; routed to M7 | `top_place10`, `top_route1` |
-| SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,334 of 35,976), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_vt` |
-| Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.99% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva3`; `stacked_ir_vt` |
+| SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,344 of 35,980), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_slew5b` |
+| Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.997% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva5`; `stacked_ir_vt5b` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
 | Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates and replaces one NAND2 with a NAND3 (31 cells added or moved, against 300); equivalence with the patched RTL, setup +5.5 ps, hold +2.0 ps, clocks and the revision B bench pass; not signed off: slew at 17 pins (worst 0.414 ns behind the ECO's AND5x1 decoders) and frozen (one removed cell, now listed) | `signoff_top_revb4`; `signoff_revb_frozen` (`runs/revb.rst`) |
 | Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A not signed off (electrical: slew at 8 pins), revision B FAIL (electrical, frozen) | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_revb4` |
@@ -58,7 +57,7 @@ Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (c
 REF_DEPTH is 8, set by the plan's rule (nearest 26,000 cells a bank): the bank synthesizes to 29,761 cells at REF_DEPTH 16 and 26,761 at 8 in the same flow.
 The top's own logic is about 1.8 times its plan, mostly the east unit's 12-beat release buffer and its prefetch registers, which keep `breq_hold` low through a `tex_stall`.
 The specification records the corrected sizes.
-Sign-off counts 23,601 logic cells in the bank and 26,263 at the top, 120,667 in all (`all_levels_cells`, run `signoff_top_base`); placed and routed, the bank has 29,580 cells and the top 35,735.
+Sign-off counts 23,601 logic cells in the bank and 26,263 at the top, 120,667 in all (`all_levels_cells`, run `signoff_top_base`); placed and routed, the bank has 29,580 cells (run `signoff_bank3`) and the top's final database 35,980 without taps, fill and decap (run `top_slew5b`).
 
 ## Sign-off
 
@@ -67,24 +66,24 @@ Each level has had a whole `signoff run` (both modes, every corner).
 | Level | Verdict | Failing checks | Run |
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
-| tfu_top | SIGNOFF FAIL | after the third round and the threshold-voltage stage: electrical: slew over 0.32 ns at 8 pins (SS; worst `place8840/A` 0.346 ns), the far pins of nets across the banks. Slack (setup +5.3 ps, hold +2.1 ps) and clocks pass their checks; both fail only on their pending rows, which no miss matches any more and which are now removed. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva3` (`--record`); `signoff_top_reva2`; `signoff_top_base` |
+| tfu_top | SIGNOFF PASS | none, on the final database (fifth round, threshold-voltage and slew stages). After the third round (`signoff_top_reva3`): electrical, slew over 0.32 ns at 8 pins, the far pins of nets across the banks. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva5` (`--record`); `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_base` |
 | tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 17 pins (SS), worst `eco_ctrl_write/C` and `eco_ctrl_value_n/B` 0.414 ns behind the ECO's AND5x1 decoders, revision A's 8 pins among them; frozen: `_34142_` removed and not listed (now listed under `except`; `signoff run --only frozen` passes, run `signoff_revb_frozen`). Equivalence, slack (setup +5.5 ps, hold +2.0 ps), clocks, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb4` (`--record`); `signoff_top_revb3` on the second round's database |
 
-At the top, in run `signoff_top_reva3`, routing, DRC, LVS, grid, IR drop (1.99%, 14.0 mV), power (126.9 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions pass, 26 checks in all; the kit has no antenna rules.
-`runs/signoff.csv` holds the top's row of that run, and `signoff/pending` lists what still fails at the top.
-Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt_signoff_paths.txt`.
+At the top, in run `signoff_top_reva5`, 29 checks pass: slack (setup +5.1 ps at SS, hold +2.9 ps at FF), electrical (worst slew 0.310 ns at `place8157/A` against 0.32 ns), clocks (clock slew 45.9 ps against 60 ps, port skew 32.6 ps against 46.85 ps), routing, DRC, LVS, grid, IR drop (1.997%, 14.0 mV), power (126.8 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions; the kit has no antenna rules.
+`runs/signoff.csv` holds the top's row of that run; `signoff/pending` is empty.
+Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt5b_slew_signoff_paths.txt`, written by `flow/scripts/signoff_excerpt.py`.
 
 The project's own measures:
 
 | Measure | Limit | Result | Run |
 |---|---|---|---|
-| Flat timing, func | none of its own | after the threshold-voltage stage: SS setup -88.2 ps on the fill data from the top into `u_bank0` (29 endpoints) and `u_bank1` (2): one BUFx6f drives each fill bit into all four banks, and the wire to `u_bank0` takes 690 ps with a slew of 1.4 ns at its pin, which the bank's views neither limit nor tabulate (their tables end at 320 ps); top to top +5.3 ps, the top's own figure; port to top -12.4 ps at 2 endpoints, since flat port budgets count from the mean clock arrival of every register, the banks' included; hold +24.4 ps. FF hold +3.3 ps (inside `u_bank0`), setup +147.6 ps; inside each bank setup +10.0 ps (SS), as the bank alone | `make flat-timing`, run `flat_vt` |
-| Flat timing, shift | none of its own | after the threshold-voltage stage: SS setup +647.2 ps; FF hold +3.3 ps | `flat_vt` |
-| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | after the threshold-voltage stage 433.6 to 616.4 ps, spread 182.8 ps (FF 127.4 ps); before the ECO rounds 433.6 to 699.0 ps, spread 265.4 ps | `flat_vt`; `flat_base` |
-| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the threshold-voltage stage's database | `make stacked-ir`, run `stacked_ir_vt` |
+| Flat timing, func | none of its own | on the final database: SS setup -91.8 ps on the fill data from the top into `u_bank0` (28 endpoints) and `u_bank1` (2): one BUFx2 to BUFx6f drives each fill bit into all four banks, and on the worst path the stage from `place9211` to the first cell inside `u_bank0` takes 695 ps, with a slew of 1.4 ns at the bank's pin, which the bank's views neither limit nor tabulate (their tables end at 320 ps); top to top +5.1 ps, the top's own figure; port to top -7.2 ps at 1 endpoint, since flat port budgets count from the mean clock arrival of every register, the banks' included; hold +24.4 ps. FF hold +3.3 ps (inside the banks), setup +143.3 ps; inside each bank setup +10.0 ps (SS), as the bank alone | `make flat-timing`, run `flat_vt5b` (`runs/reports/flat_timing.txt`) |
+| Flat timing, shift | none of its own | on the final database: SS setup +646.7 ps; FF hold +3.3 ps | `flat_vt5b` |
+| Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | on the final database 414.2 to 615.7 ps, spread 201.5 ps (FF 126.8 ps): the spacing rule on the clock net `net10039` made the leaves below it 19 ps earlier; after the third round 433.6 to 616.4 ps; before the ECO rounds 433.6 to 699.0 ps | `flat_vt5b`; `flat_vt`; `flat_base` |
+| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the final database | `make stacked-ir`, run `stacked_ir_vt5b` |
 | Utilisation by the project's definition | bank 52% +/- 1 at floorplan | 51.89% at floorplan, 54.90% final | `make check-plan-bank` |
-| SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, runs `vt_eco2` (bank), `top_vt` |
-| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (run `scan_vt` on the top) |
+| SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, runs `vt_eco2` (bank), `top_slew5b` |
+| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (run `scan_vt5b_slew` on the top) |
 
 The stacked figure treats each bank as one load at the middle of each of its supply pin straps, as the solver does, which is the worst place; the top's own drop along a strap is mostly under 0.4 mV.
 
@@ -101,9 +100,12 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 | `make -f flow/tfu_top.mk tfu_top-eco` | The top's first post-route ECO round (FLOW_VARIANT `eco`): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS. | about 100 min at 12 threads |
 | `make -f flow/tfu_top.mk tfu_top-eco2` | The second round on the first's database (FLOW_VARIANT `eco2`): delay-cell wire buffers replaced, port registers moved, long nets' drivers strengthened, repairs timed with every touched net estimated, every net routed again. | about 90 min at 8 threads |
 | `make -f flow/tfu_top.mk tfu_top-eco3` | The third round (FLOW_VARIANT `eco3`): one clock pin moved, a delay chain after the `tex_stall` input buffer, new buffers and M6-M7 routes on nets across the banks, no timing repair, every net routed again. | about 70 min at 12 threads |
-| `make -f flow/tfu_top.mk tfu_top-vt-stage` | The threshold-voltage stage (`flow/scripts/vt_swap.tcl`, FLOW_VARIANT `vt`, which sign-off reads): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, with no route changed; then extraction and GDS. | about 6 min |
-| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`), then its own threshold-voltage stage (FLOW_VARIANT `revb_vt`, which its sign-off reads). | about 60 min at 12 threads |
-| `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its three ECO rounds and threshold-voltage stage, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 10 hours |
+| `make -f flow/tfu_top.mk tfu_top-vt-stage` | The threshold-voltage stage (`flow/scripts/vt_swap.tcl`, FLOW_VARIANT `vt`): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, with no route changed; then extraction and GDS. | about 6 min |
+| `make -f flow/tfu_top.mk tfu_top-eco5b` | The fifth round on the `vt` database (FLOW_VARIANT `eco5b`): a rule of triple spacing on the five nets across the banks that missed the slew limit, and a delay cell ahead of four scan inputs whose launch clock that rule makes earlier; every net routed again. `tfu_top-eco5` is the same round with buffer chains on the fill-data nets, whose global route did not end; `tfu_top-eco4` is the fourth round, not adopted. | about 80 min at 8 threads |
+| `make -f flow/tfu_top.mk tfu_top-vt5b-stage` | The threshold-voltage stage on the fifth round (FLOW_VARIANT `vt5b`). | about 7 min |
+| `make -f flow/tfu_top.mk tfu_top-slew-stage` | The slew stage (`flow/scripts/slew_swap.tcl`, FLOW_VARIANT `vt5b_slew`, which sign-off reads): the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. It fails when a pin stays over. | about 5 min |
+| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`), its own threshold-voltage stage (`revb_vt`) and slew stage (`revb_slew`, which its sign-off reads). | about 80 min at 12 threads |
+| `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its ECO rounds, threshold-voltage and slew stages, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 11 hours |
 | `make flat-timing FLAT_CORNER=slow FLAT_MODE=func` | Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF. | 2 min a run |
 | `make stacked-ir` | Stacked static IR drop from both levels' sign-off runs. | 2 min |
 | `make model` | The Murphi protocol models (outside CI). | about 5 min |
@@ -125,8 +127,8 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Top electrical rules after the third post-route ECO round and the threshold-voltage stage (run `signoff_top_reva3`): slew over 0.32 ns at 8 pins, worst 0.346 ns at `place8840/A` (`signoff/pending`). Each is the far pin of a net 180 to 200 um long across the banks. No row lies between or over the banks for a repeater, a wider wire breaks the deck's width rules (M4.W.3, V3.M4.AUX.2), and the clock net `net10039` gives 0.332 ns even on M6. A fourth round gave these nets a rule of triple spacing (`tfu_top-eco4`, `flow/tfu_top/eco4_edits.tcl`, runs `top_eco4` and `top_vt4`): the 8 pins came under the limit and one new pin went over it (329 ps), and FF hold fell to -28.8 ps on a scan path whose launch clock runs through the spaced clock net `net10039`. It is not adopted (`runs/tfu_top.rst`).
-- Flat timing shows setup -88.2 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt`), which the top's own timing and sign-off pass. One BUFx6f drives each fill bit into all four banks along the west edge, and the pin of `u_bank0` sees a slew of 1.4 ns. The bank's views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. Repeaters in the west strip beside each bank would cut those nets; they have not been placed.
+- Flat timing on the fill data into the far banks misses setup by 91.8 ps at SS (run `flat_vt5b`: 28 endpoints in `u_bank0`, 2 in `u_bank1`); the top's own sign-off passes. One driver in the west strip takes each fill bit to all four banks along their west edges, and the pins of `u_bank0` and `u_bank1` see slews up to 1.4 ns at SS. The banks' views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. The fifth round tried buffer chains on these 273 nets (`tfu_top-eco5`, `flow/tfu_top/eco5_edits.tcl`): a global-route probe of the new nets alone (`flow/scripts/grt_probe.tcl`) passed once the buffers stood clear of the 15 um band beside the descriptor SRAM (run `grtest_eco5b`), but the round's incremental global route, which reroutes the changed fill nets over every other net's guides, did not end in three trials (runs `top_eco5_trial1` to `top_eco5_trial3`). The chains are not in the design.
+- The top's last slew misses were closed by a rule of triple spacing on five nets across the banks, a delay cell ahead of four scan inputs whose launch clock that rule makes earlier, and faster twins for the drivers of 13 pins within 10 ps of the limit (`tfu_top-eco5b`, `tfu_top-slew-stage`). The worst slew at sign-off is 0.310 ns against 0.32 ns, so the margin is 10 ps.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
 - Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb4`, on the database that revision A signs off). Timing, clocks, equivalence, the ECO goal, DRC and LVS pass. Slew misses at 17 pins: revision A's 8 and 9 of its own, the worst (0.414 ns) on the nets of the two AND5x1 decoders, which stand beside the command word's flops 73 and 114 um from their loads; stronger decoder cells need another layout run. The frozen rules now list the replaced read-mux gate `_34142_`; only `signoff run --only frozen` has run since. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
