@@ -135,12 +135,23 @@ set reset_n [eco_pin_net [eco_inst u_bank0] rst_n]
 # CTRL[0], they lengthened the command word's nets into the read mux, and
 # setup fell from -287.7 to -386.5 ps at u_resp_fifo.mem (run
 # signoff_top_revb1).
+# Their loads stand beside CTRL[0], 73 and 114 um away: as AND5x1 cells
+# driving that wire they gave 0.414 ns of slew at SS (run signoff_top_revb4).
+# Each is now an AND5x2 with a BUFx4f beside it to drive the wire.
 set near_low [eco_inst {u_regs.command_word\[2\]$_DFF_P_}]
 set near_high [eco_inst {u_regs.command_word\[7\]$_DFF_P_}]
-set is_ctrl_low [eco_cell eco_ctrl_word_low AND5x1_ASAP7_75t_L $word_low Y $near_low]
-set is_ctrl_high [eco_cell eco_ctrl_word_high AND5x1_ASAP7_75t_L $word_high Y $near_high]
+set word_low_and [eco_cell eco_ctrl_word_low AND5x2_ASAP7_75t_L $word_low Y $near_low]
+set word_high_and [eco_cell eco_ctrl_word_high AND5x2_ASAP7_75t_L $word_high Y $near_high]
+set is_ctrl_low [eco_cell eco_ctrl_word_low_buf BUFx4f_ASAP7_75t_L [list A $word_low_and] Y $near_low]
+set is_ctrl_high [eco_cell eco_ctrl_word_high_buf BUFx4f_ASAP7_75t_L [list A $word_high_and] Y $near_high]
+# command_write's flop stands 110 um from CTRL[0]; its QN gave 0.332 ns at
+# the NOR2 there (run signoff_top_revb4). A BUFx4f beside the flop drives
+# that branch.
+set command_write_flop [eco_inst {u_regs.command_write$_DFF_P_}]
+set command_write_far [eco_cell eco_ctrl_write_buf BUFx4f_ASAP7_75t_L \
+  [list A $command_write_n] Y $command_write_flop]
 set write_now [eco_cell eco_ctrl_write_now NOR2x1_ASAP7_75t_L \
-  [list A $command_valid_n B $command_write_n] Y $ctrl0]
+  [list A $command_valid_n B $command_write_far] Y $ctrl0]
 set write_ctrl [eco_cell eco_ctrl_write AND3x1_ASAP7_75t_L \
   [list A $write_now B $is_ctrl_low C $is_ctrl_high] Y $ctrl0]
 set keep_ctrl [eco_cell eco_ctrl_keep INVx1_ASAP7_75t_L [list A $write_ctrl] Y $ctrl0]
@@ -254,8 +265,11 @@ set byte_low [eco_inst {u_front.s1_byte\[0\]$_DFF_P_}]
 set byte_high [eco_inst {u_front.s1_byte\[1\]$_DFF_P_}]
 set low_n [eco_pin_net $byte_low QN]
 set high_n [eco_pin_net $byte_high QN]
-set low [eco_cell eco_rate_byte_low INVx1_ASAP7_75t_L [list A $low_n] Y $byte_low]
-set high [eco_cell eco_rate_byte_high INVx1_ASAP7_75t_L [list A $high_n] Y $byte_high]
+# The byte's QN nets already run to the gates below, 110 um from the
+# byte's flops, so the inverters stand there too: beside the flops they
+# drove that wire and gave 0.354 ns at SS (run signoff_top_revb4).
+set low [eco_cell eco_rate_byte_low INVx1_ASAP7_75t_L [list A $low_n] Y $h_x_driver]
+set high [eco_cell eco_rate_byte_high INVx1_ASAP7_75t_L [list A $high_n] Y $h_x_driver]
 set fine {}
 for { set byte 0 } { $byte < 4 } { incr byte } {
   set bit1 [eco_net "u_front.rate_word\\\[[expr { 8 * $byte + 1 }]\\\]"]

@@ -15,7 +15,7 @@ The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_
 **The bank and the top's revision A are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Five post-route ECO rounds, a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round and the fill-data chains of the fifth were tried and not adopted (`runs/tfu_top.rst`).
-REVB_STATUS
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. Its last whole sign-off (run `signoff_top_revb4`) ran on the third round's database before its decoders were strengthened: it passed equivalence with the patched RTL, timing, clocks and the 300-cell goal, and failed on slew at 17 pins and on one removed cell that its frozen rules did not list (now listed).
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
