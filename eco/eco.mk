@@ -57,6 +57,9 @@ REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # database.
 REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
 # Then the slew stage (flow/tfu_top.mk) on that one; sign-off reads this.
+# Its first run left 6 pins over 310 ps on the QN net of s1_byte[0], whose
+# flop had no faster twin left (run revb_slew), so it goes on to sign-off
+# with them.
 REVB_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_slew
 # Detailed routing depends on the thread count, so it is pinned.
 REVB_CORES = 12
@@ -69,7 +72,8 @@ REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAP
 revb-eco: tfu_top-slew-stage
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
 	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
-	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew
+	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew \
+	  TOP_SLEW_KEEP_GOING=1
 
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \

@@ -258,6 +258,9 @@ $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 # then take as the FLOW_VARIANT TOP_SLEW_VARIANT. The limit stands 10 ps
 # under the library's 320 ps for the difference between the flow's
 # extraction and sign-off's.
+# With TOP_SLEW_KEEP_GOING=1 a stage that leaves pins over the limit still
+# applies its swaps and goes on to finish and GDS, and sign-off judges what
+# is left; revision B's stage runs so (eco/eco.mk).
 TOP_SLEW_START ?= vt5b
 TOP_SLEW_VARIANT ?= vt5b_slew
 TOP_SLEW_LIMIT_PS ?= 310
@@ -278,7 +281,8 @@ $(TOP_SLEW_RESULTS)/6_final.gds: TOP_CORES = 2
 $(TOP_SLEW_RESULTS)/6_final.gds: $(call stamp,$(TOP_SLEW_VARIANT)_stage)
 	mkdir -p $(TOP_SLEW_RESULTS)
 	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_swap.tcl \
-	  RUN_LOG_NAME_STEM=$(TOP_SLEW_VARIANT)_swaps $(TOP_SLEW_ARGS) SLEW_SWAP_LIST=$(TOP_SLEW_RESULTS)/slew_swaps.txt
+	  RUN_LOG_NAME_STEM=$(TOP_SLEW_VARIANT)_swaps $(TOP_SLEW_ARGS) SLEW_SWAP_LIST=$(TOP_SLEW_RESULTS)/slew_swaps.txt \
+	  $(if $(filter 1,$(TOP_SLEW_KEEP_GOING)),|| echo "Slew stage: pins stay over $(TOP_SLEW_LIMIT_PS) ps; the swaps made are applied and sign-off judges the rest")
 	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=$(TOP_SLEW_VARIANT)_apply VT_SWAP_MODE=apply VT_SWAP_ODB=$(TOP_SLEW_FROM)/5_route.odb \
 	  VT_SWAP_APPLY=$(TOP_SLEW_RESULTS)/slew_swaps.txt VT_SWAP_OUT=$(TOP_SLEW_RESULTS)/5_route.odb

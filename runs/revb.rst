@@ -137,3 +137,21 @@ Two checks fail:
 * electrical: slew over 0.32 ns at 17 pins at SS. Revision A's 8 pins are among them; the worst are new: ``eco_ctrl_write/C`` and ``eco_ctrl_value_n/B`` at 0.414 ns, driven by the AND5x1 decoders beside the command word's flops (``u_regs.command_word[2]`` and ``[7]``), 73 and 114 um away. ``eco_rate_fine/B1`` (0.354 ns) and four more ECO pins follow. Stronger decoder cells (AND5x2) or buffers beside the loads would mend them; they need another layout run, which has not been made.
 
 Scan shift through every chain passes on this database (run scan_revb_vt: chains of 7,241, 7,243, 7,241, 7,245 and 248 flops).
+
+Slew repairs, on revision A's signed-off database (runs revb_eco6, revb_vt6, revb_slew, signoff_top_revb5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the slew misses of run signoff_top_revb4, ``flow/scripts/functional_eco.tcl`` now
+
+* makes the two decoders AND5x2 cells, each with a BUFx4f beside it to drive the 73 and 114 um to CTRL[0];
+* puts a BUFx4f beside ``u_regs.command_write`` on the branch of its QN to CTRL[0], 110 um away;
+* puts the byte inverters ``eco_rate_byte_low`` and ``eco_rate_byte_high`` beside the rate gates they drive, since the byte's QN nets already run there.
+
+The ECO starts from the database that revision A signs off (``vt5b_slew``, run signoff_top_reva5) and adds 28 cells.
+Run revb_eco6 routed every net to 0 violations after 15 passes (70.0 min at 12 threads, 19.8 GB peak).
+Revision B's threshold-voltage stage (run revb_vt6) read SS setup -28.5 ps and made 16 faster swaps (+5.3 ps); FF hold read +0.9 ps, and 4 cells took slower twins (+2.4 ps); the second pass held 20 swaps and changed nothing more.
+The SLVT share is 17.6% (6,341 of 36,007 cells).
+
+Its slew stage (run revb_slew) found 12 standard-cell pins over 310 ps with the flow's extraction and made 8 swaps; 6 pins stayed over, all on the QN net of ``u_front.s1_byte[0]`` (``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 343 ps, three more at 314 ps), whose flop was already SLVT after the swap.
+That net now runs 110 um from the byte's flops to the rate gates and their new inverter; a BUFx4f beside the flop on that branch, as on ``command_write``, would mend it and needs another layout run.
+The stage stopped with FLW-0987 on its first run; revision B's stage now goes on to finish and GDS with the pins left (``TOP_SLEW_KEEP_GOING=1``), so that sign-off judges them.
