@@ -58,7 +58,7 @@ REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
 # Then the slew stage (flow/tfu_top.mk) on that one; sign-off reads this.
 # Its first run left 6 pins over 310 ps on the QN net of s1_byte[0], whose
-# flop had no faster twin left (run revb_slew), so it goes on to sign-off
+# flop had no faster twin left (run revb_slew_first), so it goes on to sign-off
 # with them.
 REVB_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_slew
 # Detailed routing depends on the thread count, so it is pinned.

@@ -138,8 +138,8 @@ Two checks fail:
 
 Scan shift through every chain passes on this database (run scan_revb_vt: chains of 7,241, 7,243, 7,241, 7,245 and 248 flops).
 
-Slew repairs, on revision A's signed-off database (runs revb_eco6, revb_vt6, revb_slew, signoff_top_revb5)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Slew repairs, on revision A's signed-off database (runs revb_eco6, revb_vt6, revb_slew_first, revb_slew, signoff_top_revb5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For the slew misses of run signoff_top_revb4, ``flow/scripts/functional_eco.tcl`` now
 
@@ -152,6 +152,6 @@ Run revb_eco6 routed every net to 0 violations after 15 passes (70.0 min at 12 t
 Revision B's threshold-voltage stage (run revb_vt6) read SS setup -28.5 ps and made 16 faster swaps (+5.3 ps); FF hold read +0.9 ps, and 4 cells took slower twins (+2.4 ps); the second pass held 20 swaps and changed nothing more.
 The SLVT share is 17.6% (6,341 of 36,007 cells).
 
-Its slew stage (run revb_slew) found 12 standard-cell pins over 310 ps with the flow's extraction and made 8 swaps; 6 pins stayed over, all on the QN net of ``u_front.s1_byte[0]`` (``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 343 ps, three more at 314 ps), whose flop was already SLVT after the swap.
+Its slew stage (run revb_slew_first) found 12 standard-cell pins over 310 ps with the flow's extraction and made 8 swaps; 6 pins stayed over, all on the QN net of ``u_front.s1_byte[0]`` (``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 343 ps, three more at 314 ps), whose flop was already SLVT after the swap.
 That net now runs 110 um from the byte's flops to the rate gates and their new inverter; a BUFx4f beside the flop on that branch, as on ``command_write``, would mend it and needs another layout run.
-The stage stopped with FLW-0987 on its first run; revision B's stage now goes on to finish and GDS with the pins left (``TOP_SLEW_KEEP_GOING=1``), so that sign-off judges them.
+The stage stopped with FLW-0987 there; revision B's stage now goes on to finish and GDS with the pins left (``TOP_SLEW_KEEP_GOING=1``), so that sign-off judges them.

@@ -123,3 +123,7 @@ signoff_top_reva5_stopped,tfu_top,signoff,2026-12-26,28170f4,,,,,,,,"signoff run
 signoff_top_reva5,tfu_top,signoff,2026-12-26,28170f4,5.1,0.0,2.9,,0,,5666,"whole run with --record on vt5b_slew: SIGNOFF PASS, 29 passed; setup +5.1 ps (func SS), hold +2.9 ps (func FF), slew worst place8157/A 0.310 ns (limit 0.32), clock slew 45.9 ps (TT, limit 60), port skew 32.6 ps (SS, limit 46.85), IR 1.997% (14.0 mV), power 126.8 mW, DRC, LVS, routing, equivalence and the function checks pass; 26.1 min"
 flat_vt5b,flat,6_final,2026-12-26,4c0b895,-91.8,-772.6,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva5: func SS setup -91.8 (top to u_bank0 fill data, 28 endpoints, and u_bank1, 2; place9211 to the first cell inside u_bank0 695 ps, 1.4 ns slew at the pin; port to top -7.2, 1 endpoint; top to top +5.1) hold +24.4; func FF hold +3.3 (inside the banks) setup +143.3; shift SS setup +646.7, FF hold +3.3; core_clk arrival 414.2 to 615.7 ps at SS"
 stacked_ir_vt5b,flat,ir,2026-12-26,4c0b895,,,,,,,,make stacked-ir on signoff_top_reva5 and vt5b_slew: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
+revb_eco6,tfu_top,revb,2026-12-26,5967ba5,,,,,0,,,"make revb/6_final.gds on vt5b_slew/6_final.odb with AND5x2 decoders plus a BUFx4f each, a BUFx4f on command_write's branch to CTRL[0] and the byte inverters beside the rate gates: 28 new cells; every net routed again, 0 violations after 15 passes (70.0 min, 12 threads, 19.8 GB peak, a sign-off run beside it); finish and GDS"
+revb_vt6,tfu_top,revb_vt,2026-12-26,5967ba5,5.3,0.0,2.4,,,36007,,"threshold-voltage stage revb -> revb_vt: SS setup -28.5 ps before, +5.3 ps after 16 faster swaps; FF hold +0.9 ps, 4 cells slowed, +2.4 ps; 20 swaps held; SLVT 17.6% (6,341 of 36,007)"
+revb_slew_first,tfu_top,revb_slew,2026-12-26,5967ba5,,,,,,,,"slew stage revb_vt -> revb_slew: 12 standard-cell pins over 310 ps, 8 swaps, 6 pins left on the QN net of u_front.s1_byte[0] (343 and 314 ps), whose flop was already SLVT; stopped with FLW-0987"
+revb_slew,tfu_top,revb_slew,2026-12-26,5967ba5,,,,,,,,"the same stage with TOP_SLEW_KEEP_GOING=1: the same 8 swaps applied, 6 pins left for sign-off to judge; finish and GDS (6.0 min)"
