@@ -155,3 +155,8 @@ The SLVT share is 17.6% (6,341 of 36,007 cells).
 Its slew stage (run revb_slew_first) found 12 standard-cell pins over 310 ps with the flow's extraction and made 8 swaps; 6 pins stayed over, all on the QN net of ``u_front.s1_byte[0]`` (``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 343 ps, three more at 314 ps), whose flop was already SLVT after the swap.
 That net now runs 110 um from the byte's flops to the rate gates and their new inverter; a BUFx4f beside the flop on that branch, as on ``command_write``, would mend it and needs another layout run.
 The stage stopped with FLW-0987 there; revision B's stage now goes on to finish and GDS with the pins left (``TOP_SLEW_KEEP_GOING=1``), so that sign-off judges them.
+
+``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb5, 20.7 min): SIGNOFF FAIL, 29 checks pass, equivalence, frozen, slack (setup +5.3 ps, hold +2.4 ps), clocks, DRC, LVS, gatesim and the ECO goal (34 cells added or moved, of 300) among them.
+Electrical fails at 3 pins at SS: ``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 0.343 ns, on the QN net of ``u_front.s1_byte[0]``.
+The decoder, ``command_write`` and ``eco_rate_fine/B1`` pins of run signoff_top_revb4 pass, and so do revision A's 8 pins.
+The miss is listed in ``signoff/pending``; ``signoff run --only electrical`` then reads it as open (run signoff_revb_electrical).

@@ -15,7 +15,7 @@ The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_
 **The bank and the top's revision A are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Five post-route ECO rounds, a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round and the fill-data chains of the fifth were tried and not adopted (`runs/tfu_top.rst`).
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. Its last whole sign-off (run `signoff_top_revb4`) ran on the third round's database before its decoders were strengthened: it passed equivalence with the patched RTL, timing, clocks and the 300-cell goal, and failed on slew at 17 pins and on one removed cell that its frozen rules did not list (now listed).
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. Its sign-off (run `signoff_top_revb5`) passes equivalence with the patched RTL, the frozen rules, timing (setup +5.3 ps, hold +2.4 ps), clocks, DRC, LVS and the 300-cell goal (34 cells), and misses the slew limit at 3 pins on one net of the ECO (0.343 ns against 0.32 ns); it ends in SIGNOFF FAIL. That miss is now listed in `signoff/pending`, and `signoff run --only electrical` reads it as open (run `signoff_revb_electrical`).
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -42,8 +42,8 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,344 of 35,980), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_slew5b` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.997% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva5`; `stacked_ir_vt5b` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's database adds 2 flops and 23 gates and replaces one NAND2 with a NAND3 (31 cells added or moved, against 300); equivalence with the patched RTL, setup +5.5 ps, hold +2.0 ps, clocks and the revision B bench pass; not signed off: slew at 17 pins (worst 0.414 ns behind the ECO's AND5x1 decoders) and frozen (one removed cell, now listed) | `signoff_top_revb4`; `signoff_revb_frozen` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A not signed off (electrical: slew at 8 pins), revision B FAIL (electrical, frozen) | `signoff_bank3`; `signoff_top_reva3`; `signoff_top_revb4` |
+| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's signed-off database adds 2 flops and 26 gates and replaces one NAND2 with a NAND3 (34 cells added or moved, against 300); equivalence with the patched RTL, frozen, setup +5.3 ps, hold +2.4 ps, clocks, DRC, LVS and the revision B bench pass; not signed off: slew at 3 pins on the QN net of `u_front.s1_byte[0]` (0.343 ns) | `signoff_top_revb5` (`runs/revb.rst`) |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A PASS; revision B SIGNOFF FAIL (electrical: slew at 3 pins, pending) | `signoff_bank3`; `signoff_top_reva5`; `signoff_top_revb5` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -67,7 +67,7 @@ Each level has had a whole `signoff run` (both modes, every corner).
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
 | tfu_top | SIGNOFF PASS | none, on the final database (fifth round, threshold-voltage and slew stages). After the third round (`signoff_top_reva3`): electrical, slew over 0.32 ns at 8 pins, the far pins of nets across the banks. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva5` (`--record`); `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_base` |
-| tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 17 pins (SS), worst `eco_ctrl_write/C` and `eco_ctrl_value_n/B` 0.414 ns behind the ECO's AND5x1 decoders, revision A's 8 pins among them; frozen: `_34142_` removed and not listed (now listed under `except`; `signoff run --only frozen` passes, run `signoff_revb_frozen`). Equivalence, slack (setup +5.5 ps, hold +2.0 ps), clocks, the ECO goal, DRC, LVS and the function checks pass | `signoff_top_revb4` (`--record`); `signoff_top_revb3` on the second round's database |
+| tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 3 pins (SS), `eco_rate_fine_high/A1`, `eco_rate_byte_low/A` and `eco_rate_fine_low/A1` at 0.343 ns, on the QN net of `u_front.s1_byte[0]`, which now runs 110 um to the ECO's rate gates and their inverter; listed in `signoff/pending`. Equivalence, frozen, slack (setup +5.3 ps, hold +2.4 ps), clocks, the ECO goal, DRC, LVS and the function checks pass. Before the decoders were strengthened (`signoff_top_revb4`, third round's database): slew at 17 pins, worst 0.414 ns, and frozen | `signoff_top_revb5` (`--record`); `signoff_top_revb4` |
 
 At the top, in run `signoff_top_reva5`, 29 checks pass: slack (setup +5.1 ps at SS, hold +2.9 ps at FF), electrical (worst slew 0.310 ns at `place8157/A` against 0.32 ns), clocks (clock slew 45.9 ps against 60 ps, port skew 32.6 ps against 46.85 ps), routing, DRC, LVS, grid, IR drop (1.997%, 14.0 mV), power (126.8 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions; the kit has no antenna rules.
 `runs/signoff.csv` holds the top's row of that run; `signoff/pending` is empty.
@@ -131,7 +131,7 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 - The top's last slew misses were closed by a rule of triple spacing on five nets across the banks, a delay cell ahead of four scan inputs whose launch clock that rule makes earlier, and faster twins for the drivers of 13 pins within 10 ps of the limit (`tfu_top-eco5b`, `tfu_top-slew-stage`). The worst slew at sign-off is 0.310 ns against 0.32 ns, so the margin is 10 ps.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb4`, on the database that revision A signs off). Timing, clocks, equivalence, the ECO goal, DRC and LVS pass. Slew misses at 17 pins: revision A's 8 and 9 of its own, the worst (0.414 ns) on the nets of the two AND5x1 decoders, which stand beside the command word's flops 73 and 114 um from their loads; stronger decoder cells need another layout run. The frozen rules now list the replaced read-mux gate `_34142_`; only `signoff run --only frozen` has run since. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb5`, on the database that revision A signs off). Equivalence, frozen, timing, clocks, the ECO goal, DRC and LVS pass. Slew misses at 3 pins on the QN net of `u_front.s1_byte[0]` (0.343 ns): the layout ECO put the byte's inverter beside the rate gates, 110 um from the flop, and the flop is already SLVT, so the slew stage cannot mend it (run `revb_slew_first`). A BUFx4f beside the flop on that branch, as on `command_write`, needs another layout run of about 90 minutes, which has not been made. The AND5x2 decoders with their buffers cleared the 0.414 ns pins of run `signoff_top_revb4`. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
