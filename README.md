@@ -13,7 +13,7 @@ Figures come from the runs named beside them, each with its commit; this README 
 The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_vt5b` and `top_slew5b`, commit 28170f4): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
 **The bank and the top's revision A are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
-Five post-route ECO rounds, a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
+Four post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`, `tfu_top-eco5b`), a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round and the fill-data chains of the fifth were tried and not adopted (`runs/tfu_top.rst`).
 Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. Its sign-off (run `signoff_top_revb5`) passes equivalence with the patched RTL, the frozen rules, timing (setup +5.3 ps, hold +2.4 ps), clocks, DRC, LVS and the 300-cell goal (34 cells), and misses the slew limit at 3 pins on one net of the ECO (0.343 ns against 0.32 ns); it ends in SIGNOFF FAIL. That miss is now listed in `signoff/pending`, and `signoff run --only electrical` reads it as open (run `signoff_revb_electrical`).
 
@@ -70,7 +70,7 @@ Each level has had a whole `signoff run` (both modes, every corner).
 | tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 3 pins (SS), `eco_rate_fine_high/A1`, `eco_rate_byte_low/A` and `eco_rate_fine_low/A1` at 0.343 ns, on the QN net of `u_front.s1_byte[0]`, which now runs 110 um to the ECO's rate gates and their inverter; listed in `signoff/pending`. Equivalence, frozen, slack (setup +5.3 ps, hold +2.4 ps), clocks, the ECO goal, DRC, LVS and the function checks pass. Before the decoders were strengthened (`signoff_top_revb4`, third round's database): slew at 17 pins, worst 0.414 ns, and frozen | `signoff_top_revb5` (`--record`); `signoff_top_revb4` |
 
 At the top, in run `signoff_top_reva5`, 29 checks pass: slack (setup +5.1 ps at SS, hold +2.9 ps at FF), electrical (worst slew 0.310 ns at `place8157/A` against 0.32 ns), clocks (clock slew 45.9 ps against 60 ps, port skew 32.6 ps against 46.85 ps), routing, DRC, LVS, grid, IR drop (1.997%, 14.0 mV), power (126.8 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions; the kit has no antenna rules.
-`runs/signoff.csv` holds the top's row of that run; `signoff/pending` is empty.
+`runs/signoff.csv` holds the top's row of that run; `signoff/pending` has no row for revision A, and its one row is revision B's slew miss.
 Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt5b_slew_signoff_paths.txt`, written by `flow/scripts/signoff_excerpt.py`.
 
 The project's own measures:
