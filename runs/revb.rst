@@ -160,3 +160,4 @@ The stage stopped with FLW-0987 there; revision B's stage now goes on to finish 
 Electrical fails at 3 pins at SS: ``eco_rate_fine_high/A1``, ``eco_rate_byte_low/A`` and ``eco_rate_fine_low/A1`` at 0.343 ns, on the QN net of ``u_front.s1_byte[0]``.
 The decoder, ``command_write`` and ``eco_rate_fine/B1`` pins of run signoff_top_revb4 pass, and so do revision A's 8 pins.
 The miss is listed in ``signoff/pending``; ``signoff run --only electrical`` then reads it as open (run signoff_revb_electrical).
+Scan shift through every chain passes on this database (run scan_revb_slew: chains of 7,241, 7,243, 7,241, 7,245 and 248 flops).

@@ -129,3 +129,5 @@ revb_slew_first,tfu_top,revb_slew,2026-12-26,5967ba5,,,,,,,,"slew stage revb_vt 
 revb_slew,tfu_top,revb_slew,2026-12-26,5967ba5,,,,,,,,"the same stage with TOP_SLEW_KEEP_GOING=1: the same 8 swaps applied, 6 pins left for sign-off to judge; finish and GDS (6.0 min)"
 signoff_top_revb5,tfu_top,signoff,2026-12-26,5967ba5,5.3,0.0,2.4,,0,,5670,"whole run with --record on revb_slew: SIGNOFF FAIL, 29 passed (equiv, frozen, slack, clocks, drc, lvs, gatesim, eco_cells_added_or_moved 34 of 300); failed: electrical, 3 slew pins at SS on the QN net of u_front.s1_byte[0] (eco_rate_fine_high/A1, eco_rate_byte_low/A, eco_rate_fine_low/A1, 0.343 ns); 20.7 min"
 signoff_revb_electrical,tfu_top,signoff,2026-12-26,2aa4d79,,,,,,,,"signoff run --only electrical on revb_slew with the pending row for the 3 pins: OPEN (11 of 13 items pass, the 2 slew items open)"
+scan_revb_slew,tfu_top,revb_slew,2026-12-26,2aa4d79,,,,,,,,"make scan-flush-top on revb_slew/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks"
+ci_2aa4d79,ci,test,2026-12-26,2aa4d79,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17.8 min"
