@@ -128,7 +128,7 @@ The script finds that gate by walking back from the response flops' D net throug
 The ECO starts from the database that revision A signs off (FLOW_VARIANT ``vt``, run top_vt) and adds 25 cells.
 Run revb_eco5 routed every net to 0 violations (81.5 min at 12 threads, with a top round running beside it).
 Revision B's own threshold-voltage stage (``revb -> revb_vt``, run revb_vt) read SS setup -16.7 ps and FF hold +0.4 ps, and made 15 faster and 4 slower swaps: +5.5 ps and +2.0 ps (6.0 min).
-A first layout of this version on the same database (revb_eco4_stopped) was stopped by hand in its second detailed-route pass, to give the cores to revision A's fourth round.
+A first layout of this version on the same database (revb_eco4_stopped) was stopped in its second detailed-route pass, to give the cores to revision A's fourth round.
 
 ``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb4): SIGNOFF FAIL, 28 checks pass, equivalence, slack (setup +5.5 ps, hold +2.0 ps), clocks, DRC, LVS, gatesim and the ECO goal (31 cells added or moved, of 300) among them.
 Two checks fail:

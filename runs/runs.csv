@@ -54,7 +54,7 @@ top_eco_clock1,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,post-route ECO on t
 top_eco_clock2,tfu_top,eco,2026-12-25,5e0b486+changes,,,,,,,,as top_eco_clock1 with the data and scan nets of the 172 u_cmd_fifo.mem flops routed again: 3868 and 738 violations after two passes then DRT-1231 on u_east.buffer_data[1][639]/SI (untouched); no ECO database
 top_eco2,tfu_top,eco,2026-12-25,acc0233,,,,,,,,"as top_eco_clock2 with repair_timing (setup: 307 resizes, flow WNS +5.1 ps at 5 ps margin; hold: 48 buffers) and every net marked for routing again before the incremental global route: GRT-0232 (congestion too high) there; no ECO database"
 top_eco3,tfu_top,eco,2026-12-25,acc0233+changes,,,,,0,,,"as top_eco2 with the untouched nets' wires removed after the incremental global route: full detailed route at 10 threads, 15309 violations after pass 0 and 0 after 17 passes (85 min); then check_placement failed (DPL-0033) on cells that repair had resized in place and that overlapped neighbours; no database written"
-top_eco4,tfu_top,eco,2026-12-25,74b6e45,,,,,2202,,,"as top_eco3 with every resized cell legalised with one site of padding (451 cells moved, 1673.8 um in all): full detailed route at 12 threads, 18217 violations after pass 0, 2374 after pass 3 and 2202 after pass 5 (100 min); stopped by hand as not converging"
+top_eco4,tfu_top,eco,2026-12-25,74b6e45,,,,,2202,,,"as top_eco3 with every resized cell legalised with one site of padding (451 cells moved, 1673.8 um in all): full detailed route at 12 threads, 18217 violations after pass 0, 2374 after pass 3 and 2202 after pass 5 (100 min); stopped as not converging"
 ci_688a5ef,ci,ci,2026-12-25,688a5ef,,,,,,,,".ci/run from a fresh clone with an empty HOME: checks 60 passed, 0 failed, about 18 min"
 top_eco5,tfu_top,eco,2026-12-25,936329a,,,,,0,,,"as top_eco4 with only the 93 cells that repair made wider legalised, without padding (176 cells moved, 960.8 um in all): full detailed route at 12 threads, 15364 violations after pass 0, 0 after 17 passes (68 min); final, extraction and GDS"
 revb_bench1,tfu_top,bench,2026-12-25,936329a+changes,,,,,,,,make revb-test-function: design 14/14 and bench 16/16 pass on the patched RTL (12 runs); the patched bench fails on revision A RTL (CTRL read-back and MERGES counts)
@@ -94,7 +94,7 @@ top_eco3,tfu_top,eco3,2026-12-26,70c233e,-22.0,-220.8,0.2,,0,,,"make -f flow/tfu
 top_vt,tfu_top,vt,2026-12-26,70c233e,5.3,0.0,2.1,,,35976,,"make -f flow/tfu_top.mk tfu_top-vt-stage on eco3: 25 swaps to faster twins, 3 hold buffers to slower twins; settled in the second pass; SLVT 17.6% (6,334 of 35,976); 5.9 min"
 signoff_top_reva3,tfu_top,signoff,2026-12-26,70c233e,5.3,0.0,2.1,,0,,5666,"whole run with --record on top_vt: SIGNOFF FAIL, 26 passed (drc, lvs, equiv, gatesim, ir 1.99%, power 126.9 mW); open: electrical (slew over 0.32 ns at 8 pins, worst place8840/A 0.346 ns, nets across the banks); slack and clocks fail only on their stale pending rows; port skew 33.4 ps; 26.5 min"
 scan_vt,tfu_top,vt,2026-12-26,70c233e,,,,,,,,"make scan-flush-top on vt/6_final.odb: 5 chains (7241, 7241, 7241, 7245, 248 flops), 7356 scan flops, 0 failed checks"
-revb_eco4_stopped,tfu_top,revb,2026-12-26,70c233e,,,,,,,,"make revb/6_final.gds on vt/6_final.odb with the read-back OR folded into a NAND3: stopped by hand in the second detailed-route pass, to give the cores to the fourth round of revision A, on which revision B is then laid out"
+revb_eco4_stopped,tfu_top,revb,2026-12-26,70c233e,,,,,,,,"make revb/6_final.gds on vt/6_final.odb with the read-back OR folded into a NAND3: stopped in the second detailed-route pass, to give the cores to the fourth round of revision A, on which revision B is then laid out"
 flat_vt,flat,6_final,2026-12-26,994ace7,-88.2,-741.0,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva3: func SS setup -88.2 (top to u_bank0 fill data, 29 endpoints, and u_bank1, 2; place9211 BUFx6f drives one fill bit into all four banks, 690 ps of wire to u_bank0; port to top -12.4, 2 endpoints; top to top +5.3) hold +24.4; func FF hold +3.3 (inside u_bank0) setup +147.6; shift SS setup +647.2, FF hold +3.3; core_clk arrival 433.6 to 616.4 ps at SS"
 stacked_ir_vt,flat,ir,2026-12-26,994ace7,,,,,,,,make stacked-ir on signoff_top_reva3: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
 ci_994ace7,ci,test,2026-12-26,994ace7,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17 min (a top ECO round ran beside it)"
@@ -107,11 +107,11 @@ signoff_revb_frozen,tfu_top,signoff,2026-12-26,58a8c38,,,,,,,,signoff run --only
 scan_revb_vt,tfu_top,revb_vt,2026-12-26,58a8c38,,,,,,,,"make scan-flush-top on revb_vt/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 0 failed checks"
 ci_f8b38f8,ci,test,2026-12-26,f8b38f8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.6 min"
 top_eco5_dry,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"make tfu_top-eco5-dry (ECO5_DRY_RUN) on vt/6_final.odb, first chain placement (every buffer 4 um west of its pin): 5 nets spaced, 4 delay cells, 273 nets with a bank pin over 320 ps, 743 chain buffers, 747 cells added; legalised with max displacement 6.6 um; wires estimated from placement"
-top_eco5_trial1,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with the first chain placement: stopped by hand after 28 min in the incremental global route (maze routing; GRT-0273 dropped the spacing rule of u_regs.command_wdata[27] to relieve congestion)"
-top_eco5_trial2,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with each bank's buffers in six columns 1.8 um apart from 4 um west of the pins (max displacement 10.1 um): stopped by hand after 14 min in the incremental global route"
+top_eco5_trial1,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with the first chain placement: stopped after 28 min in the incremental global route (maze routing; GRT-0273 dropped the spacing rule of u_regs.command_wdata[27] to relieve congestion)"
+top_eco5_trial2,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with each bank's buffers in six columns 1.8 um apart from 4 um west of the pins (max displacement 10.1 um): stopped after 14 min in the incremental global route"
 grtest_eco5,tfu_top,eco5,2026-12-26,7384707,,,,73,,,,"flow/scripts/grt_probe.tcl with the trial2 edits on vt/6_final.odb: global route of the 744 new nets over the routed design; overflow 73 after 50 extra iterations, every overflow beside u_bank1 (x 34 to 52 um, y 112 to 145 um), where the descriptor SRAM leaves a 15 um band"
 grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"flow/scripts/grt_probe.tcl with the buffers 14 to 23 um west of their pins and none in the band y 110 to 170 um: 619 chain buffers (124 pins of u_bank1 left on their chain's net), 620 new nets routed with 0 overflow after 28 extra iterations, 121 s; max displacement 25.5 um"
-top_eco5_trial3,tfu_top,eco5,2026-12-26,e2e9859,,,,,,,,"tfu_top-eco5 with the chain placement of run grtest_eco5b (619 buffers, 623 cells added): stopped by hand after 23 min in the incremental global route, which had again dropped the spacing rule of u_regs.command_wdata[27] (GRT-0273); the probe's global route over detailed wires had passed in 2 min, the incremental one reroutes the changed fill nets over the other nets' guides"
+top_eco5_trial3,tfu_top,eco5,2026-12-26,e2e9859,,,,,,,,"tfu_top-eco5 with the chain placement of run grtest_eco5b (619 buffers, 623 cells added): stopped after 23 min in the incremental global route, which had again dropped the spacing rule of u_regs.command_wdata[27] (GRT-0273); the probe's global route over detailed wires had passed in 2 min, the incremental one reroutes the changed fill nets over the other nets' guides"
 slew_test1,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"flow/scripts/slew_swap.tcl at SS on vt4/6_final.odb with the SS extraction of run signoff_top_reva4, limit 320 ps: 1 standard-cell pin over (place9168/Y 329.1 ps); place9168 BUFx2 LVT -> SLVT; 0 over after it"
 slew_test0,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"as slew_test1 with SLEW_SWAP_ROUNDS=0: stopped with FLW-0987, place9168/Y still over the limit (the check seen failing)"
 top_eco5b,tfu_top,eco5b,2026-12-26,28170f4,,,,,0,,,"make tfu_top-eco5b on vt/6_final.odb: triple spacing on the 5 nets of sign-off's 8 slew pins (2 drivers to faster twins), an HB4xp67 RVT ahead of u_fill.miss_addr[56], [55], [39] and bmiss_pop[0] SI; 4 cells added, 2 resized; every net routed again in detail, 0 violations after 17 passes (76.2 min at 8 threads, 18.0 GB peak); finish and GDS; 82.4 min in all"
@@ -119,7 +119,7 @@ top_vt5b,tfu_top,vt5b,2026-12-26,28170f4,5.1,0.0,2.9,,,35980,,"threshold-voltage
 top_slew5b,tfu_top,vt5b_slew,2026-12-26,28170f4,,,,,,35980,,"make tfu_top-slew-stage (vt5b -> vt5b_slew) with the flow's extraction: 13 standard-cell pins over 310 ps at SS (worst place8956/Y 326.8 ps; 11 are BUFx2 and BUFx3 driving bfill_data and breq_slot_texel into the banks), 13 drivers to faster twins, 0 over after; SLVT 17.6% (6,344 of 35,980); finish and GDS"
 ci_28170f4,ci,test,2026-12-26,28170f4,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 14.2 min"
 scan_vt5b_slew,tfu_top,vt5b_slew,2026-12-26,28170f4,,,,,,,,"make scan-flush-top on vt5b_slew/6_final.odb with the bank ECO netlist: 5 chains (7241, 7241, 7241, 7245, 248 flops), 7356 scan flops, 0 failed checks"
-signoff_top_reva5_stopped,tfu_top,signoff,2026-12-26,28170f4,,,,,,,,"signoff run on vt5b_slew, stopped by hand after 2 min: electrical failed only because nothing matched its pending row (slew passes); the row was removed and the run started again"
+signoff_top_reva5_stopped,tfu_top,signoff,2026-12-26,28170f4,,,,,,,,"signoff run on vt5b_slew, stopped after 2 min: electrical failed only because nothing matched its pending row (slew passes); the row was removed and the run started again"
 signoff_top_reva5,tfu_top,signoff,2026-12-26,28170f4,5.1,0.0,2.9,,0,,5666,"whole run with --record on vt5b_slew: SIGNOFF PASS, 29 passed; setup +5.1 ps (func SS), hold +2.9 ps (func FF), slew worst place8157/A 0.310 ns (limit 0.32), clock slew 45.9 ps (TT, limit 60), port skew 32.6 ps (SS, limit 46.85), IR 1.997% (14.0 mV), power 126.8 mW, DRC, LVS, routing, equivalence and the function checks pass; 26.1 min"
 flat_vt5b,flat,6_final,2026-12-26,4c0b895,-91.8,-772.6,3.3,,,,,"make flat-timing func and shift, slow and fast, on signoff_bank3 and signoff_top_reva5: func SS setup -91.8 (top to u_bank0 fill data, 28 endpoints, and u_bank1, 2; place9211 to the first cell inside u_bank0 695 ps, 1.4 ns slew at the pin; port to top -7.2, 1 endpoint; top to top +5.1) hold +24.4; func FF hold +3.3 (inside the banks) setup +143.3; shift SS setup +646.7, FF hold +3.3; core_clk arrival 414.2 to 615.7 ps at SS"
 stacked_ir_vt5b,flat,ir,2026-12-26,4c0b895,,,,,,,,make stacked-ir on signoff_top_reva5 and vt5b_slew: worst 2.467% (u_bank0 VDD: top 13.486 mV + bank 3.781 mV); all 8 rails pass 3%
