@@ -108,6 +108,8 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 | `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its ECO rounds, threshold-voltage and slew stages, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 11 hours |
 | `make flat-timing FLAT_CORNER=slow FLAT_MODE=func` | Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF. | 2 min a run |
 | `make stacked-ir` | Stacked static IR drop from both levels' sign-off runs. | 2 min |
+| `make flat-excerpt FLAT_EXCERPT_FROM=DIR` | Writes `runs/reports/flat_timing.txt` from the four flat-timing runs under DIR. | seconds |
+| `make -f flow/tfu_top.mk tfu_top-eco5-grt-probe` | Global route of the fifth round's new nets over the routed design (`flow/scripts/grt_probe.tcl`), without detailed routing. | about 5 min |
 | `make model` | The Murphi protocol models (outside CI). | about 5 min |
 | `make scan-flush-bank`, `make scan-flush-top`, `make xprop-top`, `make xprop-bank` | The project's own netlist checks. | minutes |
 | `make proof-desc-write` | The k-induction proof behind the one multicycle path (descriptor SRAM write data), and the same proof on a broken copy, which must fail. Part of `make test`. | 3 s |
