@@ -109,8 +109,8 @@ ci_f8b38f8,ci,test,2026-12-26,f8b38f8,,,,,,,,"fresh clone, empty HOME, .ci/run: 
 top_eco5_dry,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"make tfu_top-eco5-dry (ECO5_DRY_RUN) on vt/6_final.odb, first chain placement (every buffer 4 um west of its pin): 5 nets spaced, 4 delay cells, 273 nets with a bank pin over 320 ps, 743 chain buffers, 747 cells added; legalised with max displacement 6.6 um; wires estimated from placement"
 top_eco5_trial1,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with the first chain placement: stopped after 28 min in the incremental global route (maze routing; GRT-0273 dropped the spacing rule of u_regs.command_wdata[27] to relieve congestion)"
 top_eco5_trial2,tfu_top,eco5,2026-12-26,7384707,,,,,,,,"tfu_top-eco5 with each bank's buffers in six columns 1.8 um apart from 4 um west of the pins (max displacement 10.1 um): stopped after 14 min in the incremental global route"
-grtest_eco5,tfu_top,eco5,2026-12-26,7384707,,,,73,,,,"flow/scripts/grt_probe.tcl with the trial2 edits on vt/6_final.odb: global route of the 744 new nets over the routed design; overflow 73 after 50 extra iterations, every overflow beside u_bank1 (x 34 to 52 um, y 112 to 145 um), where the descriptor SRAM leaves a 15 um band"
-grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"flow/scripts/grt_probe.tcl with the buffers 14 to 23 um west of their pins and none in the band y 110 to 170 um: 619 chain buffers (124 pins of u_bank1 left on their chain's net), 620 new nets routed with 0 overflow after 28 extra iterations, 121 s; max displacement 25.5 um"
+grtest_eco5,tfu_top,eco5,2026-12-26,7384707,,,,73,,,,"the global-route probe (the logic committed as flow/scripts/grt_probe.tcl, with one of the four delay cells) with the trial2 edits on vt/6_final.odb: global route of the 744 new nets over the routed design; overflow 73 after 50 extra iterations, every overflow beside u_bank1 (x 34 to 52 um, y 112 to 145 um), where the descriptor SRAM leaves a 15 um band"
+grtest_eco5b,tfu_top,eco5,2026-12-26,7384707,,,,0,,,,"the same probe, with one spaced net and one delay cell, and the buffers 14 to 23 um west of their pins and none in the band y 110 to 170 um: 619 chain buffers (124 pins of u_bank1 left on their chain's net), 620 new nets routed with 0 overflow after 28 extra iterations, 121 s; max displacement 25.5 um"
 top_eco5_trial3,tfu_top,eco5,2026-12-26,e2e9859,,,,,,,,"tfu_top-eco5 with the chain placement of run grtest_eco5b (619 buffers, 623 cells added): stopped after 23 min in the incremental global route, which had again dropped the spacing rule of u_regs.command_wdata[27] (GRT-0273); the probe's global route over detailed wires had passed in 2 min, the incremental one reroutes the changed fill nets over the other nets' guides"
 slew_test1,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"flow/scripts/slew_swap.tcl at SS on vt4/6_final.odb with the SS extraction of run signoff_top_reva4, limit 320 ps: 1 standard-cell pin over (place9168/Y 329.1 ps); place9168 BUFx2 LVT -> SLVT; 0 over after it"
 slew_test0,tfu_top,vt4,2026-12-26,e2e9859,,,,,,,,"as slew_test1 with SLEW_SWAP_ROUNDS=0: stopped with FLW-0987, place9168/Y still over the limit (the check seen failing)"
@@ -131,3 +131,4 @@ signoff_top_revb5,tfu_top,signoff,2026-12-26,5967ba5,5.3,0.0,2.4,,0,,5670,"whole
 signoff_revb_electrical,tfu_top,signoff,2026-12-26,2aa4d79,,,,,,,,"signoff run --only electrical on revb_slew with the pending row for the 3 pins: OPEN (11 of 13 items pass, the 2 slew items open)"
 scan_revb_slew,tfu_top,revb_slew,2026-12-26,2aa4d79,,,,,,,,"make scan-flush-top on revb_slew/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks"
 ci_2aa4d79,ci,test,2026-12-26,2aa4d79,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17.8 min"
+grt_probe_eco5,tfu_top,eco5,2026-12-26,ec0da0b,,,,0,,,,"make tfu_top-eco5-grt-probe (flow/scripts/grt_probe.tcl with the round's full settings): 619 chain buffers, 623 new nets routed over the routed design with 0 overflow, 232 s"
