@@ -409,6 +409,35 @@ tfu_top-eco5-grt-probe:
 	$(TOP_ORFS_CLOCKED) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=eco5_grt_probe \
 	  GR_EDITS=1 GR_OUT=$(TOP_ECO5_PROBE_OUT) $(TOP_ECO5_ARGS)
 
+# SIXTH ECO ROUND
+# The fifth round with its fill-data chains (flow/tfu_top/eco5_edits.tcl,
+# the same settings) on the same database, through
+# flow/scripts/eco_full_grt.tcl: its global route routes only the nets
+# without wires, and every other net keeps its stored global route. Every
+# net is then routed again in detail, as in the fifth round. The
+# threshold-voltage and slew stages then run on it (eco6 -> vt6 -> vt6_slew).
+TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco6
+TOP_ECO6_OUT ?= $(TOP_ECO6_RESULTS)
+TOP_ECO6_ARGS = $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS))
+
+.PHONY: tfu_top-eco6-grt
+# The round up to its global route, which it checks; nothing is written.
+tfu_top-eco6-grt:
+	mkdir -p $(TOP_ECO6_OUT)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_full_grt.tcl \
+	  RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO6_OUT))_grt $(TOP_ECO6_ARGS) ECO_GLOBAL_ROUTE_ONLY=1
+
+$(TOP_ECO6_RESULTS)/6_final.gds: TOP_CORES = 12
+STAMP_INPUTS_top_eco6 = $(STAMP_INPUTS_top_eco5) flow/scripts/eco_full_grt.tcl
+STAMP_SETTINGS_top_eco6 = $(TOP_ECO6_ARGS)
+$(call stamp,top_eco6): | $(TOP_ECO5_FROM)/6_final.gds
+
+$(TOP_ECO6_RESULTS)/6_final.gds: $(call stamp,top_eco6)
+	mkdir -p $(TOP_ECO6_RESULTS)
+	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_full_grt.tcl RUN_LOG_NAME_STEM=eco6 $(TOP_ECO6_ARGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO6_RESULTS)/5_route.sdc
+	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=eco6 do-finish do-gds
+
 # REPORTS
 TOP_STAGE ?= 3_place
 TOP_CORNER ?= slow

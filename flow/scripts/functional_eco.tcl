@@ -263,11 +263,16 @@ set one_axis [eco_cell eco_rate_one_axis XOR2x1_ASAP7_75t_L [list A $h_x B $h_y]
 
 set byte_low [eco_inst {u_front.s1_byte\[0\]$_DFF_P_}]
 set byte_high [eco_inst {u_front.s1_byte\[1\]$_DFF_P_}]
-set low_n [eco_pin_net $byte_low QN]
-set high_n [eco_pin_net $byte_high QN]
+set byte_low_n [eco_pin_net $byte_low QN]
+set byte_high_n [eco_pin_net $byte_high QN]
 # The byte's QN nets already run to the gates below, 110 um from the
 # byte's flops, so the inverters stand there too: beside the flops they
 # drove that wire and gave 0.354 ns at SS (run signoff_top_revb4).
+# With the inverters there, the QN net of s1_byte[0] still gave 0.343 ns
+# at the three new pins (run signoff_top_revb5). A BUFx4f beside each flop
+# drives the new gates' branch; the flop's own net keeps revision A's loads.
+set low_n [eco_cell eco_rate_byte_low_buf BUFx4f_ASAP7_75t_L [list A $byte_low_n] Y $byte_low]
+set high_n [eco_cell eco_rate_byte_high_buf BUFx4f_ASAP7_75t_L [list A $byte_high_n] Y $byte_high]
 set low [eco_cell eco_rate_byte_low INVx1_ASAP7_75t_L [list A $low_n] Y $h_x_driver]
 set high [eco_cell eco_rate_byte_high INVx1_ASAP7_75t_L [list A $high_n] Y $h_x_driver]
 set fine {}
