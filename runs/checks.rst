@@ -91,3 +91,10 @@ Sign-off excerpts
 ``flow/scripts/signoff_excerpt.py`` writes the worst setup and hold path of each mode and the slew violators at SS from a ``signoff run``'s reports into ``runs/reports/``, for the records; it checks nothing of the design.
 It stopped with exit 1 on a missing report folder and on a setup report cut before its first slack line.
 ``make flat-excerpt`` writes ``runs/reports/flat_timing.txt`` from four flat-timing runs; it stopped with exit 1 and named the first missing summary when pointed at a folder without them.
+
+Global-route check of the sixth ECO round
+-----------------------------------------
+
+``flow/scripts/eco_full_grt.tcl`` stops the round (FLW-0996) when a signal net of two or more pins has no stored global route after its global route, since the detailed router would stop on it after the long part of the run.
+On the round's own input (``make -f flow/tfu_top.mk tfu_top-eco6-grt``, run top_eco6_grt) every signal net had a global route.
+On a copy of that database in which the routed net ``u_regs.command_wdata[1]`` had lost its 6 stored guides and kept its wires, it stopped with FLW-0996 and named that net (run top_eco6_grt_bad).

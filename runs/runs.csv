@@ -132,3 +132,6 @@ signoff_revb_electrical,tfu_top,signoff,2026-12-26,2aa4d79,,,,,,,,"signoff run -
 scan_revb_slew,tfu_top,revb_slew,2026-12-26,2aa4d79,,,,,,,,"make scan-flush-top on revb_slew/6_final.odb: 5 chains (7241, 7243, 7241, 7245, 248 flops), 7358 scan flops, 0 failed checks"
 ci_2aa4d79,ci,test,2026-12-26,2aa4d79,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 17.8 min"
 grt_probe_eco5,tfu_top,eco5,2026-12-26,ec0da0b,,,,0,,,,"make tfu_top-eco5-grt-probe (flow/scripts/grt_probe.tcl with the round's full settings): 619 chain buffers, 623 new nets routed over the routed design with 0 overflow, 232 s"
+top_eco6_grt,tfu_top,eco6,2026-12-26,c979016,,,,0,,,,"make tfu_top-eco6-grt (flow/scripts/eco_full_grt.tcl, ECO_GLOBAL_ROUTE_ONLY=1) on vt with the fifth round's chain settings: 623 cells added, 921 nets without wires, 904 routed in 20 s with 0 overflow, every signal net has a global route"
+revb_eco_bytebuf_stopped,tfu_top,revb,2026-12-26,4eed96e,,,,,,,,"revision B's ECO with the byte buffers on vt5b_slew, stopped 9 min in, in detailed routing, to give its cores to top_eco6; revision B is laid out again on the sixth round"
+top_eco6_grt_bad,tfu_top,eco6,2026-12-26,4eed96e,,,,,,,,"make tfu_top-eco6-grt on a copy of vt/6_final.odb whose net u_regs.command_wdata[1] had lost its stored guides: FLW-0996, 1 net without a global route, named"
