@@ -51,7 +51,7 @@ revb-synth: revb-sources
 # database then goes through the flow's finish (extraction, reports) and GDS
 # steps as the FLOW_VARIANT revb.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt5b_slew/6_final.odb
+REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt6_slew/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # Revision B's own threshold-voltage stage (flow/tfu_top.mk) on its routed
 # database.

@@ -261,15 +261,15 @@ $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 # With TOP_SLEW_KEEP_GOING=1 a stage that leaves pins over the limit still
 # applies its swaps and goes on to finish and GDS, and sign-off judges what
 # is left; revision B's stage runs so (eco/eco.mk).
-TOP_SLEW_START ?= vt5b
-TOP_SLEW_VARIANT ?= vt5b_slew
+TOP_SLEW_START ?= vt6
+TOP_SLEW_VARIANT ?= vt6_slew
 TOP_SLEW_LIMIT_PS ?= 310
 TOP_SLEW_FROM = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_START)
 TOP_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_VARIANT)
 TOP_SLEW_ARGS = SLEW_SWAP_ODB=$(TOP_SLEW_FROM)/6_final.odb SLEW_SWAP_SPEF=$(TOP_SLEW_FROM)/6_final.spef \
 	  SLEW_SWAP_SDC=$(CURDIR)/constraints/tfu_top_func.sdc SLEW_SWAP_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_ROUNDS=3
 
-tfu_top-slew-stage: tfu_top-vt5b-stage
+tfu_top-slew-stage: tfu_top-vt6-stage
 	$(MAKE) -f flow/tfu_top.mk $(TOP_SLEW_RESULTS)/6_final.gds
 
 STAMP_INPUTS_$(TOP_SLEW_VARIANT)_stage = $(TOP_SLEW_FROM)/6_final.odb $(TOP_SLEW_FROM)/6_final.spef \
@@ -416,11 +416,21 @@ tfu_top-eco5-grt-probe:
 # without wires, and every other net keeps its stored global route. Every
 # net is then routed again in detail, as in the fifth round. The
 # threshold-voltage and slew stages then run on it (eco6 -> vt6 -> vt6_slew).
+# The new and changed nets take their global routes on M6-M7
+# (TOP_ECO6_NEW_NET_LAYERS), as the third round's nets across the banks did.
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco6
 TOP_ECO6_OUT ?= $(TOP_ECO6_RESULTS)
-TOP_ECO6_ARGS = $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS))
+TOP_ECO6_NEW_NET_LAYERS ?= M6-M7
+TOP_ECO6_ARGS = $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS)) \
+	  ECO_NEW_NET_LAYERS=$(TOP_ECO6_NEW_NET_LAYERS)
 
-.PHONY: tfu_top-eco6-grt
+.PHONY: tfu_top-eco6 tfu_top-vt6-stage tfu_top-eco6-grt
+tfu_top-eco6: tfu_top-vt-stage
+	$(MAKE) -f flow/tfu_top.mk $(TOP_ECO6_RESULTS)/6_final.gds
+
+tfu_top-vt6-stage: tfu_top-eco6
+	$(MAKE) -f flow/tfu_top.mk $(TOP_WORK)/results/asap7/tfu_top/vt6/6_final.gds TOP_VT_START=eco6 TOP_VT_VARIANT=vt6
+
 # The round up to its global route, which it checks; nothing is written.
 tfu_top-eco6-grt:
 	mkdir -p $(TOP_ECO6_OUT)

@@ -12,6 +12,14 @@
 # Every other net keeps the global route stored in the database; eco.tcl
 # then removes the wires that its edits name and the detailed router routes
 # those nets along the stored routes.
+#
+# With ECO_NEW_NET_LAYERS (a range such as M6-M7) the global route takes the
+# nets without wires on that range alone, and the whole signal range is set
+# again for the detailed router. In the first run of the sixth round, with
+# the whole range, the chain hops past u_bank1 ran about 180 um on the lower
+# layers, and 95 standard-cell pins read over 310 ps at SS, chain inputs up
+# to 542.5 ps (run top_eco6_first). The third round took its nets across the banks on M6-M7
+# (12 ohm/um against 36 to 46 on M2-M3) the same way.
 rename global_route eco_stock_global_route
 
 proc global_route { args } {
@@ -44,16 +52,25 @@ proc eco_nets_without_guides {} {
 }
 
 proc eco_route_unwired_nets {} {
-  set unwired 0
+  set routed {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" } {
-      incr unwired
+      lappend routed $net
     }
   }
-  puts "ECO: global route of $unwired nets without wires"
+  puts "ECO: global route of [llength $routed] nets without wires"
+  set layers [eco_new_net_layers]
+  if { $layers ne "" } {
+    set_routing_layers -signal $layers
+    puts "ECO: nets without wires are routed on $layers"
+  }
   set start [clock seconds]
   eco_stock_global_route -verbose -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt
   puts "ECO: global route in [expr { [clock seconds] - $start }] s"
+  if { $layers ne "" } {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    puts "ECO: signal layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) again for the detailed route"
+  }
 
   # A net left without a stored route would stop the detailed router after
   # the long part of the run, so it stops the ECO here.
@@ -66,10 +83,50 @@ proc eco_route_unwired_nets {} {
   }
   puts "ECO: every signal net has a global route"
 
-  # ECO_GLOBAL_ROUTE_ONLY stops after the global route, with nothing written.
+  # ECO_GLOBAL_ROUTE_ONLY stops after the global route, with nothing
+  # written, and reports the slow-corner slew at the loads of the nets it
+  # routed, with their parasitics estimated from the global routes.
   if { [info exists ::env(ECO_GLOBAL_ROUTE_ONLY)] && $::env(ECO_GLOBAL_ROUTE_ONLY) ne "" } {
+    eco_report_new_net_slews $routed
     puts "ECO: global route only, nothing written"
     exit
+  }
+}
+
+proc eco_new_net_layers {} {
+  if { [info exists ::env(ECO_NEW_NET_LAYERS)] } {
+    return $::env(ECO_NEW_NET_LAYERS)
+  }
+  return ""
+}
+
+# Worst slew at the input pins of each net in `nets`, from parasitics
+# estimated on the global routes, at the corner `slow`.
+proc eco_report_new_net_slews { nets } {
+  estimate_parasitics -global_routing
+  set worst {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set slew [get_property [get_pins [$iterm getName]] slew_max_rise]
+      if { $slew eq "" } {
+        utl::error FLW 997 "ECO: no slew at [$iterm getName]"
+      }
+      lappend worst [list [$iterm getName] $slew]
+    }
+  }
+  set worst [lsort -real -decreasing -index 1 $worst]
+  set over 0
+  foreach pair $worst {
+    if { [lindex $pair 1] > 320 } {
+      incr over
+    }
+  }
+  puts "ECO: [llength $worst] load pins on the routed nets, $over over 320 ps at SS (global-route estimate)"
+  foreach pair [lrange $worst 0 9] {
+    puts [format "ECO: slew %.1f ps at %s" [lindex $pair 1] [lindex $pair 0]]
   }
 }
 
