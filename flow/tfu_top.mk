@@ -418,10 +418,15 @@ tfu_top-eco5-grt-probe:
 # threshold-voltage and slew stages then run on it (eco6 -> vt6 -> vt6_slew).
 # The new and changed nets take their global routes on M6-M7
 # (TOP_ECO6_NEW_NET_LAYERS), as the third round's nets across the banks did.
+# From those global routes the worst load pin read 317.2 ps at SS with
+# BUFx6f chain buffers and 295.0 ps with BUFx12f (runs top_eco6_grt_m67,
+# top_eco6_grt_x12), so the chains take BUFx12f.
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco6
 TOP_ECO6_OUT ?= $(TOP_ECO6_RESULTS)
 TOP_ECO6_NEW_NET_LAYERS ?= M6-M7
-TOP_ECO6_ARGS = $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS)) \
+TOP_ECO6_CHAIN_CELL ?= BUFx12f_ASAP7_75t_L
+TOP_ECO6_ARGS = $(subst ECO5_CHAIN_CELL=BUFx6f_ASAP7_75t_L,ECO5_CHAIN_CELL=$(TOP_ECO6_CHAIN_CELL), \
+	  $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS))) \
 	  ECO_NEW_NET_LAYERS=$(TOP_ECO6_NEW_NET_LAYERS)
 
 .PHONY: tfu_top-eco6 tfu_top-vt6-stage tfu_top-eco6-grt
