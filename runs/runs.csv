@@ -135,3 +135,8 @@ grt_probe_eco5,tfu_top,eco5,2026-12-26,ec0da0b,,,,0,,,,"make tfu_top-eco5-grt-pr
 top_eco6_grt,tfu_top,eco6,2026-12-26,c979016,,,,0,,,,"make tfu_top-eco6-grt (flow/scripts/eco_full_grt.tcl, ECO_GLOBAL_ROUTE_ONLY=1) on vt with the fifth round's chain settings: 623 cells added, 921 nets without wires, 904 routed in 20 s with 0 overflow, every signal net has a global route"
 revb_eco_bytebuf_stopped,tfu_top,revb,2026-12-26,4eed96e,,,,,,,,"revision B's ECO with the byte buffers on vt5b_slew, stopped 9 min in, in detailed routing, to give its cores to top_eco6; revision B is laid out again on the sixth round"
 top_eco6_grt_bad,tfu_top,eco6,2026-12-26,4eed96e,,,,,,,,"make tfu_top-eco6-grt on a copy of vt/6_final.odb whose net u_regs.command_wdata[1] had lost its stored guides: FLW-0996, 1 net without a global route, named"
+top_eco6_first,tfu_top,eco6,2026-12-26,4eed96e,6.4,,11.8,0,0,,,"make eco6, vt6 and vt6_slew (flow/scripts/eco_full_grt.tcl, fifth round's edits with BUFx6f chains, whole layer range, 12 threads): 623 cells added, global route 17 s with 0 overflow, detailed route 0 violations in 60 min; threshold-voltage stage -13.4 ps before 11 swaps, setup +6.4 ps, hold +11.8 ps (flow extraction), SLVT 17.3%; slew stage stopped (FLW-0987): 95 pins over 310 ps before swaps, 73 after, worst 363.6 ps at eco5_chain_22815038/A (542.5 ps before), all chain inputs on hops of up to 180 um past u_bank1"
+top_eco6_grt_all,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"make tfu_top-eco6-grt, whole layer range, BUFx6f chains: 904 nets routed in 16 s, 0 overflow; from the global routes 54 of 1642 load pins over 320 ps at SS, worst 559.8 ps at eco5_chain_57515385/A (run top_eco6_first read 542.5 ps after detailed routing at the worst chain input)"
+top_eco6_grt_m67,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"make tfu_top-eco6-grt, new and changed nets on M6-M7, BUFx6f chains: 904 nets routed in 14 s, 0 overflow; 0 of 1642 load pins over 320 ps at SS, worst 317.2 ps at eco5_chain_56915379/A"
+top_eco6_grt_x12,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"tfu_top-eco6-grt settings with ECO5_CHAIN_CELL=BUFx12f_ASAP7_75t_L on M6-M7: 904 nets routed in 29 s, 0 overflow, 0 placement failures; 0 of 1642 load pins over 320 ps, worst 295.0 ps at eco5_chain_21415024/A"
+top_eco6_m67_stopped,tfu_top,eco6,2026-12-26,26beee2,,,,,,,,"sixth round on M6-M7 with BUFx6f chains, stopped 6 min in, before detailed routing, for the BUFx12f chains"
