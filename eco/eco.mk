@@ -51,7 +51,7 @@ revb-synth: revb-sources
 # database then goes through the flow's finish (extraction, reports) and GDS
 # steps as the FLOW_VARIANT revb.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt6_slew/6_final.odb
+REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt5b_slew/6_final.odb
 REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
 # Revision B's own threshold-voltage stage (flow/tfu_top.mk) on its routed
 # database.
@@ -61,15 +61,17 @@ REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
 # flop had no faster twin left (run revb_slew_first), so it goes on to sign-off
 # with them.
 REVB_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_slew
-# Detailed routing depends on the thread count, so it is pinned.
-REVB_CORES = 12
+# Detailed routing depends on the thread count, so it is pinned. Eight
+# threads leave room for a top run of eight beside it.
+REVB_CORES = 8
 # Routers that kept the untouched wires lost the access point of an
 # untouched SI pin (DRT-1231), so every net is routed again in detail.
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 .PHONY: revb-eco
 
-revb-eco: tfu_top-slew-stage
+revb-eco: tfu_top-vt5b-stage
+	$(MAKE) -f flow/tfu_top.mk $(REVB_ECO_START:.odb=.gds) TOP_SLEW_START=vt5b TOP_SLEW_VARIANT=vt5b_slew
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
 	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
 	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew \

@@ -442,7 +442,7 @@ tfu_top-eco6-grt:
 	$(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_full_grt.tcl \
 	  RUN_LOG_NAME_STEM=$(notdir $(TOP_ECO6_OUT))_grt $(TOP_ECO6_ARGS) ECO_GLOBAL_ROUTE_ONLY=1
 
-$(TOP_ECO6_RESULTS)/6_final.gds: TOP_CORES = 12
+$(TOP_ECO6_RESULTS)/6_final.gds: TOP_CORES = 8
 STAMP_INPUTS_top_eco6 = $(STAMP_INPUTS_top_eco5) flow/scripts/eco_full_grt.tcl
 STAMP_SETTINGS_top_eco6 = $(TOP_ECO6_ARGS)
 $(call stamp,top_eco6): | $(TOP_ECO5_FROM)/6_final.gds

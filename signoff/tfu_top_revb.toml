@@ -16,7 +16,7 @@ gds = "build/tfu_top/results/asap7/tfu_top/revb_slew/6_final.gds"
 # ECO adds two flops on existing clock leaves and renames the six rate
 # registers of S2 to S4 in place.
 [frozen]
-start = "build/tfu_top_reva/results/asap7/tfu_top/vt6_slew/6_final.odb"
+start = "build/tfu_top_reva/results/asap7/tfu_top/vt5b_slew/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["cfg_coalesce_narrow$_SDFFE_PN0P_", "u_front.u_coalescer.narrow_en$_DFF_P_",
