@@ -416,17 +416,33 @@ tfu_top-eco5-grt-probe:
 # without wires, and every other net keeps its stored global route. Every
 # net is then routed again in detail, as in the fifth round. The
 # threshold-voltage and slew stages then run on it (eco6 -> vt6 -> vt6_slew).
-# The new and changed nets take their global routes on M6-M7
-# (TOP_ECO6_NEW_NET_LAYERS), as the third round's nets across the banks did.
-# From those global routes the worst load pin read 317.2 ps at SS with
-# BUFx6f chain buffers and 295.0 ps with BUFx12f (runs top_eco6_grt_m67,
-# top_eco6_grt_x12), so the chains take BUFx12f.
+# The new and changed nets take their global routes on TOP_ECO6_NEW_NET_LAYERS,
+# as the third round's nets across the banks took M6-M7.
+# - On M6-M7 with all 273 nets over 320 ps at a bank pin, the global routes
+#   gave 295.0 ps at the worst load pin with BUFx12f chain buffers and
+#   317.2 ps with BUFx6f (runs top_eco6_grt_x12, top_eco6_grt_m67), but the
+#   detailed router still had 5,930 violations after seven passes, shorts
+#   on M6 and M7 beside the banks, and was stopped (run top_eco6_m67x12).
+# - On M6-M7 with fewer nets the global route stopped in maze routing
+#   (GRT-0183) on net14632, which carries the spacing rule (runs
+#   top_eco6_grt_t500, top_eco6_grt_t700).
+# - On M5-M7 it routes. With the nets over 500 ps (89 nets, 182 buffers) 8
+#   load pins estimate over 320 ps; with the nets over 700 ps (24 nets, 48
+#   buffers) 2 do, u_front.stall_seen's D pin on the spaced net (408.4 ps)
+#   and one chain input (320.7 ps) (runs top_eco6_grt_t500m5,
+#   top_eco6_grt_t700m5); with the nets over 600 ps the global route
+#   stopped on net14632 again (run top_eco6_grt_t600m5). The worst flat
+#   misses were on nets whose u_bank0 pin sees 1,424, 1,261 and 753 ps at SS
+#   (bfill_data[189], bfill_data[247], bret_pop; run flat_vt5b), so the
+#   chains take the nets over 700 ps.
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco6
 TOP_ECO6_OUT ?= $(TOP_ECO6_RESULTS)
-TOP_ECO6_NEW_NET_LAYERS ?= M6-M7
+TOP_ECO6_NEW_NET_LAYERS ?= M5-M7
 TOP_ECO6_CHAIN_CELL ?= BUFx12f_ASAP7_75t_L
-TOP_ECO6_ARGS = $(subst ECO5_CHAIN_CELL=BUFx6f_ASAP7_75t_L,ECO5_CHAIN_CELL=$(TOP_ECO6_CHAIN_CELL), \
-	  $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS))) \
+TOP_ECO6_BANK_SLEW_PS ?= 700
+TOP_ECO6_ARGS = $(subst ECO5_BANK_SLEW_PS=320,ECO5_BANK_SLEW_PS=$(TOP_ECO6_BANK_SLEW_PS), \
+	  $(subst ECO5_CHAIN_CELL=BUFx6f_ASAP7_75t_L,ECO5_CHAIN_CELL=$(TOP_ECO6_CHAIN_CELL), \
+	  $(subst ECO_OUT=$(TOP_ECO5_OUT),ECO_OUT=$(TOP_ECO6_OUT),$(TOP_ECO5_ARGS)))) \
 	  ECO_NEW_NET_LAYERS=$(TOP_ECO6_NEW_NET_LAYERS)
 
 .PHONY: tfu_top-eco6 tfu_top-vt6-stage tfu_top-eco6-grt
