@@ -140,3 +140,10 @@ top_eco6_grt_all,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"make tfu_top-eco6-grt,
 top_eco6_grt_m67,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"make tfu_top-eco6-grt, new and changed nets on M6-M7, BUFx6f chains: 904 nets routed in 14 s, 0 overflow; 0 of 1642 load pins over 320 ps at SS, worst 317.2 ps at eco5_chain_56915379/A"
 top_eco6_grt_x12,tfu_top,eco6,2026-12-26,26beee2,,,,0,,,,"tfu_top-eco6-grt settings with ECO5_CHAIN_CELL=BUFx12f_ASAP7_75t_L on M6-M7: 904 nets routed in 29 s, 0 overflow, 0 placement failures; 0 of 1642 load pins over 320 ps, worst 295.0 ps at eco5_chain_21415024/A"
 top_eco6_m67_stopped,tfu_top,eco6,2026-12-26,26beee2,,,,,,,,"sixth round on M6-M7 with BUFx6f chains, stopped 6 min in, before detailed routing, for the BUFx12f chains"
+top_eco6_m67x12,tfu_top,eco6,2026-12-26,403e98c,,,,0,5930,,,"sixth round on M6-M7 with BUFx12f chains on the 273 nets over 320 ps (12 threads): global route 22 s with 0 overflow; detailed route 108868 violations after the first pass, 16469, 11001, 7466, 6694, 5930 after the seventh (shorts on M6 and M7, cut spacing on V6), stopped as not converging after 40 min"
+top_eco6_grt_t500,tfu_top,eco6,2026-12-26,403e98c,,,,,,,,"tfu_top-eco6-grt settings, M6-M7, BUFx12f, nets over 500 ps (89 nets, 182 buffers): global route stopped with GRT-0183 (heap underflow in 3D maze routing) on net14632, the spaced net into u_front.stall_seen"
+top_eco6_grt_t700,tfu_top,eco6,2026-12-26,403e98c,,,,,,,,"the same with the nets over 700 ps (24 nets, 48 buffers): GRT-0183 on net14632"
+top_eco6_grt_t500m5,tfu_top,eco6,2026-12-26,403e98c,,,,0,,,,"the same on M5-M7, nets over 500 ps: 283 nets routed in 59 s, 0 overflow; 8 of 541 load pins over 320 ps from the global routes, worst 456.0 ps at u_front.stall_seen D (spaced net), then chain inputs up to 379.7 ps"
+top_eco6_grt_t700m5,tfu_top,eco6,2026-12-26,403e98c,,,,0,,,,"the same on M5-M7, nets over 700 ps: 84 nets routed in 136 s, 0 overflow; 2 of 156 load pins over 320 ps, u_front.stall_seen D 408.4 ps (spaced net; 476.6 ps in run top_eco6_grt_all, under 310 ps after detailed routing in run top_eco6_first) and eco5_chain_1714827/A 320.7 ps"
+top_eco6_grt_t600m5,tfu_top,eco6,2026-12-26,403e98c,,,,,,,,"the same on M5-M7, nets over 600 ps (49 nets, 100 buffers): GRT-0183 on net14632"
+revb_bytebuf,tfu_top,revb,2026-12-26,4d29abe,,,,,,,,"make revb/6_final.gds, revb_vt and revb_slew on vt5b_slew with a BUFx4f beside each byte flop (8 threads): see runs/revb.rst"
