@@ -70,8 +70,7 @@ REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAP
 
 .PHONY: revb-eco
 
-revb-eco: tfu_top-vt5b-stage
-	$(MAKE) -f flow/tfu_top.mk $(REVB_ECO_START:.odb=.gds) TOP_SLEW_START=vt5b TOP_SLEW_VARIANT=vt5b_slew
+revb-eco: tfu_top-slew-stage
 	$(MAKE) $(REVB_RESULTS)/6_final.gds
 	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
 	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew \

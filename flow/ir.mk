@@ -8,7 +8,7 @@ VARIANT ?= reva
 STACKED_IR_WORK ?= $(CURDIR)/build/stacked_ir
 STACKED_IR_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/tfu_top-$(VARIANT)
 STACKED_IR_BANK_SIGNOFF ?= $(CURDIR)/build/signoff/tfu_bank
-STACKED_IR_TOP_ODB ?= $(CURDIR)/build/tfu_top_$(VARIANT)/results/asap7/tfu_top/vt6_slew/6_final.odb
+STACKED_IR_TOP_ODB ?= $(CURDIR)/build/tfu_top_$(VARIANT)/results/asap7/tfu_top/vt5b_slew/6_final.odb
 STACKED_IR_SUPPLY_V ?= 0.7
 STACKED_IR_ARGS = --top-signoff $(STACKED_IR_TOP_SIGNOFF) --bank-signoff $(STACKED_IR_BANK_SIGNOFF) \
   --work $(STACKED_IR_WORK)

@@ -261,15 +261,15 @@ $(TOP_VT_RESULTS)/6_final.gds: $(call stamp,$(TOP_VT_VARIANT)_stage)
 # With TOP_SLEW_KEEP_GOING=1 a stage that leaves pins over the limit still
 # applies its swaps and goes on to finish and GDS, and sign-off judges what
 # is left; revision B's stage runs so (eco/eco.mk).
-TOP_SLEW_START ?= vt6
-TOP_SLEW_VARIANT ?= vt6_slew
+TOP_SLEW_START ?= vt5b
+TOP_SLEW_VARIANT ?= vt5b_slew
 TOP_SLEW_LIMIT_PS ?= 310
 TOP_SLEW_FROM = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_START)
 TOP_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/$(TOP_SLEW_VARIANT)
 TOP_SLEW_ARGS = SLEW_SWAP_ODB=$(TOP_SLEW_FROM)/6_final.odb SLEW_SWAP_SPEF=$(TOP_SLEW_FROM)/6_final.spef \
 	  SLEW_SWAP_SDC=$(CURDIR)/constraints/tfu_top_func.sdc SLEW_SWAP_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_ROUNDS=3
 
-tfu_top-slew-stage: tfu_top-vt6-stage
+tfu_top-slew-stage: tfu_top-vt5b-stage
 	$(MAKE) -f flow/tfu_top.mk $(TOP_SLEW_RESULTS)/6_final.gds
 
 STAMP_INPUTS_$(TOP_SLEW_VARIANT)_stage = $(TOP_SLEW_FROM)/6_final.odb $(TOP_SLEW_FROM)/6_final.spef \
@@ -435,6 +435,11 @@ tfu_top-eco5-grt-probe:
 #   misses were on nets whose u_bank0 pin sees 1,424, 1,261 and 753 ps at SS
 #   (bfill_data[189], bfill_data[247], bret_pop; run flat_vt5b), so the
 #   chains take the nets over 700 ps.
+# - With those settings the detailed router went from 16,202 violations to
+#   24 in 17 passes, then stood between 24 and 46 (shorts on M6) and was
+#   stopped after 100 min (run top_eco6_t700).
+# The round is not adopted: sign-off reads vt5b_slew, and the fill-data
+# slew into the far banks stays as it was.
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/eco6
 TOP_ECO6_OUT ?= $(TOP_ECO6_RESULTS)
 TOP_ECO6_NEW_NET_LAYERS ?= M5-M7

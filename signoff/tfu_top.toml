@@ -5,9 +5,9 @@ name = "tfu_top-$variant"
 [vars]
 variant = "reva"
 # The flow variant of the final database: the threshold-voltage stage after
-# the sixth post-route ECO round (the fifth round's edits with its fill-data
-# chains), and the slew stage after it
-stage = "vt6_slew"
+# the fifth post-route ECO round without its fill-data chains, and the slew
+# stage after it
+stage = "vt5b_slew"
 
 [files]
 synth = "build/tfu_top_$variant/results/asap7/tfu_top/base/1_2_yosys.v"
