@@ -161,3 +161,50 @@ Electrical fails at 3 pins at SS: ``eco_rate_fine_high/A1``, ``eco_rate_byte_low
 The decoder, ``command_write`` and ``eco_rate_fine/B1`` pins of run signoff_top_revb4 pass, and so do revision A's 8 pins.
 The miss is listed in ``signoff/pending``; ``signoff run --only electrical`` then reads it as open (run signoff_revb_electrical).
 Scan shift through every chain passes on this database (run scan_revb_slew: chains of 7,241, 7,243, 7,241, 7,245 and 248 flops).
+
+Byte buffers (runs revb_bytebuf, signoff_top_revb6, scan_revb_bytebuf)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the last slew miss of run signoff_top_revb5, ``flow/scripts/functional_eco.tcl`` now puts a BUFx4f beside each of the byte's flops, ``u_front.s1_byte[0]`` and ``[1]`` (``eco_rate_byte_low_buf`` at 11.3, 196.6 um and ``eco_rate_byte_high_buf`` at 10.0, 206.0 um).
+Each takes the new gates' branch of its flop's QN net, 100 um down to the rate gates at y 96 um; the flop's own net keeps revision A's loads.
+The ECO starts from the database that revision A signs off (``vt5b_slew``, run signoff_top_reva5) and adds 30 cells.
+A first start of this version was stopped 9 minutes in, in detailed routing, to give its cores to a top round (run revb_eco_bytebuf_stopped).
+
+Run revb_bytebuf routed every net to 0 violations after 13 passes (69.5 min at 8 threads, beside a top round of 8 threads; 17.7 GB peak).
+Revision B's threshold-voltage stage read SS setup -33.4 ps and made 9 faster swaps (+6.2 ps); FF hold read +1.6 ps, and one cell took a slower twin (+2.2 ps); the second pass changed nothing more.
+The SLVT share is 17.6% (6,344 of 36,009 cells).
+Its slew stage found 8 standard-cell pins over 310 ps with the flow's extraction (worst ``place8216/Y`` at 315.2 ps), made 8 swaps, and left none over.
+
+``signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb`` (run signoff_top_revb6, 24 min): SIGNOFF PASS, 30 checks.
+``signoff/pending`` no longer holds the slew row; it has no row at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_top_revb5
+     - signoff_top_revb6
+   * - setup, func, SS
+     - +5.3 ps
+     - +6.2 ps (``cfg_desc_data[55]`` to ``u_resp_fifo.mem[3][23]``)
+   * - hold, func, FF
+     - +2.4 ps
+     - +2.2 ps (``l2_fill_data[4]`` to ``bfill_data[4]``)
+   * - slew, SS (limit 0.32 ns)
+     - 3 pins over, 0.343 ns
+     - none over, worst 0.3096 ns at ``place8157/A``
+   * - clock slew, TT (limit 60 ps)
+     - passes
+     - 46.5 ps
+   * - port skew, SS (limit 46.85 ps)
+     - passes
+     - 33.2 ps
+   * - IR drop
+     - passes
+     - 1.987% (13.9 mV)
+   * - ECO cells added or moved (goal 300)
+     - 34
+     - 36
+
+Equivalence with the patched RTL's netlist, the frozen rules against ``vt5b_slew``, DRC, LVS, gatesim, the bench, coverage and mutants pass.
+Worst paths per mode and the slew report: ``runs/reports/tfu_top_revb_slew_signoff_paths.txt`` (``flow/scripts/signoff_excerpt.py``).

@@ -146,4 +146,7 @@ top_eco6_grt_t700,tfu_top,eco6,2026-12-26,403e98c,,,,,,,,"the same with the nets
 top_eco6_grt_t500m5,tfu_top,eco6,2026-12-26,403e98c,,,,0,,,,"the same on M5-M7, nets over 500 ps: 283 nets routed in 59 s, 0 overflow; 8 of 541 load pins over 320 ps from the global routes, worst 456.0 ps at u_front.stall_seen D (spaced net), then chain inputs up to 379.7 ps"
 top_eco6_grt_t700m5,tfu_top,eco6,2026-12-26,403e98c,,,,0,,,,"the same on M5-M7, nets over 700 ps: 84 nets routed in 136 s, 0 overflow; 2 of 156 load pins over 320 ps, u_front.stall_seen D 408.4 ps (spaced net; 476.6 ps in run top_eco6_grt_all, under 310 ps after detailed routing in run top_eco6_first) and eco5_chain_1714827/A 320.7 ps"
 top_eco6_grt_t600m5,tfu_top,eco6,2026-12-26,403e98c,,,,,,,,"the same on M5-M7, nets over 600 ps (49 nets, 100 buffers): GRT-0183 on net14632"
-revb_bytebuf,tfu_top,revb,2026-12-26,4d29abe,,,,,,,,"make revb/6_final.gds, revb_vt and revb_slew on vt5b_slew with a BUFx4f beside each byte flop (8 threads): see runs/revb.rst"
+revb_bytebuf,tfu_top,revb_slew,2026-12-26,4d29abe,6.2,,2.2,,0,,,"make revb/6_final.gds, revb_vt and revb_slew on vt5b_slew with a BUFx4f beside each byte flop (8 threads): 30 new cells, 0 routing violations after 13 passes (69.5 min, 17.7 GB peak); threshold-voltage stage setup -33.4 to +6.2 ps with 9 swaps, hold +1.6 to +2.2 ps with 1; SLVT 17.6% (6344 of 36009); slew stage 8 pins over 310 ps, 8 swaps, 0 after (flow extraction)"
+signoff_top_revb6,tfu_top,signoff,2026-12-26,4cd03cb,6.2,,2.2,,0,,,"signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb on revb_slew: SIGNOFF PASS, 30 passed (24 min); setup +6.245 ps SS, hold +2.207 ps FF, worst slew 0.3096 ns (place8157/A), clock slew 46.5 ps, port skew 33.2 ps, IR 1.987%, 36 ECO cells of 300, equivalence and frozen pass"
+scan_revb_bytebuf,tfu_top,revb_slew,2026-12-26,0538260,,,,,,,,"make scan-flush-top on revb_slew/6_final.odb (runs revb_bytebuf) with the bank's ECO database: 5 chains (7241, 7243, 7241, 7245, 248 flops), 7358 scan flops, each of 48 pattern bits seen after exactly the chain length, 0 failed checks"
+top_eco6_t700,tfu_top,eco6,2026-12-26,0ff1695,,,,0,46,,,"sixth round on M5-M7, BUFx12f chains on the 24 nets over 700 ps (48 buffers), 8 threads beside revision B: global route of 84 nets in 121 s with 0 overflow; detailed route 16202, 4003, 2879, 753, 459, 235, 226, 136, 136, 101, 90, 45, 45, 29, 29, 29, 24, 46, 46 violations (shorts on M6), stopped after 100 min as not converging"

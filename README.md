@@ -12,10 +12,10 @@ Figures come from the runs named beside them, each with its commit; this README 
 
 The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_vt5b` and `top_slew5b`, commit 28170f4): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
-**The bank and the top's revision A are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
+**The bank, the top's revision A and revision B are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Four post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`, `tfu_top-eco5b`), a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
-The fourth round and the fill-data chains of the fifth were tried and not adopted (`runs/tfu_top.rst`).
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. Its sign-off (run `signoff_top_revb5`) passes equivalence with the patched RTL, the frozen rules, timing (setup +5.3 ps, hold +2.4 ps), clocks, DRC, LVS and the 300-cell goal (34 cells), and misses the slew limit at 3 pins on one net of the ECO (0.343 ns against 0.32 ns); it ends in SIGNOFF FAIL. That miss is now listed in `signoff/pending`, and `signoff run --only electrical` reads it as open (run `signoff_revb_electrical`).
+The fourth round, the fill-data chains of the fifth and a sixth round that routes those chains with a non-incremental global route were tried and not adopted (`runs/tfu_top.rst`).
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. `signoff/pending` is gone: no sign-off item is open at any level.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -42,8 +42,8 @@ SRAM timing rests on typical-only views, so every slack that touches an SRAM is 
 | SLVT share | at most 32% at each level | bank 6.2% (1,833 of 29,583 cells), top 17.6% (6,344 of 35,980), final databases, taps, fill and decap left out | `vt_eco2` (bank); `top_slew5b` |
 | Static IR drop | at most 3% per rail | bank 0.54% (3.78 mV) alone; top 1.997% (14.0 mV); stacked 2.467% | `signoff_bank3`; `signoff_top_reva5`; `stacked_ir_vt5b` |
 | Cells | about 26,000 a bank, 16,000 top, 120,000 in all | bank 25,716 at synthesis, 29,580 placed and routed; top 28,152 at synthesis, 29,769 placed | `signoff_bank3`; `top_place10` |
-| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's signed-off database adds 2 flops and 26 gates and replaces one NAND2 with a NAND3 (34 cells added or moved, against 300); equivalence with the patched RTL, frozen, setup +5.3 ps, hold +2.4 ps, clocks, DRC, LVS and the revision B bench pass; not signed off: slew at 3 pins on the QN net of `u_front.s1_byte[0]` (0.343 ns) | `signoff_top_revb5` (`runs/revb.rst`) |
-| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A PASS; revision B SIGNOFF FAIL (electrical: slew at 3 pins, pending) | `signoff_bank3`; `signoff_top_reva5`; `signoff_top_revb5` |
+| Functional ECO (revision B) | signed off on top of revision A | the layout ECO on revision A's signed-off database adds 2 flops and 28 gates and replaces one NAND2 with a NAND3 (36 cells added or moved, against 300); SIGNOFF PASS: equivalence with the patched RTL, frozen, setup +6.2 ps, hold +2.2 ps, worst slew 0.3096 ns, clocks, DRC, LVS and the revision B bench | `signoff_top_revb6` (`runs/revb.rst`) |
+| Sign-off | SIGNOFF PASS at every level | bank PASS; top revision A PASS; revision B PASS | `signoff_bank3`; `signoff_top_reva5`; `signoff_top_revb6` |
 
 Function checks, from `signoff run --only lock,design,bench,coverage,mutants` (commit a49c3c0 and later):
 
@@ -67,11 +67,11 @@ Each level has had a whole `signoff run` (both modes, every corner).
 |---|---|---|---|
 | tfu_bank | SIGNOFF PASS | none | `signoff_bank3` (post-route ECO database, `--record`) |
 | tfu_top | SIGNOFF PASS | none, on the final database (fifth round, threshold-voltage and slew stages). After the third round (`signoff_top_reva3`): electrical, slew over 0.32 ns at 8 pins, the far pins of nets across the banks. After the second round (`signoff_top_reva2`): setup -68.9 ps, hold -30.1 ps, clock slew 76.8 ps, slew at 15 pins. Before the ECO rounds (`signoff_top_base`): setup -378.4 ps, hold -77.6 ps, port skew 123.8 ps | `signoff_top_reva5` (`--record`); `signoff_top_reva3`; `signoff_top_reva2`; `signoff_top_base` |
-| tfu_top revision B | SIGNOFF FAIL | electrical: slew over 0.32 ns at 3 pins (SS), `eco_rate_fine_high/A1`, `eco_rate_byte_low/A` and `eco_rate_fine_low/A1` at 0.343 ns, on the QN net of `u_front.s1_byte[0]`, which now runs 110 um to the ECO's rate gates and their inverter; listed in `signoff/pending`. Equivalence, frozen, slack (setup +5.3 ps, hold +2.4 ps), clocks, the ECO goal, DRC, LVS and the function checks pass. Before the decoders were strengthened (`signoff_top_revb4`, third round's database): slew at 17 pins, worst 0.414 ns, and frozen | `signoff_top_revb5` (`--record`); `signoff_top_revb4` |
+| tfu_top revision B | SIGNOFF PASS | none, with a BUFx4f beside each byte flop (30 checks). Before it (`signoff_top_revb5`): electrical, slew 0.343 ns at 3 pins on the QN net of `u_front.s1_byte[0]`, which ran 110 um to the ECO's rate gates. Before the decoders were strengthened (`signoff_top_revb4`, third round's database): slew at 17 pins, worst 0.414 ns, and frozen | `signoff_top_revb6` (`--record`); `signoff_top_revb5`; `signoff_top_revb4` |
 
 At the top, in run `signoff_top_reva5`, 29 checks pass: slack (setup +5.1 ps at SS, hold +2.9 ps at FF), electrical (worst slew 0.310 ns at `place8157/A` against 0.32 ns), clocks (clock slew 45.9 ps against 60 ps, port skew 32.6 ps against 46.85 ps), routing, DRC, LVS, grid, IR drop (1.997%, 14.0 mV), power (126.8 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions; the kit has no antenna rules.
-`runs/signoff.csv` holds the top's row of that run; `signoff/pending` has no row for revision A, and its one row is revision B's slew miss.
-Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt5b_slew_signoff_paths.txt`, written by `flow/scripts/signoff_excerpt.py`.
+`runs/signoff.csv` holds the rows of runs `signoff_bank3`, `signoff_top_reva5` and `signoff_top_revb6`; there is no `signoff/pending`.
+Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt5b_slew_signoff_paths.txt` (revision A) and `runs/reports/tfu_top_revb_slew_signoff_paths.txt` (revision B), written by `flow/scripts/signoff_excerpt.py`.
 
 The project's own measures:
 
@@ -83,7 +83,7 @@ The project's own measures:
 | Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the final database | `make stacked-ir`, run `stacked_ir_vt5b` |
 | Utilisation by the project's definition | bank 52% +/- 1 at floorplan | 51.89% at floorplan, 54.90% final | `make check-plan-bank` |
 | SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, runs `vt_eco2` (bank), `top_slew5b` |
-| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (run `scan_vt5b_slew` on the top) |
+| Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (runs `scan_vt5b_slew` on revision A, `scan_revb_bytebuf` on revision B) |
 
 The stacked figure treats each bank as one load at the middle of each of its supply pin straps, as the solver does, which is the worst place; the top's own drop along a strap is mostly under 0.4 mV.
 
@@ -104,11 +104,13 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 | `make -f flow/tfu_top.mk tfu_top-eco5b` | The fifth round on the `vt` database (FLOW_VARIANT `eco5b`): a rule of triple spacing on the five nets across the banks that missed the slew limit, and a delay cell ahead of four scan inputs whose launch clock that rule makes earlier; every net routed again. `tfu_top-eco5` is the same round with buffer chains on the fill-data nets, whose global route did not end; `tfu_top-eco4` is the fourth round, not adopted. | about 80 min at 8 threads |
 | `make -f flow/tfu_top.mk tfu_top-vt5b-stage` | The threshold-voltage stage on the fifth round (FLOW_VARIANT `vt5b`). | about 7 min |
 | `make -f flow/tfu_top.mk tfu_top-slew-stage` | The slew stage (`flow/scripts/slew_swap.tcl`, FLOW_VARIANT `vt5b_slew`, which sign-off reads): the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. It fails when a pin stays over. | about 5 min |
-| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`), its own threshold-voltage stage (`revb_vt`) and slew stage (`revb_slew`, which its sign-off reads). | about 80 min at 12 threads |
+| `make revb-eco` | Revision B's layout ECO (`flow/scripts/functional_eco.tcl`) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT `revb`), its own threshold-voltage stage (`revb_vt`) and slew stage (`revb_slew`, which its sign-off reads). | about 90 min at 8 threads |
 | `make -k signoff` | Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its ECO rounds, threshold-voltage and slew stages, revision B, and `signoff run` at each level and revision (`-k` goes on when a check fails). | about 11 hours |
 | `make flat-timing FLAT_CORNER=slow FLAT_MODE=func` | Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF. | 2 min a run |
 | `make stacked-ir` | Stacked static IR drop from both levels' sign-off runs. | 2 min |
 | `make flat-excerpt FLAT_EXCERPT_FROM=DIR` | Writes `runs/reports/flat_timing.txt` from the four flat-timing runs under DIR. | seconds |
+| `make -f flow/tfu_top.mk tfu_top-eco6` | The sixth round, not adopted (FLOW_VARIANT `eco6`): the fifth round's edits with chains on the nets whose bank pins see over 700 ps, through `flow/scripts/eco_full_grt.tcl`, whose global route takes only the nets without wires, on M5-M7. Its detailed route did not converge (run `top_eco6_t700`). | stopped after 100 min at 8 threads |
+| `make -f flow/tfu_top.mk tfu_top-eco6-grt` | The sixth round up to its global route: it checks that every signal net has a stored global route and reports the slew at the routed nets' load pins from the global routes. | about 6 min |
 | `make -f flow/tfu_top.mk tfu_top-eco5-grt-probe` | Global route of the fifth round's new nets over the routed design (`flow/scripts/grt_probe.tcl`), without detailed routing. | about 5 min |
 | `make model` | The Murphi protocol models (outside CI). | about 5 min |
 | `make scan-flush-bank`, `make scan-flush-top`, `make xprop-top`, `make xprop-bank` | The project's own netlist checks. | minutes |
@@ -129,11 +131,11 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Flat timing on the fill data into the far banks misses setup by 91.8 ps at SS (run `flat_vt5b`: 28 endpoints in `u_bank0`, 2 in `u_bank1`); the top's own sign-off passes. One driver in the west strip takes each fill bit to all four banks along their west edges, and the pins of `u_bank0` and `u_bank1` see slews up to 1.4 ns at SS. The banks' views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. The fifth round tried buffer chains on these 273 nets (`tfu_top-eco5`, `flow/tfu_top/eco5_edits.tcl`): a global-route probe of the new nets alone (`flow/scripts/grt_probe.tcl`) passed once the buffers stood clear of the 15 um band beside the descriptor SRAM (run `grtest_eco5b`), but the round's incremental global route, which reroutes the changed fill nets over every other net's guides, did not end in three trials (runs `top_eco5_trial1` to `top_eco5_trial3`). The chains are not in the design.
+- Flat timing on the fill data into the far banks misses setup by 91.8 ps at SS (run `flat_vt5b`: 28 endpoints in `u_bank0`, 2 in `u_bank1`); the top's own sign-off passes. One driver in the west strip takes each fill bit to all four banks along their west edges, and the pins of `u_bank0` and `u_bank1` see slews up to 1.4 ns at SS, where the banks were signed off with a BUFx2 driving each input. The banks' views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. The fifth round's buffer chains on these nets (`tfu_top-eco5`) never ended their incremental global route (runs `top_eco5_trial1` to `top_eco5_trial3`). The sixth round (`tfu_top-eco6`, `flow/scripts/eco_full_grt.tcl`) routes them globally in seconds: on all layers the 180 um chain hops past `u_bank1`, where no buffer can stand beside the descriptor SRAM, left chain inputs at up to 542.5 ps after routing (run `top_eco6_first`); on M6-M7 or M5-M7 the estimates fall under 320 ps, but the detailed router could not clear the shorts on M6 beside the banks (runs `top_eco6_m67x12`, `top_eco6_t700`). The chains are not in the design. A buffer site in that band, or a fill driver per bank pair in the RTL, are the remaining fixes; neither has been tried.
 - The top's last slew misses were closed by a rule of triple spacing on five nets across the banks, a delay cell ahead of four scan inputs whose launch clock that rule makes earlier, and faster twins for the drivers of 13 pins within 10 ps of the limit (`tfu_top-eco5b`, `tfu_top-slew-stage`). The worst slew at sign-off is 0.310 ns against 0.32 ns, so the margin is 10 ps.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
-- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is not signed off (run `signoff_top_revb5`, on the database that revision A signs off). Equivalence, frozen, timing, clocks, the ECO goal, DRC and LVS pass. Slew misses at 3 pins on the QN net of `u_front.s1_byte[0]` (0.343 ns): the layout ECO put the byte's inverter beside the rate gates, 110 um from the flop, and the flop is already SLVT, so the slew stage cannot mend it (run `revb_slew_first`). A BUFx4f beside the flop on that branch, as on `command_write`, needs another layout run of about 90 minutes, which has not been made. The AND5x2 decoders with their buffers cleared the 0.414 ns pins of run `signoff_top_revb4`. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
+- Revision B (1x2 and 2x1 coalescing under CTRL[1], `eco/`, `signoff/tfu_top_revb.toml`) is signed off on the database that revision A signs off (run `signoff_top_revb6`). Its worst slew is 0.3096 ns and its hold slack +2.2 ps, so its margins are 10 ps and 2 ps. Its bench cases are written at build time from the model by `eco/revb_cases.py`, like the patched copy of the RTL.
 - The SRAM rings on M5 of the architecture were dropped at the top, because they floated; the top's M5 straps cross the two top SRAMs instead.
 - Two bank mutant survivors (lock decrement bit 3, previous-line update on a held lookup) and one top survivor (a reset value reloaded before use) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
 - The asynchronous FIFO clears both pointers from two independently synchronised resets; a reset race that makes the slower side read a Gray jump is guarded (the core side copies the far pointer for three cycles after reset) but no simulation can show the race.
