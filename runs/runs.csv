@@ -150,3 +150,5 @@ revb_bytebuf,tfu_top,revb_slew,2026-12-26,4d29abe,6.2,,2.2,,0,,,"make revb/6_fin
 signoff_top_revb6,tfu_top,signoff,2026-12-26,4cd03cb,6.2,,2.2,,0,,,"signoff run signoff/tfu_top_revb.toml --record --out build/signoff/tfu_top-revb on revb_slew: SIGNOFF PASS, 30 passed (24 min); setup +6.245 ps SS, hold +2.207 ps FF, worst slew 0.3096 ns (place8157/A), clock slew 46.5 ps, port skew 33.2 ps, IR 1.987%, 36 ECO cells of 300, equivalence and frozen pass"
 scan_revb_bytebuf,tfu_top,revb_slew,2026-12-26,0538260,,,,,,,,"make scan-flush-top on revb_slew/6_final.odb (runs revb_bytebuf) with the bank's ECO database: 5 chains (7241, 7243, 7241, 7245, 248 flops), 7358 scan flops, each of 48 pattern bits seen after exactly the chain length, 0 failed checks"
 top_eco6_t700,tfu_top,eco6,2026-12-26,0ff1695,,,,0,46,,,"sixth round on M5-M7, BUFx12f chains on the 24 nets over 700 ps (48 buffers), 8 threads beside revision B: global route of 84 nets in 121 s with 0 overflow; detailed route 16202, 4003, 2879, 753, 459, 235, 226, 136, 136, 101, 90, 45, 45, 29, 29, 29, 24, 46, 46 violations (shorts on M6), stopped after 100 min as not converging"
+flat_revb6,flat,revb_slew,2026-12-26,11fca77,-93.7,-746.8,3.3,,,,,"make flat-timing FLAT_VARIANT=revb, func and shift, slow and fast, on signoff_bank3 and signoff_top_revb6: func SS setup -93.7 (top to u_bank0, 29 endpoints, and u_bank1, 2; port to top -3.9, 1 endpoint), hold +24.3; func FF hold +3.3, setup +143.3; shift SS setup +647.3, FF hold +3.3; core_clk arrival 414.4 to 613.2 ps at SS"
+stacked_ir_revb6,tfu_top,revb_slew,2026-12-26,11fca77,,,,,,,,"make stacked-ir VARIANT=revb with revb_slew/6_final.odb: worst 2.467% (u_bank0 VDD: top 13.486 mV at its pins plus the bank's 3.781 mV), 8 rails within 3%"

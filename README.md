@@ -15,7 +15,7 @@ The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_
 **The bank, the top's revision A and revision B are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Four post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`, `tfu_top-eco5b`), a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round, the fill-data chains of the fifth and a sixth round that routes those chains with a non-incremental global route were tried and not adopted (`runs/tfu_top.rst`).
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. `signoff/pending` is gone: no sign-off item is open at any level.
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. No sign-off item is open at any level; `signoff/pending` lists only the project's own flat timing misses.
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
@@ -70,17 +70,17 @@ Each level has had a whole `signoff run` (both modes, every corner).
 | tfu_top revision B | SIGNOFF PASS | none, with a BUFx4f beside each byte flop (30 checks). Before it (`signoff_top_revb5`): electrical, slew 0.343 ns at 3 pins on the QN net of `u_front.s1_byte[0]`, which ran 110 um to the ECO's rate gates. Before the decoders were strengthened (`signoff_top_revb4`, third round's database): slew at 17 pins, worst 0.414 ns, and frozen | `signoff_top_revb6` (`--record`); `signoff_top_revb5`; `signoff_top_revb4` |
 
 At the top, in run `signoff_top_reva5`, 29 checks pass: slack (setup +5.1 ps at SS, hold +2.9 ps at FF), electrical (worst slew 0.310 ns at `place8157/A` against 0.32 ns), clocks (clock slew 45.9 ps against 60 ps, port skew 32.6 ps against 46.85 ps), routing, DRC, LVS, grid, IR drop (1.997%, 14.0 mV), power (126.8 mW with the banks' own runs), gatesim, equivalence, the RTL match, structure, crossings, macros, levels, sdc, constrained and exceptions; the kit has no antenna rules.
-`runs/signoff.csv` holds the rows of runs `signoff_bank3`, `signoff_top_reva5` and `signoff_top_revb6`; there is no `signoff/pending`.
+`runs/signoff.csv` holds the rows of runs `signoff_bank3`, `signoff_top_reva5` and `signoff_top_revb6`. `signoff/pending` holds no sign-off check; its two rows are the project's own, the flat timing misses below.
 Worst paths per mode and the slew report are in `runs/reports/tfu_top_vt5b_slew_signoff_paths.txt` (revision A) and `runs/reports/tfu_top_revb_slew_signoff_paths.txt` (revision B), written by `flow/scripts/signoff_excerpt.py`.
 
 The project's own measures:
 
 | Measure | Limit | Result | Run |
 |---|---|---|---|
-| Flat timing, func | none of its own | on the final database: SS setup -91.8 ps on the fill data from the top into `u_bank0` (28 endpoints) and `u_bank1` (2): one BUFx2 to BUFx6f drives each fill bit into all four banks, and on the worst path the stage from `place9211` to the first cell inside `u_bank0` takes 695 ps, with a slew of 1.4 ns at the bank's pin, which the bank's views neither limit nor tabulate (their tables end at 320 ps); top to top +5.1 ps, the top's own figure; port to top -7.2 ps at 1 endpoint, since flat port budgets count from the mean clock arrival of every register, the banks' included; hold +24.4 ps. FF hold +3.3 ps (inside the banks), setup +143.3 ps; inside each bank setup +10.0 ps (SS), as the bank alone | `make flat-timing`, run `flat_vt5b` (`runs/reports/flat_timing.txt`) |
+| Flat timing, func | none of its own | on the final database: SS setup -91.8 ps on the fill data from the top into `u_bank0` (28 endpoints) and `u_bank1` (2): one BUFx2 to BUFx6f drives each fill bit into all four banks, and on the worst path the stage from `place9211` to the first cell inside `u_bank0` takes 695 ps, with a slew of 1.4 ns at the bank's pin, which the bank's views neither limit nor tabulate (their tables end at 320 ps); top to top +5.1 ps, the top's own figure; port to top -7.2 ps at 1 endpoint, since flat port budgets count from the mean clock arrival of every register, the banks' included; hold +24.4 ps. FF hold +3.3 ps (inside the banks), setup +143.3 ps; inside each bank setup +10.0 ps (SS), as the bank alone | `make flat-timing`, run `flat_vt5b` (`runs/reports/flat_timing.txt`); revision B (run `flat_revb6`): SS setup -93.7 ps (`u_bank0` 29 endpoints, `u_bank1` 2), port to top -3.9 ps, FF hold +3.3 ps |
 | Flat timing, shift | none of its own | on the final database: SS setup +646.7 ps; FF hold +3.3 ps | `flat_vt5b` |
 | Clock arrival across the hierarchy, core_clk, SS | (skew feeds timing) | on the final database 414.2 to 615.7 ps, spread 201.5 ps (FF 126.8 ps): the spacing rule on the clock net `net10039` made the leaves below it 19 ps earlier; after the third round 433.6 to 616.4 ps; before the ECO rounds 433.6 to 699.0 ps | `flat_vt5b`; `flat_vt`; `flat_base` |
-| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the final database | `make stacked-ir`, run `stacked_ir_vt5b` |
+| Static IR drop stacked | 3% per rail | worst 2.467% (u_bank0 VDD: top 13.49 mV at its pins plus the bank's own 3.78 mV), on the final database; revision B 2.467% | `make stacked-ir`, runs `stacked_ir_vt5b`, `stacked_ir_revb6` |
 | Utilisation by the project's definition | bank 52% +/- 1 at floorplan | 51.89% at floorplan, 54.90% final | `make check-plan-bank` |
 | SLVT share | 32% | bank 6.2%, top 17.6%, final databases; taps, fill and decap are not counted | `flow/scripts/vt_share.tcl`, runs `vt_eco2` (bank), `top_slew5b` |
 | Scan shift through every chain | every bit after exactly the chain length | final netlists: bank chains of 1,366 to 1,367 flops; top core chains of 7,241 to 7,245 flops through the banks and the fabric chain of 248 | `make scan-flush-bank`, `make scan-flush-top` (runs `scan_vt5b_slew` on revision A, `scan_revb_bytebuf` on revision B) |
