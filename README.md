@@ -15,7 +15,9 @@ The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_
 **The bank, the top's revision A and revision B are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Four post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`, `tfu_top-eco5b`), a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round, the fill-data chains of the fifth and a sixth round that routes those chains with a non-incremental global route were tried and not adopted (`runs/tfu_top.rst`).
-Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. No sign-off item is open at any level; `signoff/pending` lists only the project's own flat timing misses.
+Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. Its run is of commit 4cd03cb. No sign-off item is open at any level; `signoff/pending` lists only the project's own flat timing misses.
+
+**Open: flat timing.** Timed flat across the hierarchy, the top misses setup at SS by 91.8 ps (revision A, run `flat_vt5b`) and 93.7 ps (revision B, run `flat_revb6`) on the fill data into `u_bank0` and `u_bank1`, whose pins see up to 1.42 ns of slew; the top's own sign-off, timed against the banks' views, does not see it. Two ECO rounds of buffer chains did not route (open items).
 
 **RTL freeze.** Revision A's RTL is frozen at commit 3157c09, the last change under `rtl/`.
 At that RTL the benches cover 99.2% of lines and 99.1% of branches at the top and 100% of both in the bank, and the mutants are within their bars (table below).
