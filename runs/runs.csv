@@ -153,4 +153,4 @@ top_eco6_t700,tfu_top,eco6,2026-12-26,0ff1695,,,,0,46,,,"sixth round on M5-M7, B
 flat_revb6,flat,revb_slew,2026-12-26,11fca77,-93.7,-746.8,3.3,,,,,"make flat-timing FLAT_VARIANT=revb, func and shift, slow and fast, on signoff_bank3 and signoff_top_revb6: func SS setup -93.7 (top to u_bank0, 29 endpoints, and u_bank1, 2; port to top -3.9, 1 endpoint), hold +24.3; func FF hold +3.3, setup +143.3; shift SS setup +647.3, FF hold +3.3; core_clk arrival 414.4 to 613.2 ps at SS"
 stacked_ir_revb6,tfu_top,revb_slew,2026-12-26,11fca77,,,,,,,,"make stacked-ir VARIANT=revb with revb_slew/6_final.odb: worst 2.467% (u_bank0 VDD: top 13.486 mV at its pins plus the bank's 3.781 mV), 8 rails within 3%"
 ci_0538260,ci,test,2026-12-26,0538260,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.0 min"
-ci_b3eafc8,ci,test,2026-12-26,b3eafc8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.9 min, with signoff/pending's two project rows"
+ci_b3eafc8,ci,test,2026-12-26,b3eafc8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.1 min, with signoff/pending's two project rows"

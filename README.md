@@ -96,7 +96,7 @@ The tools are those of the machine: `signoff` (the project's sign-off command), 
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 15.9 min at commit b3eafc8, 60 checks passed) |
+| `make test` | The CI checks: model tests, the stacked IR script's tests and the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the floorplan and scan target check, and the four-state reset check. `.ci/run` installs what it needs and runs this. | about 20 min (a fresh clone took 15.1 min at commit b3eafc8, 60 checks passed) |
 | `make -f flow/tfu_bank.mk tfu_bank-place` (or `-cts`, `-grt`, `-route`, `-final`, `-eco`) | The bank flow to that stage, in `build/tfu_bank`; `-eco` is the post-route ECO (FLOW_VARIANT `eco`) that sign-off reads. | 15 min (place) to 30 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-place` (or `-cts`, `-grt`, `-route`, `-final`) | The top flow; it needs the bank's abstract and views (`tfu_bank-abstract`, `tfu_bank-views`). | 15 min (place) to 100 min (route, 8 threads) |
 | `make -f flow/tfu_top.mk tfu_top-eco` | The top's first post-route ECO round (FLOW_VARIANT `eco`): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS. | about 100 min at 12 threads |
