@@ -133,7 +133,7 @@ The stages up to GDS are ORFS's own, which compares dates: writing the bank's vi
 
 ## Open items
 
-- Flat timing on the fill data into the far banks misses setup by 91.8 ps at SS (run `flat_vt5b`: 28 endpoints in `u_bank0`, 2 in `u_bank1`); the top's own sign-off passes. One driver in the west strip takes each fill bit to all four banks along their west edges, and the pins of `u_bank0` and `u_bank1` see slews up to 1.4 ns at SS, where the banks were signed off with a BUFx2 driving each input. The banks' views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. The fifth round's buffer chains on these nets (`tfu_top-eco5`) never ended their incremental global route (runs `top_eco5_trial1` to `top_eco5_trial3`). The sixth round (`tfu_top-eco6`, `flow/scripts/eco_full_grt.tcl`) routes them globally in seconds: on all layers the 180 um chain hops past `u_bank1`, where no buffer can stand beside the descriptor SRAM, left chain inputs at up to 542.5 ps after routing (run `top_eco6_first`); on M6-M7 or M5-M7 the estimates fall under 320 ps, but the detailed router could not clear the shorts on M6 beside the banks (runs `top_eco6_m67x12`, `top_eco6_t700`). The chains are not in the design. A buffer site in that band, or a fill driver per bank pair in the RTL, are the remaining fixes; neither has been tried.
+- Flat timing on the fill data into the far banks misses setup by 91.8 ps at SS (run `flat_vt5b`: 28 endpoints in `u_bank0`, 2 in `u_bank1`); the top's own sign-off passes. One driver in the west strip takes each fill bit to all four banks along their west edges, and the pins of `u_bank0` and `u_bank1` see slews up to 1.4 ns at SS, where the banks were signed off with a BUFx2 driving each input. The banks' views carry no slew limit on their inputs and their tables end at 320 ps, so neither the flow nor sign-off sees it. The fifth round's buffer chains on these nets (`tfu_top-eco5`) never ended their incremental global route (runs `top_eco5_trial1` to `top_eco5_trial3`). The sixth round (`tfu_top-eco6`, `flow/scripts/eco_full_grt.tcl`) routes them globally in seconds: on all layers the 180 um chain hops past `u_bank1`, where no buffer can stand beside the descriptor SRAM, left chain inputs at up to 542.5 ps after routing (run `top_eco6_first`); on M6-M7 or M5-M7 the estimates fall under 320 ps, but the detailed router could not clear the shorts on M6 beside the banks (runs `top_eco6_m67x12`, `top_eco6_t700`). The chains are not in the design. Buffers in that band, whose cells leave 249 um2 of fill and decap but whose routing overflowed in the fifth round's probe (runs `band_space`, `grtest_eco5`), or a fill driver per bank pair in the RTL, are the remaining fixes; neither has been tried.
 - The top's last slew misses were closed by a rule of triple spacing on five nets across the banks, a delay cell ahead of four scan inputs whose launch clock that rule makes earlier, and faster twins for the drivers of 13 pins within 10 ps of the limit (`tfu_top-eco5b`, `tfu_top-slew-stage`). The worst slew at sign-off is 0.310 ns against 0.32 ns, so the margin is 10 ps.
 - The port budgets count from the register nearest the mean clock arrival when the SDC is read. `flow/scripts/eco.tcl` and the stock flow steps read the SDC before the extraction, so their reference was a register 42 ps later at FF than sign-off's, and the first two ECO rounds judged input-port hold 42 ps too good. The threshold-voltage stage reads the extraction first and matches sign-off; `eco.tcl` is unchanged, since its content is an input of the rounds' results.
 - Each ECO round routes every net again (about 65 minutes), because the router stopped on DRT-1231 at untouched pins whenever it kept the untouched wires (runs `top_eco_clock1`, `top_eco_clock2`). The routes of untouched nets then change too, so a round's own timing before routing is not what sign-off reads; the threshold-voltage stage, which changes no route, closes what the routing leaves.
