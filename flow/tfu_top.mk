@@ -503,3 +503,12 @@ tfu_top-image:
 
 tfu_top-early:
 	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top
+
+# AREA IN WINDOWS
+# Logic and fill area beside u_bank1 on the database that sign-off reads
+# (flow/scripts/area_window.tcl), for the records.
+TOP_AREA_ODB ?= $(TOP_WORK)/results/asap7/tfu_top/vt5b_slew/6_final.odb
+TOP_AREA_WINDOWS ?= {37 110 52 170} {30 95 52 110} {30 170 52 190}
+.PHONY: tfu_top-area-windows
+tfu_top-area-windows:
+	AREA_ODB=$(TOP_AREA_ODB) AREA_WINDOWS="$(TOP_AREA_WINDOWS)" openroad -exit -threads 1 flow/scripts/area_window.tcl
