@@ -154,4 +154,4 @@ flat_revb6,flat,revb_slew,2026-12-26,11fca77,-93.7,-746.8,3.3,,,,,"make flat-tim
 stacked_ir_revb6,tfu_top,revb_slew,2026-12-26,11fca77,,,,,,,,"make stacked-ir VARIANT=revb with revb_slew/6_final.odb: worst 2.467% (u_bank0 VDD: top 13.486 mV at its pins plus the bank's 3.781 mV), 8 rails within 3%"
 ci_0538260,ci,test,2026-12-26,0538260,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.0 min"
 ci_b3eafc8,ci,test,2026-12-26,b3eafc8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.1 min, with signoff/pending's two project rows"
-band_space,tfu_top,vt5b_slew,2026-12-26,bc7dd71,,,,,,,,"make -f flow/tfu_top.mk tfu_top-area-windows (flow/scripts/area_window.tcl) on vt5b_slew/6_final.odb: window x 37-52 um, y 110-170 um beside u_bank1: 4478 logic cells 529.3 um2, fill and decap 249.0 um2 of 900 um2; x 30-52, y 95-110: 130.8 um2 logic, 172.3 um2 fill and decap; x 30-52, y 170-190: 242.4 and 166.0 um2"
+band_space,tfu_top,vt5b_slew,2026-12-26,8fff3f7,,,,,,,,"make -f flow/tfu_top.mk tfu_top-area-windows (flow/scripts/area_window.tcl) on vt5b_slew/6_final.odb: window x 37-52 um, y 110-170 um beside u_bank1: 4478 logic cells 529.3 um2, fill and decap 249.0 um2 of 900 um2; x 30-52, y 95-110: 130.8 um2 logic, 172.3 um2 fill and decap; x 30-52, y 170-190: 242.4 and 166.0 um2"
