@@ -13,10 +13,16 @@ if {![info exists ::test_ports_free]} {
 }
 
 # PORT DRIVERS AND LOADS
-# Timing views for the top are written with ::ideal_port_drivers set, so that
-# the clock port's driver is not counted into every arc of the view.
+# The bank is signed off with a BUFx2 driving each input. Its timing views
+# for the top are written with ::ideal_port_drivers set, so that the clock
+# port's driver is not counted into every arc of the view, and with every
+# other input at the largest slew the top may deliver at the bank's pins.
+# The views carry that slew as max_transition, so the top repairs to it.
+set input_slew 250
 if {![info exists ::ideal_port_drivers]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+    set_input_transition $input_slew [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 
@@ -38,14 +44,14 @@ set request_inputs [get_ports {breq_valid breq_lookup breq_merge breq_tag* breq_
 set_input_delay {*}$outside -max 420 $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 
-# West fill beats, down the top's west strip from the L2 port
+# West fill beats from the fill register of the bank's pair, beside the bank
 set fill_inputs [get_ports bfill_*]
 set_input_delay {*}$outside -max 560 $fill_inputs
 set_input_delay {*}$outside -min 0 $fill_inputs
 
 # Pops from the fill arbiter and the east pop logic, which reach the head issue in the same cycle
 set pop_inputs [get_ports {bmiss_pop bret_pop}]
-set_input_delay {*}$outside -max 350 $pop_inputs
+set_input_delay {*}$outside -max 400 $pop_inputs
 set_input_delay {*}$outside -min 0 $pop_inputs
 
 # Reset from the top's core reset synchroniser

@@ -10,8 +10,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
+# As in functional mode
+set input_slew 250
 if {![info exists ::ideal_port_drivers]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+    set_input_transition $input_slew [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 

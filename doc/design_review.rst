@@ -98,3 +98,92 @@ A row stays open until that run passes on the RTL. The states below are from the
      - L = 16, and the bench checks that the minimum and maximum hit latencies are equal.
      - ``+test=splits``
      - fixed; passes
+   * - 3-1
+     - Timed flat, the fill beat from the port registers in the north strip misses setup at SS by 91.8 ps into ``u_bank0`` (28 endpoints) and ``u_bank1`` (2), run flat_vt5b. One driver per bit reaches all four banks, 230 to 300 um away for the far two, with up to 1.42 ns of slew at their pins.
+     - high
+     - Architecture change after RTL freeze: a fill register beside each bank pair (``u_fill_pair0``, ``u_fill_pair1``). A miss takes one more cycle.
+     - Runs function_top_fill1, function_bank_fill1, revb_bench_fill1, xprop_top_fill1; flat timing on a new layout
+     - RTL changed and its function checks pass; layout and flat timing not yet rerun
+
+Fill register per bank pair (3-1)
+---------------------------------
+
+This change was made after RTL freeze, so it was reviewed again against every rule that the fill path takes part in.
+
+Finding.
+Flat timing across the hierarchy on the signed-off databases (run flat_vt5b) misses setup at SS by 91.8 ps (TNS -772.6 ps).
+The misses are on ``top -> u_bank0`` (-91.8 ps, 28 endpoints) and ``top -> u_bank1`` (-89.6 ps, 2 endpoints), all on ``bfill_*``.
+The top's own sign-off, timed against the banks' views, passes.
+
+Cause.
+In ``tfu_fill`` the port registers ``fill_valid_in``, ``fill_id_in``, ``fill_beat_in`` and ``fill_data_in`` drove ``bfill_*`` straight into all four banks, about 360 um down the west strip.
+``u_bank1`` is about 230 um and ``u_bank0`` about 300 um from those registers.
+On the worst path the stage into ``u_bank0`` takes 695 ps, and the far pins see up to 1.42 ns of slew.
+The banks' views carry no input slew limit and their tables end at 320 ps, so neither the flow nor the top's sign-off sees it.
+Two ECO rounds of buffer chains on these nets did not route.
+
+Change.
+
+* ``tfu_fill_pair`` is one register stage for one bank pair: the two banks' valid bits, ``bfill_line``, ``bfill_beat`` and ``bfill_data``. The valid bits are reset, as in the port registers. Line, beat and data are not, and they load only with a beat for one of the pair's banks.
+* Without that load enable, the first synthesis of the change merged the two pairs' registers, whose inputs are equal, into one set that drove all four banks again. With it the two sets stay apart (265 flops each), and a pair's bus holds still while the other pair takes beats.
+* ``u_fill_pair0`` drives ``u_bank0`` and ``u_bank1``, ``u_fill_pair1`` drives ``u_bank2`` and ``u_bank3``. Each stands in the west strip beside its pair.
+* ``tfu_fill`` and the bank are unchanged. The top adds 530 flops.
+* A beat now reaches its bank two cycles after it is at the L2 port instead of one, so every miss takes one more cycle (specification, Miss latency). The architecture allows a miss the extra cycle (architecture and first floorplan, section Amendment at RTL freeze), and the latency rule fixes only the latency of hits.
+
+Checks.
+
+* L2 port. The ``l2_*`` pins are still captured and driven by registers at the north edge, so the 470 ps north budget and the port rules of the interface description (credits, two beats in either order, the 8-cycle minimum latency, fills never refused) are unchanged. The pair register's valid bits take every cycle, and its line, beat and data load with each beat for the pair. The fill arbiter's weighted round robin, taken from the GALDS bus paper ("A Novel Globally Asynchronous, Locally Dynamic System Bus Architecture Based on Multitasking Bus", section III), is not touched. Neither that paper nor the three-layer bus paper ("Dynamically Reconfigurable SoC 3-Layer Bus Structure", Journal of IKEEE, vol. 13, no. 2, section II.1) sets a rule on how fill data is distributed inside the unit. The fills stay on ``core_clk`` and cross no asynchronous boundary.
+* Credits. ``credits_free`` counts grants and ``credit_in`` at the port registers, ``fill_credits_home`` compares it with CREDITS, and CREDITS and WEIGHTS load through ``cfg_fill_load``. None of them passes the pair registers, so the credit rules are unchanged.
+* Idle condition. ``tfu_regs`` lets an action act on ``fe_empty && fill_credits_home``. ``fe_empty`` is registered in ``tfu_front`` from ``in_flight == 0`` with no acceptance or output pending. Every L2 request is for a line that a reference FIFO entry waits on, and the entry leaves only after both beats are written, so a beat held in a pair register keeps an entry in flight and ``fe_empty`` low. The action still waits for the beat. STATUS idle, which the short core reset rule reads, is also taken from ``fe_empty``.
+* Banks. A line is locked by its waiting entries, and it counts as filled only when both ``beat_low`` and ``beat_high`` are set. The pair register delays every beat by the same cycle and keeps their order, so no line can be unlocked, reallocated or invalidated while a beat for it is held. The bank's port rule (a beat writes its SRAM in the cycle after it arrives) is unchanged, and so is the bank.
+* Reset. The pair registers take ``core_rst_core_n`` with the port registers and the banks. A beat held in one when the core reset acts is dropped with its valid bit, and the banks are in reset in the same cycle. Beats that arrive in reset are dropped at the port registers, whose valid bits stay low, so the pair registers see none. Note that the pair registers' reset is redundant while the core reset lasts at least 2 cycles inside the unit, since their input is then already cleared. It is kept, like the port registers'.
+* Murphi models. The link model (``tfu_link.m``) moves a beat from the L2 into its bank in one step, enabled at any time after the request, so a fill that comes one cycle later is within what it already checks. It reads the L2's state on its own only in the core reset rules and the drain condition. The short reset and the drain also need no line waiting for a fill, and the long reset drops every beat. The pipeline model (``tfu_pipe.m``) offers a beat at the bank in any cycle after the request. Neither model was changed, and ``make model`` was not run again.
+* Python model. ``model/tfu_model.py`` is transaction level and models no fill timing, so it was not changed. ``python3 -m pytest -q model``: 29 passed.
+
+Runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (run function_top_fill0)
+     - After (runs function_top_fill1, function_bank_fill1, revb_bench_fill1, xprop_top_fill1)
+   * - Top bench, 12 runs
+     - pass
+     - pass
+   * - Top coverage, lines and branches
+     - 99.2% and 99.1%
+     - 99.5% and 99.3%
+   * - Top mutants (bar 26 of 30)
+     - 30 of 30
+     - 30 of 30
+   * - Top control mutants (bar 14 of 20)
+     - 19 of 20
+     - 19 of 20
+   * - Workload run, cycles
+     - 20,033
+     - 20,060
+   * - Hit latency, hit samples per cycle
+     - 16, 2.0
+     - 16, 2.0
+   * - Bank bench, 8 runs
+     - not rerun (bank unchanged)
+     - pass
+   * - Revision B bench, 12 runs
+     - not rerun
+     - pass
+   * - ``make xprop-top``
+     - not rerun
+     - pass, 0 failed checks
+
+With the load enable (run function_top_fill2, on a bench that had meanwhile gained the ``breq_hold`` check during a stall): bench 16 runs pass, lines 99.5% and branches 99.3%, mutants 30 of 30, control mutants 19 of 20 (the same survivor), workload 20,060 cycles.
+
+The top runs are ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants``, the bank run ``signoff run signoff/tfu_bank.toml --only lock,design,bench``, and the revision B run ``make revb-test-function``.
+The control survivor in both top runs is the same mutant, the reset value of ``count_ge16`` in ``tfu_front``. One mutant of the new module was drawn (``u_fill_pair1.bfill_line[1]`` inverted) and caught by ``+test=splits``.
+The revision B RTL patch applies to the changed ``tfu_top.sv`` unchanged in content. Its last hunk's line numbers were moved by 34 lines.
+A simulation of single cold misses with the testbench's L2 at its shortest setting (first beat 9 cycles after the request) gave 29 cycles from acceptance to ``tex_valid``, and 28 before the change. It is not one of the testbench's runs.
+
+Not done yet.
+
+* Flat timing (3-1's own check) on a layout with the pair registers is recorded in runs/tfu_top.rst.
+* The banks' views now carry a 250 ps input slew limit (``make tfu_bank-views``), which the top's repair works to.

@@ -16,6 +16,7 @@ A request passes through the rate and address stage, the coalescer and the reque
 * The coalescer compares each bank's tag with that bank's previous entry (one cycle, S4) and marks equal tags as merged at coarse rates.
 * Each bank holds 16 sets x 4 ways of 28-bit tags in flops, a 3-bit pLRU per set, a lock count per line, a reference FIFO of REF_DEPTH entries (planned 16, set to 8 by the size rule), a miss queue of the same depth, a return queue of 4 entries and two fakeram7_64x256.
 * The fill arbiter sends one L2 request per cycle, weighted round robin over the four banks' miss queues, while credits last.
+* Fill beats are captured in the L2 port registers and registered once more beside each bank pair, so a beat reaches its bank two cycles after it is at the port.
 * Every pass sends one entry to every bank in the same cycle, a lookup where it touches the bank and a null entry elsewhere, so the four banks hold the same sequence.
 * The top pops the four return queues together and ORs the four masked returns into one beat.
 
@@ -109,6 +110,55 @@ A request is late when its beat is not complete by its due cycle, because of a m
 The in-flight counter counts bank entries, and ``req_ready`` is low at 31.
 The release buffer holds 12 beats. During a long ``tex_stall`` up to 21 bank entries are in flight; the return queues hold 4 and, at REF_DEPTH 8, ``breq_hold`` rises with 5 entries in a reference FIFO. Twelve in the release buffer keep ``breq_hold`` low through a stall, so the front end never slips after one. The derivation is in ``tfu_east``.
 
+Miss latency
+------------
+
+A lookup that misses waits for its line to come from the L2.
+Counted from acceptance in cycle 0, with T the L2 latency from the request at the port to its first beat (at least 8 cycles), the miss path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 7
+     - B2
+     - Lookup misses, allocates and locks the line, writes the miss queue.
+   * - 8
+     - bank west edge
+     - ``bmiss_*`` registered.
+   * - 9
+     - north strip
+     - Fill arbiter input register and grant.
+   * - 10
+     - north port
+     - ``l2_req_valid``.
+   * - 10 + T
+     - north port
+     - First beat.
+   * - 11 + T
+     - north port
+     - Second beat. The first is in the port registers.
+   * - 12 + T
+     - north strip
+     - Second beat in the port registers, on its way down the west strip to both pair registers.
+   * - 13 + T
+     - west strip
+     - Second beat in the pair register, at the bank's west edge.
+   * - 14 + T
+     - bank
+     - SRAM write of the second beat. The line is filled and the head read is issued (B3).
+   * - 18 + T
+     - bank east edge
+     - ``bret_pop`` for the entry.
+   * - 20 + T
+     - east port
+     - Earliest ``tex_valid``.
+
+A miss therefore returns at the earliest 20 + T cycles after acceptance, 28 cycles at the minimum L2 latency of 8 cycles.
+Every miss is late by the latency rule, and requests behind it wait as described under Late requests.
+
 Splits and split slip
 ---------------------
 
@@ -156,6 +206,7 @@ Flow control
 * A lookup holds when its set has no unlocked way.
 * The fill arbiter registers each bank's ``bmiss_*`` at its input, so the wire from each bank has a full cycle. It reads a bank's next head two cycles after popping it, so it waits two cycles before that bank is eligible again, and ``bmiss_pop`` is never high in two consecutive cycles for one bank.
 * That register costs each miss one cycle; the latency rule excuses it, since only requests behind a miss are delayed.
+* A fill beat goes from the port registers in the north strip to two pair registers, ``u_fill_pair0`` for ``u_bank0`` and ``u_bank1`` and ``u_fill_pair1`` for ``u_bank2`` and ``u_bank3``, and from each pair register to its two banks in the next cycle. The pair register costs each miss one more cycle, which the latency rule excuses in the same way.
 * ``bret_count`` and ``bret_pop`` are registered. The top pops all four banks when every count, less the pop in flight, is above zero and the release buffer has room.
 * A fill beat writes its SRAM in the cycle after it arrives and takes both SRAMs for that cycle, so a head read waits one cycle. A null entry needs no SRAM and does not wait.
 
@@ -166,6 +217,7 @@ A write to CREDITS, WEIGHTS, RATE_DATA, DESC_COMMIT or INVALIDATE is an action.
 
 * ``req_ready`` falls in the cycle after the core side takes the action.
 * The action acts when S0 to S4, the release buffer, every skid, reference FIFO, miss queue and return queue are empty, no fill is outstanding, and every L2 credit has returned.
+* ``tfu_regs`` judges this from ``fe_empty`` (no bank entry in flight) and ``fill_credits_home``. Every L2 request is for a line that a reference FIFO entry waits on, and that entry leaves only after both beats are written, so a beat still in a port or pair register keeps ``fe_empty`` low. Credits are counted at the port registers and do not pass the pair registers.
 * Its response is then sent and ``req_ready`` may rise.
 * Credits and weights load only when every credit has returned, because a count loaded while a credit is owed lets the unit exceed the L2's capacity.
 * A descriptor commit and an invalidate clear the coalescer's previous tags and each bank's previous entry.
@@ -186,6 +238,7 @@ The rules at the ports are in the interface description (section Clocks, resets 
 * Otherwise ``core_rst_n`` is held low for at least 512 core cycles. The L2 must answer every request, including one sent in the first three cycles of the reset, and return every credit before ``core_rst_n`` rises.
 * 512 cycles covers the bench's longest L2 latency of 200 cycles with margin. An L2 that can take longer needs a longer reset.
 * While the core side is in reset, ``req_ready`` is low and ``l2_fill_valid`` and ``l2_req_credit`` are ignored.
+* The pair registers' valid bits are reset with the port registers and the banks, so a beat held in a pair register when the core reset acts is dropped, like a beat that arrives in reset.
 * ``req_ready`` stays low for 4 cycles after the core reset is released inside the unit.
 * A fabric reset does not disturb the texel pipeline.
 
@@ -272,7 +325,8 @@ Top.
 * The four banks are stacked in one column with the same orientation, with plain channels of at most 12 um and no cells in them.
 * The west strip holds S0 to S4 with both top SRAMs near its middle.
 * The east strip holds the pop logic, the return crossbar, the release buffer and the output registers at the middle of the east edge.
-* The north strip holds the L2 port and the fill arbiter. The fill bus runs down the west strip into each bank's west edge.
+* The north strip holds the L2 port registers and the fill arbiter. The fill bus runs down the west strip to the two pair registers.
+* Each pair register stands in the west strip beside its bank pair, level with the channel between the two banks, and drives the ``bfill_*`` pins of both. The fill bus from the port registers has a full cycle to reach it.
 * The south strip holds the AHB-Lite slave, the asynchronous wrapper, configuration, counters and test ports.
 * Routing is to M7. M8 and M9 carry power only.
 
@@ -314,6 +368,7 @@ A bank after the clock tree and hold repair is about 30,000 cells, about 15% ove
 The top's own logic is 27,026 cells at synthesis and 31,670 placed, against a plan of 16,000.
 Most of the difference is the east unit: a 12-beat release buffer of 258-bit entries with its prefetch registers (about 3,600 flops), sized so that ``breq_hold`` stays low through a ``tex_stall``.
 The planned top size is corrected to about 32,000 placed cells, within the 1.5 x 32,000 ceiling of the locked limits, and the block to about 4 x 30,000 + 32,000 = 152,000 placed cells.
+The two fill pair registers add 2 x 265 = 530 flops to the top (two valid bits, six line bits, the beat bit and 256 data bits each). These counts are from before they were added, and the top has not been synthesised with them yet.
 
 Top outline.
 The column is 4 x 82 + 3 x 12 = 364 um high.
@@ -474,6 +529,7 @@ What they leave out.
 * S0 to S3, the rate and address stage, the release buffer's due times and the latency rule. The bench checks latency.
 * Back-pressure from ``tex_stall``: in the pipeline model the release buffer always has room.
 * The 8-cycle minimum L2 latency. Fills may come in the cycle after the request, which is a superset.
+* The port and pair registers on the fill path. In both models a beat reaches its bank at any time after its request, so the two register cycles are within what the models allow. A beat held in a register belongs to a line that still waits for its fill, so neither an action nor a short core reset finds the unit idle while a beat is on its way.
 * Credits and the arbiter's weights in the pipeline model. The message model checks credits.
 * In the pipeline model coalescing is taken whenever the tags allow. The rate condition only removes merges, and a lookup of an equal tag is the B2 loop case that the model still reaches through other tags.
 * The AHB-Lite wrapper and the clock crossing. The fabric reset appears only as the cancel of a pending action.

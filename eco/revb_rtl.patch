@@ -322,7 +322,7 @@ diff -ru a/rtl/top/tfu_top.sv b/rtl/top/tfu_top.sv
      .cfg_pending     (cfg_pending),
      .cfg_desc_we     (cfg_desc_we),
      .cfg_desc_slot   (cfg_desc_slot),
-@@ -500,6 +502,7 @@
+@@ -534,6 +536,7 @@
      .fe_empty          (fe_empty),
      .fill_credits_home (fill_credits_home),
      .cfg_coalesce      (cfg_coalesce),

@@ -83,11 +83,14 @@ tfu_bank-abstract: tfu_bank-floorplan
 
 # One OpenROAD run a corner, so that each view has its own corner's delays.
 # BANK_VIEW_VARIANT eco takes the views from the post-route ECO database.
+# Each view then carries the SDC's input slew as max_transition on its inputs.
 BANK_VIEW_VARIANT ?= base
 tfu_bank-views:
 	for corner in slow fast typ; do \
 	  $(BANK_ORFS) FLOW_VARIANT=$(BANK_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(BANK_STAGE).odb VIEW_LIB=$(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc --skip core_clk --skip VDD --skip VSS \
+	    $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
 	done
 
 # REPORTS

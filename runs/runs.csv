@@ -155,3 +155,13 @@ stacked_ir_revb6,tfu_top,revb_slew,2026-12-26,11fca77,,,,,,,,"make stacked-ir VA
 ci_0538260,ci,test,2026-12-26,0538260,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.0 min"
 ci_b3eafc8,ci,test,2026-12-26,b3eafc8,,,,,,,,"fresh clone, empty HOME, .ci/run: checks 60 passed, 0 failed, 15.1 min, with signoff/pending's two project rows"
 band_space,tfu_top,vt5b_slew,2026-12-26,8fff3f7,,,,,,,,"make -f flow/tfu_top.mk tfu_top-area-windows (flow/scripts/area_window.tcl) on vt5b_slew/6_final.odb: window x 37-52 um, y 110-170 um beside u_bank1: 4478 logic cells 529.3 um2, fill and decap 249.0 um2 of 900 um2; x 30-52, y 95-110: 130.8 um2 logic, 172.3 um2 fill and decap; x 30-52, y 170-190: 242.4 and 166.0 um2"
+top_newviews,tfu_top,signoff,2026-12-26,25f93f7+changes,5.1,,2.9,,,,,"signoff run signoff/tfu_top.toml --only electrical,slack on run signoff_top_reva5's database with the bank views carrying max_transition 250 ps: FAIL electrical, 877 pins over at SS (worst u_bank0/bfill_data[189] 1.434 ns, u_bank1/bfill_data[189] 1.389 ns), 672 at TT, 575 at FF; slack passes"
+signoff_bank4,tfu_bank,signoff,2026-12-26,25f93f7+changes,2.0,,3.3,,0,29580,4382,"SIGNOFF FAIL on sdc: inputs timed with set_input_transition 250 ps and no driving cell (driver/func, driver/shift), fill 480 ps and request 380 ps budgets under the configuration's 560 and 420 ps; 27 passed; SDC reverted to a BUFx2 on each input"
+signoff_bank5,tfu_bank,signoff,2026-12-26,25f93f7+changes,2.0,,3.3,,0,29580,4382,"SIGNOFF PASS with --record: 28 passed; SDC with pops at 400 ps and set input_slew 250 for the views; same database as signoff_bank3"
+bank_views_limits,tfu_bank,views,2026-12-26,25f93f7+changes,,,,,,,,"make tfu_bank-views BANK_STAGE=6_final BANK_VIEW_VARIANT=eco: slow, fast and typ views at 250 ps input slew, max_transition 250 ps on 387 inputs, max_capacitance 92.16 to 737.28 fF on 311 outputs"
+function_top_fill0,tfu_top,function,2026-12-26,25f93f7,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants before the pair registers: bench 12 pass, lines 99.2% branches 99.1%, mutants 30/30, control 19/20"
+function_top_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"same with u_fill_pair0 and u_fill_pair1 (no load enable): bench 12 pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20, workload 20,060 cycles"
+function_bank_fill1,tfu_bank,function,2026-12-26,25f93f7+changes,,,,,,,,"signoff run signoff/tfu_bank.toml --only lock,design,bench with the pair registers at the top: bench 8 pass"
+revb_bench_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"make revb-test-function with the pair registers: design 14/14, bench 12 pass; patch hunk moved 34 lines"
+xprop_top_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"make xprop-top with the pair registers: 0 failed checks"
+function_top_fill2,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants with the pair registers' load enable: bench 16 pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20 (count_ge16 reset value survives), workload 20,060 cycles"

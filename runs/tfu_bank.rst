@@ -410,6 +410,64 @@ The run with ``--record`` (run signoff_bank3) wrote ``runs/signoff.csv`` and end
 The worst setup and hold paths are in ``runs/reports/tfu_bank_signoff_paths.txt``; the routed picture is ``runs/img/tfu_bank_6_final.png``.
 Setup has 2.0 ps and hold 3.3 ps of margin, so the flat timing of the top, where the bank's hold can come out some picoseconds worse, still has to be read.
 
+Input limits in the views
+-------------------------
+
+The top drove the bank's inputs with up to 1.43 ns of slew (``u_bank0/bfill_data[189]``) on the signed-off top (run signoff_top_reva5).
+The bank's views carried no ``max_transition`` on their inputs, and their setup and hold constraints are scalars written with ideal port drivers, so neither the top's repair nor its sign-off saw it.
+
+We swept the input slew on the bank's sign-off netlist and SPEF at SS, with ideal drivers on every input (``/tmp`` session on run signoff_bank3's files, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input slew (ps)
+     - Fill inputs, setup slack (ps)
+     - Pops (ps)
+     - Requests (ps)
+   * - BUFx2 driver (signed off)
+     - +23.1
+     - +79.3
+     - +4.6
+   * - 50
+     - +26.9
+     - +110.9
+     - +5.0
+   * - 150
+     - +16.6
+     - +96.9
+     - -12.6
+   * - 250
+     - +4.7
+     - +85.4
+     - -24.7
+   * - 320
+     - -3.3
+     - +77.4
+     - -32.9
+
+These are the budgets of the time (fill 560 ps, pops 350 ps, requests 420 ps).
+
+The views are now written with every input but the clock at 250 ps (``set input_slew 250`` in the bank's SDC, used only when the views are written), so each scalar setup and hold constraint holds for any slew up to 250 ps.
+``flow/scripts/lib_limits.py`` then writes that slew as ``max_transition`` on each input pin, and each output pin takes as ``max_capacitance`` the largest load of its own delay tables (92.16 fF, 737.28 fF on ``scan_out[3]``).
+The script fails on a view whose pins already carry a limit, on an SDC without one ``set input_slew`` line, and on a view without output tables (all three seen on copies of the slow view).
+The bank itself is still signed off with a BUFx2 on each input, as its configuration asks; the sign-off tool's ``sdc`` check refused inputs with ``set_input_transition`` and no driving cell (run signoff_bank4).
+So a slew of up to 250 ps at a bank pin is covered by the top's timing through the views, not by the bank's own run.
+
+The pop budget was 350 ps against a measured arrival of 420 ps at ``u_bank0/bret_pop`` in the bank's frame (arrival at the pin 705.7 ps after the top's clock at ``u_bank0/core_clk``, less the bank's mean register insertion of 285.8 ps, run signoff_top_reva5's files).
+It is now 400 ps, which the bank meets (run signoff_bank5).
+The fill budget stays 560 ps. With the pair registers beside the banks (design review, 3-1) the fill source is within about 110 um of every fill pin, where it was 230 to 300 um for ``u_bank1`` and ``u_bank0``.
+Requests stay at 420 ps. The top delivered them at up to 328 ps in the bank's frame (``u_bank3``), but with slews up to 445 ps.
+
+Run signoff_bank5 (``signoff run signoff/tfu_bank.toml --record``, same database as signoff_bank3, new SDC):
+
+::
+
+    SIGNOFF PASS tfu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.001954 hold_slack_ns=0.003293 power_mw=25.678
+
+On the signed-off top with the new views, the top's own electrical check fails at 877 pins at SS, worst ``u_bank0/bfill_data[189]`` 1.434 ns against 0.25 ns (run top_newviews, ``signoff run signoff/tfu_top.toml --only electrical,slack``), where it had passed with the old views.
+
 Open items
 ----------
 

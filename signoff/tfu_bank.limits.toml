@@ -25,3 +25,11 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: a 2:1 rectangle at 52% starting utilisation, from the
+# frozen RTL's cells, scan flops and both SRAMs (169.56 x 84.78 um die). The
+# bounds hold the starting utilisation to about 50.5% to 53.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 13950
+max = 14800

@@ -91,3 +91,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the bank column with its channels and the four
+# strips (103,912 um2 at freeze), with about 3% for the fill distribution.
+[[goal]]
+figure = "die_area_um2"
+max = 107000

@@ -174,9 +174,9 @@ module tfu_top (
   // BANKS
   // Core scan chain k runs through the four banks in order.
   logic [3:0]          bfill_valid;
-  logic [5:0]          bfill_line;
-  logic                bfill_beat;
-  logic [255:0]        bfill_data;
+  logic [1:0][5:0]     bfill_line;    // one bus per bank pair
+  logic [1:0]          bfill_beat;
+  logic [1:0][255:0]   bfill_data;
   logic [3:0]          bmiss_valid;
   logic [3:0][33:0]    bmiss_addr;
   logic [3:0][5:0]     bmiss_line;
@@ -213,9 +213,9 @@ module tfu_top (
     .breq_inval_all  (breq_inval_all),
     .breq_hold       (breq_hold[0]),
     .bfill_valid     (bfill_valid[0]),
-    .bfill_line      (bfill_line),
-    .bfill_beat      (bfill_beat),
-    .bfill_data      (bfill_data),
+    .bfill_line      (bfill_line[0]),
+    .bfill_beat      (bfill_beat[0]),
+    .bfill_data      (bfill_data[0]),
     .bmiss_valid     (bmiss_valid[0]),
     .bmiss_addr      (bmiss_addr[0]),
     .bmiss_line      (bmiss_line[0]),
@@ -251,9 +251,9 @@ module tfu_top (
     .breq_inval_all  (breq_inval_all),
     .breq_hold       (breq_hold[1]),
     .bfill_valid     (bfill_valid[1]),
-    .bfill_line      (bfill_line),
-    .bfill_beat      (bfill_beat),
-    .bfill_data      (bfill_data),
+    .bfill_line      (bfill_line[0]),
+    .bfill_beat      (bfill_beat[0]),
+    .bfill_data      (bfill_data[0]),
     .bmiss_valid     (bmiss_valid[1]),
     .bmiss_addr      (bmiss_addr[1]),
     .bmiss_line      (bmiss_line[1]),
@@ -289,9 +289,9 @@ module tfu_top (
     .breq_inval_all  (breq_inval_all),
     .breq_hold       (breq_hold[2]),
     .bfill_valid     (bfill_valid[2]),
-    .bfill_line      (bfill_line),
-    .bfill_beat      (bfill_beat),
-    .bfill_data      (bfill_data),
+    .bfill_line      (bfill_line[1]),
+    .bfill_beat      (bfill_beat[1]),
+    .bfill_data      (bfill_data[1]),
     .bmiss_valid     (bmiss_valid[2]),
     .bmiss_addr      (bmiss_addr[2]),
     .bmiss_line      (bmiss_line[2]),
@@ -327,9 +327,9 @@ module tfu_top (
     .breq_inval_all  (breq_inval_all),
     .breq_hold       (breq_hold[3]),
     .bfill_valid     (bfill_valid[3]),
-    .bfill_line      (bfill_line),
-    .bfill_beat      (bfill_beat),
-    .bfill_data      (bfill_data),
+    .bfill_line      (bfill_line[1]),
+    .bfill_beat      (bfill_beat[1]),
+    .bfill_data      (bfill_data[1]),
     .bmiss_valid     (bmiss_valid[3]),
     .bmiss_addr      (bmiss_addr[3]),
     .bmiss_line      (bmiss_line[3]),
@@ -375,6 +375,10 @@ module tfu_top (
   logic                cfg_fill_load;
   logic                fill_credits_home;
   logic                fill_l2_request;
+  logic [3:0]          fill_valid;
+  logic [5:0]          fill_line;
+  logic                fill_beat;
+  logic [255:0]        fill_data;
 
   tfu_fill u_fill (
     .core_clk          (core_clk),
@@ -391,15 +395,45 @@ module tfu_top (
     .l2_fill_id        (l2_fill_id),
     .l2_fill_beat      (l2_fill_beat),
     .l2_fill_data      (l2_fill_data),
-    .bfill_valid       (bfill_valid),
-    .bfill_line        (bfill_line),
-    .bfill_beat        (bfill_beat),
-    .bfill_data        (bfill_data),
+    .bfill_valid       (fill_valid),
+    .bfill_line        (fill_line),
+    .bfill_beat        (fill_beat),
+    .bfill_data        (fill_data),
     .cfg_credits       (cfg_credits),
     .cfg_weights       (cfg_weights),
     .cfg_fill_load     (cfg_fill_load),
     .fill_credits_home (fill_credits_home),
     .fill_l2_request   (fill_l2_request)
+  );
+
+  // FILL REGISTERS BESIDE THE BANK PAIRS
+  // The port registers in the north strip reach the far banks through
+  // 230 to 300 um of wire, more than one cycle at SS, so each bank pair
+  // takes the fill beat from its own register one cycle later.
+  tfu_fill_pair u_fill_pair0 (
+    .core_clk    (core_clk),
+    .rst_n       (core_rst_core_n),
+    .fill_valid  (fill_valid[1:0]),
+    .fill_line   (fill_line),
+    .fill_beat   (fill_beat),
+    .fill_data   (fill_data),
+    .bfill_valid (bfill_valid[1:0]),
+    .bfill_line  (bfill_line[0]),
+    .bfill_beat  (bfill_beat[0]),
+    .bfill_data  (bfill_data[0])
+  );
+
+  tfu_fill_pair u_fill_pair1 (
+    .core_clk    (core_clk),
+    .rst_n       (core_rst_core_n),
+    .fill_valid  (fill_valid[3:2]),
+    .fill_line   (fill_line),
+    .fill_beat   (fill_beat),
+    .fill_data   (fill_data),
+    .bfill_valid (bfill_valid[3:2]),
+    .bfill_line  (bfill_line[1]),
+    .bfill_beat  (bfill_beat[1]),
+    .bfill_data  (bfill_data[1])
   );
 
   // AHB-LITE SLAVE AND CLOCK CROSSING

@@ -12,7 +12,7 @@ Figures come from the runs named beside them, each with its commit; this README 
 
 The picture is the routed top that revision A signs off (runs `top_eco5b`, `top_vt5b` and `top_slew5b`, commit 28170f4): four banks in one column under the M8 and M9 supply mesh, 5.4 um channels between them with no rows, the front end and both top SRAMs on the west edge, the east unit in the 50 um east strip.
 
-**The bank, the top's revision A and revision B are signed off.** `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
+**The design is not signed off.** By the specification's rule it is signed off only when one `make signoff` run gives SIGNOFF PASS at every level and revision and the project's own checks (flat timing, stacked IR, scan flush, the four-state check) pass on its databases. Timed flat, the top misses setup at SS by 91.8 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt5b`), and `make -k signoff` takes about 11 hours. The separate runs below each end in SIGNOFF PASS: `signoff run signoff/tfu_bank.toml` ends in SIGNOFF PASS on the bank's post-route ECO database (run `signoff_bank3`), and `signoff run signoff/tfu_top.toml` ends in SIGNOFF PASS on the top's final database (run `signoff_top_reva5`, 29 checks).
 Four post-route ECO rounds (`tfu_top-eco`, `tfu_top-eco2`, `tfu_top-eco3`, `tfu_top-eco5b`), a threshold-voltage stage and a slew stage took the top from setup -378.4 ps and hold -77.6 ps (run `signoff_top_base`) to setup +5.1 ps, hold +2.9 ps and no pin over the slew limit.
 The fourth round, the fill-data chains of the fifth and a sixth round that routes those chains with a non-incremental global route were tried and not adopted (`runs/tfu_top.rst`).
 Revision B, the functional ECO, is laid out by script on the database that revision A signs off (`make revb-eco`), with threshold-voltage and slew stages of its own. `signoff run signoff/tfu_top_revb.toml` ends in SIGNOFF PASS (run `signoff_top_revb6`, 30 checks): equivalence with the patched RTL, the frozen rules, timing (setup +6.2 ps, hold +2.2 ps), worst slew 0.3096 ns, clocks, DRC, LVS and the 300-cell goal (36 cells) among them. Its run is of commit 4cd03cb. No sign-off item is open at any level; `signoff/pending` lists only the project's own flat timing misses.
