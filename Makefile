@@ -11,6 +11,7 @@ include tests/tests.mk
 include flow/flat.mk
 include flow/ir.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: all test test-model test-function test-early signoff signoff-bank signoff-top signoff-revb bank-handoff
 

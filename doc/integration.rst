@@ -103,11 +103,159 @@ Port budgets
 
 Every port is modelled with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
 
+Clock insertion delay
+---------------------
+
+The block's clock tree starts at the ``core_clk`` and ``hclk`` ports.
+The table gives the clock arrival at the top's own registers in ``func``, from sign-off's clock reports of runs signoff_top_reva5 and signoff_top_revb6 (``timing/func/<corner>/sta.tsv``).
+The banks' registers are inside their Liberty views and are not counted here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Revision A: min / mean / max
+     - Revision B: min / mean / max
+   * - ``core_clk``
+     - SS
+     - 414.2 / 509.8 / 580.7 ps
+     - 414.4 / 510.0 / 582.5 ps
+   * - ``core_clk``
+     - TT
+     - 325.6 / 385.2 / 451.6 ps
+     - 325.6 / 385.3 / 450.7 ps
+   * - ``core_clk``
+     - FF
+     - 264.3 / 315.1 / 382.3 ps
+     - 264.3 / 315.2 / 381.3 ps
+   * - ``hclk``
+     - SS
+     - 143.1 / 153.4 / 158.1 ps
+     - 143.4 / 153.8 / 158.6 ps
+   * - ``hclk``
+     - FF
+     - 82.6 / 86.4 / 88.7 ps
+     - 82.6 / 86.6 / 89.1 ps
+
+The port budgets count from the mean arrival.
+The chip's clock tree must deliver the edge at each port that many picoseconds ahead of the chip's own registers that talk to the block, or the budgets must be cut by the difference.
+The Liberty views of the top hold the insertion delay inside their arcs, so a chip-level run with these views sees it without a latency setting.
+
+Port drivers and loads
+----------------------
+
+Sign-off drives every input with a BUFx2_ASAP7_75t_R and loads every output with 5 fF, as the locked limits' port model states.
+The hand-off views carry that model as limits:
+
+* Every data input of ``tfu_top`` has a ``max_transition`` equal to the slew that the BUFx2_ASAP7_75t_R gave that pin in sign-off, with the pin's own extracted load, the larger of rise and fall.
+  The values are per pin and per corner (``views/tfu_top_input_slews_<corner>.txt``).
+  In run handoff1 they span 8.1 to 54.5 ps at SS and 3.5 to 23.9 ps at FF, in both revisions.
+* Every output of ``tfu_top`` has a ``max_capacitance`` of 5 fF.
+* ``core_clk`` and ``hclk`` carry no limit. Their views are written with ideal clock ports.
+* Every data input of ``tfu_bank`` has a ``max_transition`` of 250 ps, the ``input_slew`` of the bank's SDC, at which its views are timed.
+  Every output has a ``max_capacitance`` equal to the largest load of its own delay tables (92.16 to 737.28 fF).
+
+The input checks of a view from ``write_timing_model`` are single values, taken at the slew that each pin had when the view was written.
+A slower input edge than the stated ``max_transition`` is outside what the view describes.
+The limits on ``tfu_top`` are tight because sign-off puts the driver right at the pin.
+A chip-level wire between the driver and the pin adds load, so the driver must be placed at the pin or be stronger than BUFx2_ASAP7_75t_R.
+
 Views delivered
 ---------------
 
-For each revision (``reva`` base, ``revb`` with 1x2 and 2x1 coalescing):
+``make handoff`` writes both revisions under ``build/handoff/<revision>/`` (``reva`` base, ``revb`` with 1x2 and 2x1 coalescing), from the sign-off runs' own outputs.
+The sign-off folders and flow results are make variables (``HANDOFF_SIGNOFF_reva``, ``HANDOFF_SIGNOFF_revb``, ``HANDOFF_SIGNOFF_BANK``, ``HANDOFF_TOP_RESULTS_<revision>``, ``HANDOFF_BANK_RESULTS``, ``HANDOFF_BANK_VIEWS``, ``HANDOFF_TOP_BANK_VIEWS``).
+None of these files is committed.
 
-* GDS, LEF abstract, Liberty timing abstract, gate-level netlist, SPEF and SDC of ``tfu_top``, and the same views of ``tfu_bank``.
-* The SDC by mode (``func``, ``shift``).
+Sign-off times both modes at three corners: SS (slow), TT (typical) and FF (fast).
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Mode
+     - Contents
+   * - ``tfu_top.gds``
+     - all
+     - all
+     - Layout of the top with the four banks' layout merged in. The flow's GDS already holds the bank, so it is copied as sign-off read it.
+   * - ``tfu_top.lef``
+     - all
+     - all
+     - Abstract: outline, 804 signal pins and the VDD and VSS pins on M9, obstruction over the die on M1 to M9. Written by ``write_abstract_lef -bloat_occupied_layers`` from sign-off's database.
+   * - ``tfu_top_slow.lib``, ``tfu_top_fast.lib``
+     - SS, FF
+     - ``func``
+     - Timing views from ``write_timing_model`` on sign-off's database, SPEF and SDC, with the limits above.
+   * - ``tfu_top.v``
+     - all
+     - all
+     - Netlist without physical-only cells and supplies, as sign-off timed it.
+   * - ``tfu_top.phys.v``
+     - all
+     - all
+     - Netlist with supplies and every physical-only cell (taps, fill, decap), for LVS and power.
+   * - ``tfu_top_<corner>.spef``
+     - SS, TT, FF
+     - all
+     - Sign-off's extraction.
+   * - ``tfu_top_<mode>_<corner>.sdc``
+     - SS, TT, FF
+     - ``func``, ``shift``
+     - The constraints as sign-off's timer held them, in ps and fF.
+   * - ``tfu_bank/tfu_bank.gds``
+     - all
+     - all
+     - Layout of the bank's post-route ECO database.
+   * - ``tfu_bank/tfu_bank.lef``
+     - all
+     - all
+     - Abstract from the bank's floorplan: outline, pins, supply pins, obstruction on M1 to M6. The top was built and signed off with this file.
+   * - ``tfu_bank/tfu_bank_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - SS, TT, FF
+     - ``func``
+     - Timing views with the limits above.
+   * - ``tfu_bank/tfu_bank.v``, ``tfu_bank.phys.v``, ``tfu_bank_<corner>.spef``, ``tfu_bank_<mode>_<corner>.sdc``
+     - as for the top
+     - as for the top
+     - The bank's netlists, extraction and constraints from its own sign-off run.
+
+The SDC files differ between corners only in the reference pin of each port delay.
+Port delays count from the register whose clock arrival is nearest the mean at that corner, so the pin changes with the corner.
+Sign-off's timer writes its constraints in ns. The hand-off files are written again in ps and fF, the units of the kit's Liberty files, and begin with ``set_units -time ps -capacitance fF``.
+
+What the integrator keeps
+-------------------------
+
+* The clock insertion delay above, or budgets cut by any difference.
+* The port driver and load model: the ``max_transition`` of each input and the 5 fF ``max_capacitance`` of each output.
+* The port budgets above, which ``constraints/tfu_top_func.sdc`` and ``constraints/tfu_top_shift.sdc`` set.
+* The reset lengths and sequencing above, as the interface description gives them under "Clocks, resets and modes".
+* ``core_clk`` and ``hclk`` stay asynchronous. The only paths between them are the wrapper FIFOs' Gray pointers and words, which the block bounds to one ``core_clk`` period inside itself. No chip-level path may cross between the two clocks at the block's ports.
+* ``scan_en`` and ``test_mode`` are held low in functional mode. The functional views and constraints assume so.
+
+Read-back check
+---------------
+
+``make handoff-check`` (also the last step of ``make handoff``) reads every view of a revision back with the tools an integrator would use (``flow/scripts/handoff_check.py``):
+
+* OpenROAD reads both LEF abstracts with the kit's LEF files. Each outline must equal its sign-off database's die, each pin must exist in the database with the same direction and carry a shape, and the obstructions must cover the layers above.
+* OpenROAD reads every Liberty view. Its pins must be the LEF's, with the same directions, every data input must have a ``max_transition`` and every output a ``max_capacitance``.
+* OpenROAD links the netlist with physical-only cells. It must hold every cell of the sign-off database.
+* OpenSTA reads netlist, SPEF, SDC and Liberty for every mode and corner that sign-off timed. Each run must link the database's cells less the physical-only ones, and its worst setup and hold slack must lie within 2 ps of the sign-off report's.
+* The GDS files, the bank's LEF and the bank's Liberty views must be the files that sign-off read, by the hashes in its report.
+
+A missing file, a session that does not finish or a figure missing from the report is a failure.
+The Liberty views of the top are not timed against the netlist. Only their pins and limits are checked.
+
+Known gaps
+----------
+
+* The kit ships ``fakeram7_64x256`` and ``fakeram7_256x32`` as abstracts without layout, so both cells are empty in every GDS. The foundry's SRAM layouts must replace them.
 * The SRAM views are typical only, so figures that rest on them are estimates.
+* The views are functional mode only. Shift is covered by the SDC and SPEF files.
+* The bank's Liberty views in the hand-off carry the 250 ps input limit and are timed at that slew. The top's sign-off runs signoff_top_reva5 and signoff_top_revb6 read the bank's earlier views, without limits, and the bank's SDC files in the hand-off are those of run signoff_bank3, from before the bank's SDC took its input slew. The check fails on this until sign-off runs again on the current bank views. Run handoff1 timed the top with the earlier views (``HANDOFF_TOP_BANK_VIEWS``), so that its slack compares with those runs.
+* Shift mode does not time alike with the kit's sequential Liberty as shipped. Sign-off reads a copy of it in which the clock gates' ``when : "(ENA) + (!ENA * SE)"`` conditions are removed. With the files as shipped, OpenSTA gives 62 to 132 ps more setup slack on the top and about 3.6 ns more on the bank in ``shift``, and 2.6 to 3.2 ps more hold slack at FF on the top (run handoff1). The same session with sign-off's copy gave 646.720 ps at SS on revision A, equal to sign-off. An integrator who times ``shift`` must remove those conditions the same way. ``func`` times alike with the files as shipped.

@@ -98,3 +98,71 @@ Global-route check of the sixth ECO round
 ``flow/scripts/eco_full_grt.tcl`` stops the round (FLW-0996) when a signal net of two or more pins has no stored global route after its global route, since the detailed router would stop on it after the long part of the run.
 On the round's own input (``make -f flow/tfu_top.mk tfu_top-eco6-grt``, run top_eco6_grt) every signal net had a global route.
 On a copy of that database in which the routed net ``u_regs.command_wdata[1]`` had lost its 6 stored guides and kept its wires, it stopped with FLW-0996 and named that net (run top_eco6_grt_bad).
+
+Hand-off views and their read-back
+----------------------------------
+
+``make handoff`` (``flow/handoff.mk``) writes both revisions' views under ``build/handoff/<revision>/`` from the sign-off runs' outputs, and ``make handoff-check`` (``flow/scripts/handoff_check.py``) reads them back in OpenROAD and OpenSTA and compares each worst slack with the sign-off report.
+The views and the check are described in the integration notes, under "Views delivered" and "Read-back check".
+
+Run handoff1 took revision A from run signoff_top_reva5, revision B from run signoff_top_revb6 and the bank from run signoff_bank3, with the top timed on the bank's earlier views (``HANDOFF_TOP_BANK_VIEWS=/var/cache/mukdahan/keep/bank_views_pre_limits``), the ones those runs read.
+The flow's GDS of each revision already holds the bank's layout (311,549 shapes and 414,864 instances in ``tfu_bank``), so it is copied. Both SRAM cells are empty, as the kit ships them.
+The input limits of ``tfu_top`` span 8.1 to 54.5 ps at SS and 3.5 to 23.9 ps at FF.
+
+Against sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Read back, setup / hold
+     - Sign-off, setup / hold
+   * - Revision A, ``func`` SS
+     - 5.089 / 24.431
+     - 5.089 / 24.431
+   * - Revision A, ``func`` FF
+     - 242.386 / 2.873
+     - 242.386 / 2.873
+   * - Revision B, ``func`` SS
+     - 6.245 / 24.295
+     - 6.245 / 24.295
+   * - Revision B, ``func`` FF
+     - 241.226 / 2.207
+     - 241.226 / 2.207
+   * - Bank, ``func`` FF
+     - 162.455 / 3.293
+     - 162.455 / 3.293
+   * - Revision A, ``shift`` SS
+     - 778.444 / 24.431
+     - 646.720 / 24.431
+   * - Revision A, ``shift`` FF
+     - 858.016 / 5.495
+     - 791.200 / 2.873
+   * - Revision B, ``shift`` SS
+     - 779.554 / 24.295
+     - 647.298 / 24.295
+   * - Bank, ``shift`` SS
+     - 9064.954 / 25.174
+     - 5487.576 / 25.174
+
+Every ``func`` figure at SS, TT and FF agrees within 0.001 ps, on both levels and both revisions.
+The check fails, and the failures stay listed:
+
+* ``shift`` setup at every corner on both levels, and ``shift`` hold at FF on the top (+2.622 ps on revision A, +3.180 ps on revision B).
+  Sign-off reads a copy of the kit's sequential Liberty without the clock gates' ``when`` conditions, and the check reads the files as the kit ships them.
+  With sign-off's copy, the same session gave 646.720 ps for revision A at SS, equal to sign-off.
+* The bank's Liberty views in the hand-off are not the ones that the top's sign-off runs read (three sha256 differences a revision), because the bank's views were written again with their input limits after those runs.
+
+After the fix below, revision A ends with 57 checks and 10 failed, revision B with 57 and 10 failed, the same ten items.
+LEF outlines, pins and obstructions, Liberty pins and limits, and both netlists' cell counts pass on both levels (``tfu_top``: 806 LEF pins, 168,911 cells of which 132,925 physical-only; ``tfu_bank``: 701 LEF pins, 73,978 cells of which 44,393 physical-only).
+
+The first check of run handoff1 also failed the Liberty pin directions of every bus's first bit, because the check took a bus header's direction for the pin before it. The check was fixed to clear the pin at a bus header and ran again.
+
+On a bad copy of revision A (run handoff_damaged), with the capacitances of the net into ``u_front.s3_x1[0]$_DFF_P_/D`` scaled by 20 in ``tfu_top_SS.spef`` and ``tfu_bank/tfu_bank_shift_FF.sdc`` removed, it failed as it should:
+
+* ``tfu_top func SS setup: -6.501 ps, sign-off 5.089 ps, difference -11.590 ps``, while ``func`` at TT and FF still agreed.
+* ``tfu_bank files: missing or empty: .../tfu_bank_shift_FF.sdc``, and the bank's sessions and the LEF, Liberty and netlist checks were reported as not run.
+
+``flow/scripts/handoff_gds.py`` merged the bank's GDS into a copy of the top's GDS whose ``tfu_bank`` cell had been emptied, and the result held no empty cell but the SRAMs. Without the bank's GDS named, it stopped with ``1 empty cells: tfu_bank``.
+
+Not checked: the Liberty views of the top are read and their pins and limits compared, but their arcs are not timed against the netlist. The GDS files are compared with sign-off's by hash, and no DRC or LVS runs on them here.

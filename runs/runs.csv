@@ -165,3 +165,5 @@ function_bank_fill1,tfu_bank,function,2026-12-26,25f93f7+changes,,,,,,,,"signoff
 revb_bench_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"make revb-test-function with the pair registers: design 14/14, bench 12 pass; patch hunk moved 34 lines"
 xprop_top_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"make xprop-top with the pair registers: 0 failed checks"
 function_top_fill2,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants with the pair registers' load enable: bench 16 pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20 (count_ge16 reset value survives), workload 20,060 cycles"
+handoff1,handoff,reva+revb,2026-12-26,25f93f7+changes,,,,,,,,"make handoff HANDOFF_TOP_BANK_VIEWS=/var/cache/mukdahan/keep/bank_views_pre_limits on signoff_top_reva5, signoff_top_revb6 and signoff_bank3 (8.1 min), then make handoff-check-revision per revision after a fix of the check's bus pin directions: 57 checks, 10 failed each; func SS/TT/FF setup and hold equal to sign-off within 0.001 ps on both levels (reva SS 5.089/24.431, revb SS 6.245/24.295); failed: shift setup on the top (+62 to +132 ps) and on the bank (+3.58 to +3.81 ns) and shift FF hold on the top (+2.6/+3.2 ps), because sign-off reads the kit's SEQ Liberty without the clock gates' when conditions (646.720 ps with sign-off's copy, equal); the bank Liberty in the hand-off is not the one the top's sign-off read (3 hashes); top max_transition 8.1-54.5 ps SS, 3.5-23.9 ps FF"
+handoff_damaged,handoff,reva,2026-12-26,25f93f7+changes,,,,,,,,"make handoff-check-revision on a copy of reva with the net into u_front.s3_x1[0]$_DFF_P_/D at 20x capacitance in tfu_top_SS.spef and tfu_bank_shift_FF.sdc removed: 32 checks, 16 failed; func SS setup -6.501 ps vs sign-off 5.089 (-11.590), missing SDC named, bank sessions and LEF/Liberty/netlist checks reported as not run"
