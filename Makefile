@@ -12,6 +12,7 @@ include flow/flat.mk
 include flow/ir.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/loops.mk
 
 .PHONY: all test test-model test-function test-early signoff signoff-bank signoff-top signoff-revb bank-handoff
 

@@ -167,3 +167,11 @@ xprop_top_fill1,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"make xprop-t
 function_top_fill2,tfu_top,function,2026-12-26,25f93f7+changes,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants with the pair registers' load enable: bench 16 pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20 (count_ge16 reset value survives), workload 20,060 cycles"
 handoff1,handoff,reva+revb,2026-12-26,25f93f7+changes,,,,,,,,"make handoff HANDOFF_TOP_BANK_VIEWS=/var/cache/mukdahan/keep/bank_views_pre_limits on signoff_top_reva5, signoff_top_revb6 and signoff_bank3 (8.1 min), then make handoff-check-revision per revision after a fix of the check's bus pin directions: 57 checks, 10 failed each; func SS/TT/FF setup and hold equal to sign-off within 0.001 ps on both levels (reva SS 5.089/24.431, revb SS 6.245/24.295); failed: shift setup on the top (+62 to +132 ps) and on the bank (+3.58 to +3.81 ns) and shift FF hold on the top (+2.6/+3.2 ps), because sign-off reads the kit's SEQ Liberty without the clock gates' when conditions (646.720 ps with sign-off's copy, equal); the bank Liberty in the hand-off is not the one the top's sign-off read (3 hashes); top max_transition 8.1-54.5 ps SS, 3.5-23.9 ps FF"
 handoff_damaged,handoff,reva,2026-12-26,25f93f7+changes,,,,,,,,"make handoff-check-revision on a copy of reva with the net into u_front.s3_x1[0]$_DFF_P_/D at 20x capacitance in tfu_top_SS.spef and tfu_bank_shift_FF.sdc removed: 32 checks, 16 failed; func SS setup -6.501 ps vs sign-off 5.089 (-11.590), missing SDC named, bank sessions and LEF/Liberty/netlist checks reported as not run"
+loop_bench,tfu_bank_plain,bench,2026-12-26,25f93f7+changes,,,,,,,,"bank bench of 25f93f7 on the plain B2 loop variant (flow/tfu_bank_plain): 8 of 8 runs pass, 52279 cycles as on the bank; pLRU update bit 1 inverted: 7 of 8 fail on bmiss_line"
+loop_plain_place1,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,-43.4,-2373.4,-3.5,,,,,"lock counts an unpacked array: synthesis made a memory with 4 unnamed copies of the set register in its read port; loop script read +3.2 ps without them (-37.7 ps into lookup.lock from a copy); not used"
+loop_plain_place2,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,-68.4,-10124.8,12.2,,,,,"tag array unpacked: the same with the tag memory; loop_slack.tcl stopped at FLW-0932 on _44466_; not used"
+loop_plain_place3,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,-26.5,-1098.1,12.3,,,,,"placed with the working tree's 400 ps pop budget (bank placed with 350 ps); loop -19.9 ps; not used"
+loop_plain_place4,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,-15.0,-229.9,12.5,,,26668,6982,"plain B2 loop with the bank's committed SDC, floorplan, seed 17, 4 threads; 25252 cells at synthesis; worst entry_set -> ref_fifo.read_index"
+loop_slack_bank,tfu_bank,3_place,2026-12-26,25f93f7+changes,,,,,,,,"flow/scripts/loop_slack.tcl on the placement of bank_grt4: B2 loop +118.6 ps (skid.stage -> lookup.lock, 17 stages), 2802 registers"
+loop_slack_plain,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,,,,,,,,"flow/scripts/loop_slack.tcl on loop_plain_place4: B2 loop -11.3 ps (entry_set -> lookup.plru, 21 stages), 2367 registers"
+loop_slack_check,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,,,,,,,,"loop_slack.tcl with the bank's valid-bit pattern on the variant: FLW-0930, exit 2"
