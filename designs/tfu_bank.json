@@ -33,7 +33,9 @@
       "+test=invalidate +seed=5",
       "+test=depth +seed=6",
       "+test=slots +seed=7",
-      "+test=plru +seed=8"
+      "+test=plru +seed=8",
+      "+test=reset_mid +seed=9",
+      "+test=lock_release +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,22 +1,22 @@
 diff -ru a/tb/tfu_top_checker.sv b/tb/tfu_top_checker.sv
 --- a/tb/tfu_top_checker.sv
 +++ b/tb/tfu_top_checker.sv
-@@ -111,11 +111,16 @@
+@@ -140,11 +140,16 @@
+   string test_name;
  
    initial begin
-     string name;
 +    string cases;
-     if (!$value$plusargs("test=%s", name)) begin
-       name = "workload";
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "workload";
      end
--    $readmemh($sformatf("tests/cases/tfu_top_%s.req", name), records);
--    $readmemh($sformatf("tests/cases/tfu_top_%s.lines", name), lines);
+-    $readmemh($sformatf("tests/cases/tfu_top_%s.req", test_name), records);
+-    $readmemh($sformatf("tests/cases/tfu_top_%s.lines", test_name), lines);
 +    // A revision's own cases may stand in another folder
 +    if (!$value$plusargs("cases=%s", cases)) begin
 +      cases = "tests/cases";
 +    end
-+    $readmemh($sformatf("%s/tfu_top_%s.req", cases, name), records);
-+    $readmemh($sformatf("%s/tfu_top_%s.lines", cases, name), lines);
++    $readmemh($sformatf("%s/tfu_top_%s.req", cases, test_name), records);
++    $readmemh($sformatf("%s/tfu_top_%s.lines", cases, test_name), lines);
      cycle = 0;
      stalled = 0;
      stalled_1 = 0;

@@ -43,7 +43,7 @@ Peak occupancy over the ten runs was 12 (workload) with 18 entries.
 At REF_DEPTH 8, ``breq_hold`` rises with 5 entries in a reference FIFO, and a hold during a ``tex_stall`` would slip the front end after the stall ends.
 A trace monitor counted 72 such cycles in the stall run at 8 entries, and none at 11 or 12.
 The buffer is 12 beats. At 4 entries the stall and split runs fail, so the stall run does catch a buffer that is too small.
-The bench does not itself check ``breq_hold`` during a stall; that is a listed weakness.
+The top checker now judges ``breq_hold`` during a stall by its effect on ``req_ready`` (below, Bank hold during a stall).
 
 Bank bench and mutants
 ----------------------
@@ -84,3 +84,171 @@ Run: ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutant
 
 The top's draw takes mutants in the bank RTL too, since the bank is simulated as RTL at the top.
 Survivors are in the front's split thresholds and LOD sizes, the bank's lock and skid logic, and the reset synchroniser.
+
+Bank hold during a stall
+------------------------
+
+The specification sizes the release buffer so that ``breq_hold`` stays low through a ``tex_stall`` in an on-time stream.
+A bank may still raise it for its own reasons: a lookup held for a locked set, or a reference FIFO that fills behind a miss.
+``breq_hold`` is not a port of the top, so the top checker judges it by its effect on ``req_ready``.
+In an on-time hit stream with no split, no action and no reset, ``req_ready`` is low only in cycles where ``tex_stall`` was high three cycles earlier.
+A low ``req_ready`` in any other such cycle means that a bank held the front end, and the run fails.
+
+The checker judges a cycle when all of these hold:
+
+* no L2 line has been outstanding for 64 unstalled cycles, and no beat in flight is late,
+* no AHB-Lite transfer has been in progress for 8 core cycles,
+* the core reset has been released for more than 24 cycles,
+* no request that may split is in flight, nor left in the last 4 cycles.
+
+A request may split only when both samples are enabled and ``|u0 - u1| << log2_width`` or ``|v0 - v1| << log2_height`` reaches 3 x 2^20.
+The checker watches every write of DESC_STAGE1 and DESC_COMMIT on the AHB-Lite bus and keeps the largest sizes that each slot may hold, so a request judged unflagged is never flagged.
+The stall run must judge at least 1,000 cycles within 24 cycles after a stall, or it fails.
+
+We planted the fault that the earlier trace monitor found: a copy of the RTL with a release buffer of 8 beats instead of 12.
+The bench was built with Verilator as ``signoff`` builds it (its ``bench/build.log.cmd``) on that copy, and run with ``+test=stall``:
+
+::
+
+    BENCH FAIL cycle 1957: req_ready low with tex_stall low three cycles earlier, in an on-time hit stream 3 cycles after a stall: a bank held the front end
+
+The same copy with 11 beats passes, as the trace monitor found.
+On the RTL as it stands, the stall run passes:
+
+::
+
+    acceptance judged for a bank hold in 1705 cycles, 1436 of them within 24 cycles after a stall
+    BENCH PASS
+
+Run: ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants`` on the working tree over commit 25f93f7, which also held a change of ``rtl/top/tfu_top.sv`` and a new ``rtl/top/tfu_fill_pair.sv`` (a fill register per bank pair) under way at the same time:
+
+::
+
+    PASS  bench        16 of 16 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 446 s
+            note: survivor 105 (control): rtl/top/tfu_front.sv:471: the value after 'if (!rst_n) begin' inverted, in the logic of u_front.count_ge16
+    figures: bench_cycles=20060 bench_hit_latency_cycles=16 bench_hit_samples_per_cycle=2
+
+Lines 99.5% (1,042 of 1,047), branches 99.3% (452 of 455), mutants 30 of 30, control mutants 19 of 20.
+
+The other eleven runs pass as well. The check judges 0 to 1,803 cycles in each of them, and cycles after a stall only in ``workload`` (13), ``core_reset`` (256) and ``resets`` (153); misses, splits and actions leave the rest out.
+The second half of the stall run (splits under stalls of up to 80 cycles) is not judged, since every cycle there has a request in flight that may split.
+
+Bank reset in mid-traffic
+-------------------------
+
+The bank bench has a new run, ``+test=reset_mid +seed=9``.
+Eight rounds each reset the bank at a random cycle of random traffic (20 to 600 cycles in, with 6 to 7 entries in flight and 1 to 4 lines owed by the L2), then drain it, and reset it again while idle, from whatever lines, locks and pseudo-LRU bits the traffic left.
+
+* A reset in mid-traffic holds ``rst_n`` low for 511 cycles. The top's port must stay low for at least 512 core cycles in mid-traffic, and the synchroniser may lose one edge.
+* A reset of the idle bank holds ``rst_n`` low for 3 cycles, the shortest that the bank sees when the port is held for the minimum of 4 cycles, since the synchroniser takes two to three edges at each end.
+* An entry is sent in the first cycle after ``rst_n`` rises, every time.
+* The reference model, the L2 stand-in and the bench's own queues reset with the bank. Entries not yet sent are dropped, as the top's front end drops them, and lines owed by the L2 are dropped, as the top ignores fills during a core reset.
+
+Both planted faults below are in copies of the RTL, and the other nine runs pass on each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - ``+test=reset_mid +seed=9``
+   * - The lookup state resets only after 4 cycles of ``rst_n`` low
+     - ``BENCH FAIL cycle 2990: bmiss_valid is 0, the reference gives 1``
+   * - The skid drops an entry that arrives in the first cycle after reset
+     - ``BENCH FAIL cycle 733: bmiss_valid is 0, the reference gives 1``
+   * - None (the RTL as it stands)
+     - ``resets: 8 in mid-traffic, 8 idle, 16 entries sent in the first cycle after reset`` and ``BENCH PASS``
+
+Wrapper FIFO under two resets
+-----------------------------
+
+``make proof-fifo-reset`` runs ``tests/formal/tfu_async_fifo_reset.sby`` on abc pdr, with the two clocks as multiclock signals.
+One formal step is half a core cycle, and each hclk half period takes 2 or 3 steps, chosen afresh, so an hclk cycle spans 2 to 3 core cycles.
+Both reset ports fall at any step and stay low for at least 4 rising edges of each clock.
+They are synchronised into both domains as at the top, and each side of the FIFO takes the AND of the two in its own clock.
+The RTL synchronisers are replaced by models whose first stage may settle one edge late, once.
+One word is in flight at a time, as the slave's protocol allows, and nothing is pushed or popped by logic in reset.
+
+The properties, judged once the first core reset has held for three edges of each clock:
+
+* While a side runs (its reset high and not following), the other side's pointer that it sees through its synchroniser moves forward by at most four Gray steps between its edges, and never back.
+* Every pop takes a slot written and not yet read, so no word is read twice and no unwritten word is read.
+* With no reset since the last pop, a pop takes the next slot, and a push never overwrites a word written since the last reset and not yet read.
+
+The check does not pass. It is not in ``make test``, and it is listed open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result (abc pdr)
+   * - ``cmd`` (write on hclk, first reset of the minimum length)
+     - FAIL, ``write_side_gray_step`` at step 26
+   * - ``resp`` (write on core_clk, first reset of the minimum length)
+     - FAIL, ``read_side_gray_step`` at step 26
+   * - ``cmd_long`` (first reset held 7 hclk edges)
+     - FAIL, ``write_side_gray_step`` at step 70
+   * - ``resp_long`` (first reset held 7 hclk edges)
+     - FAIL, ``read_side_gray_step`` at step 78
+
+Two cases show in the traces.
+
+* From power-up, the side on hclk clears its pointer and leaves reset before the core side's copy of the cleared pointer has come back through its synchroniser. It then runs against the core side's power-up pointer, raises ``rd_valid`` for a word never written, and sees the pointer go back when the copy arrives.
+* In mid-traffic (``resp_long``), a fabric reset reaches the core side first. The core side, which follows, copies the read pointer while a response is still unread, so its write pointer goes back by one. The fabric side is not yet in reset and sees the step back.
+
+The follow window of three cycles covers the slower side's clear arriving late, as its comment says, but not the slower side watching the faster side's copy.
+No planted fault was run, since the check fails on the RTL itself.
+Whether these cases reach the AHB-Lite port was not worked out: the slave is reset by the same synchronised reset as the FIFO's hclk side, and the bench's reset runs pass.
+
+Mutant survivors
+----------------
+
+``lock[line] - 1`` bit 2 stuck at 0 now fails the bank bench.
+The bank bench has a new run, ``+test=lock_release +seed=10``.
+For every one of the 64 lines, it fills the line's set with four tags, locks the line seven times behind a full return queue, lets three head reads go, and hits the line's neighbour and a way of the other half.
+The line then has four locks, and the pseudo-LRU bits name it as the victim, so only its lock keeps the next new tag of the set off it.
+The mutant leaves the line with no lock after the third read (7, 2, 1, 0 instead of 7, 6, 5, 4), and the new tag takes it.
+Yosys's mutant hits the decrement of one line only, which is why the run takes every line in turn.
+On a copy of the RTL with the decrement's bit 2 held at 0 for every line:
+
+::
+
+    BENCH FAIL cycle 161: bmiss_line is 0, the reference gives 3
+
+The first version of the run took six random sets, with the locked line in way 0, and ``signoff`` still counted the mutant as a survivor, since its line was not among them.
+
+Run: ``signoff run signoff/tfu_bank.toml --only lock,design,bench,coverage,mutants`` on the working tree over commit 25f93f7, with both new runs:
+
+::
+
+    PASS  bench        13 of 13 items passed, 44 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 116 s
+            note: survivor 24 (all): rtl/bank/tfu_bank_lookup.sv:156: '!held' stuck at 1 in 'is_lookup && !held', in the logic of lookup.previous_line
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Before (commit 3212c5c)
+     - After
+   * - Bench runs
+     - 8 pass
+     - 10 pass
+   * - Lines / branches covered
+     - 100% / 100%
+     - 100% (373 of 373) / 100% (142 of 142)
+   * - Mutants caught (bar 26)
+     - 28 of 30
+     - 29 of 30, 1 set aside by rule
+   * - Control mutants caught (bar 14)
+     - 20 of 20
+     - 20 of 20
+
+The other two survivors have no new test and no proof yet, so they stand on the argument above:
+
+* ``!held`` stuck at 1 in the previous-line update (bank). A held lookup stays in B2 and writes ``previous_line`` when it goes through, before any merge can read it.
+* ``count_ge16`` reset to 1 (top). The register is loaded from ``limits_next`` at the first edge after reset, and until ``release_count`` reaches 3 ``req_ready`` stays low whatever it holds.
+
+Neither can be caught by a bench run, since no output changes. Each needs a formal check under the port rules.

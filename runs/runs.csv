@@ -175,3 +175,6 @@ loop_plain_place4,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,-15.0,-229.9
 loop_slack_bank,tfu_bank,3_place,2026-12-26,25f93f7+changes,,,,,,,,"flow/scripts/loop_slack.tcl on the placement of bank_grt4: B2 loop +118.6 ps (skid.stage -> lookup.lock, 17 stages), 2802 registers"
 loop_slack_plain,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,,,,,,,,"flow/scripts/loop_slack.tcl on loop_plain_place4: B2 loop -11.3 ps (entry_set -> lookup.plru, 21 stages), 2367 registers"
 loop_slack_check,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,,,,,,,,"loop_slack.tcl with the bank's valid-bit pattern on the variant: FLW-0930, exit 2"
+function_top_fill3,tfu_top,function,2026-12-26,16958c6+changes,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants on the final RTL and the bench with the breq_hold check: bench 16 items pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20, workload 20,060 cycles"
+revb_bench_fill3,tfu_top,function,2026-12-26,16958c6+changes,,,,,,,,"make revb-test-function on the pair registers and the new checker, with eco/revb_tb.patch's checker hunk rewritten for it: design 14/14, bench pass (16 items)"
+xprop_top_fill2,tfu_top,function,2026-12-26,db1bc5e,,,,,,,,"make xprop-top with the pair registers' load enable: 0 failed checks"

@@ -8,6 +8,12 @@ module tfu_bank_tb;
   localparam int PROGRESS_LIMIT = 2000;
   localparam int DRAIN_LIMIT = 1500;
 
+  // Shortest rst_n that the bank sees: the top's port is low for at least 4
+  // cycles, and its synchroniser takes two to three edges at each end. In
+  // mid-traffic the port must stay low for at least 512 cycles.
+  localparam int RESET_SHORT = 3;
+  localparam int RESET_BUSY = 511;
+
   typedef struct packed {
     logic        lookup;
     logic        merge;
@@ -243,6 +249,13 @@ module tfu_bank_tb;
   logic   failed;
   logic   tracing;
   logic [63:0] random_state;
+  logic   release_access;   // rst_n rises at the coming edge and an entry goes with it
+  int     miss_base;        // misses counted before the last reset, whose lines were dropped
+  int     resets_busy;
+  int     resets_idle;
+  int     first_accesses;
+  int     pops_granted;     // pops to give whatever pop_percent says
+  int     windows;
 
   int sent_count;
   int returned_count;
@@ -580,9 +593,9 @@ module tfu_bank_tb;
 
   // DRIVERS
   // breq_valid stays low in the cycle after one with breq_hold high.
-  task automatic drive_request();
+  task automatic drive_request(logic force_send);
     request_t request;
-    if (!breq_hold && pending.size() != 0 && chance(send_percent)) begin
+    if (!breq_hold && pending.size() != 0 && (force_send || chance(send_percent))) begin
       request = pending.pop_front();
       breq_valid <= 1'b1;
       if (!request.inval) begin
@@ -615,7 +628,12 @@ module tfu_bank_tb;
     if (bret_pop) begin
       progress_cycle = cycle;
     end
-    bret_pop <= allowed && chance(pop_percent);
+    if (allowed && pops_granted > 0) begin
+      pops_granted -= 1;
+      bret_pop <= 1'b1;
+    end else begin
+      bret_pop <= allowed && chance(pop_percent);
+    end
   endtask
 
   task automatic watchdog();
@@ -636,16 +654,33 @@ module tfu_bank_tb;
     progress_cycle = cycle;
   endtask
 
+  // Entries in flight are lost in a reset, and so are the lines owed by the L2.
+  task automatic forget_traffic();
+    expected.delete();
+    returned_count = sent_count;
+    miss_base = miss_count;
+    held_waiting = 1'b0;
+    lookup_was_held = 1'b0;
+  endtask
+
   always @(posedge core_clk) begin
+    int entries_waiting;
     cycle += 1;
     if (!rst_n) begin
       reset_seen = 1'b1;
       reset_bench();
+      forget_traffic();
+      if (release_access) begin
+        entries_waiting = pending.size();
+        drive_request(1'b1);
+        first_accesses += int'(pending.size() < entries_waiting);
+        release_access = 1'b0;
+      end
     end else if (reset_seen) begin
       check_outputs();
       count_events();
       track_lines();
-      drive_request();
+      drive_request(1'b0);
       drive_pop();
       watchdog();
     end
@@ -961,6 +996,150 @@ module tfu_bank_tb;
     end
   endtask
 
+  // LOCK RELEASE
+  // A line locked seven times is released three times, so four entries still
+  // point at it, and a new tag in its set must then pass it over. Its
+  // neighbour and a way of the other half are hit after it, so the
+  // pseudo-LRU bits name it as the victim, and only its lock keeps the new
+  // tag off it. Every line of the bank takes its turn.
+  task automatic release_window(logic [3:0] set, logic [1:0] way);
+    logic [27:0] tags[$];
+    logic [27:0] tag;
+    logic [27:0] newcomer;
+
+    drain_before_invalidate();
+    push_invalidate(1'b1, 6'd0);
+    while (tags.size() < 4) begin
+      tag = make_tag(random_slot(), set);
+      if (!(tag inside {tags})) begin
+        tags.push_back(tag);
+      end
+    end
+    lookup_again(tags, 4, "an invalidate of every line");
+    for (int way = 0; way < 4; way++) begin
+      if (line_tag[{set, 2'(way)}] != tags[way]) begin
+        fail($sformatf("way %0d of set %0d holds %h, not %h", way, set, line_tag[{set, 2'(way)}], tags[way]));
+      end
+    end
+
+    // Four returns wait in the queue, then seven entries lock the line.
+    send_percent = 100;
+    pop_percent = 0;
+    for (int count = 0; count < 4; count++) begin
+      push_pass(tags[way], 1'b0, 2'b11, 8'hff, 1'b0);
+    end
+    repeat (30) @(posedge core_clk);
+    push_pass(tags[way], 1'b0, 2'b01, 8'h0f, 1'b0);
+    for (int count = 0; count < 6; count++) begin
+      push_pass(tags[way], 1'b1, 2'b10, 8'hf0, 1'b0);
+    end
+    repeat (30) @(posedge core_clk);
+    if (ref_lock_most != REF_DEPTH - 1) begin
+      fail($sformatf("line %0d took %0d locks, not %0d", {set, way}, ref_lock_most, REF_DEPTH - 1));
+    end
+
+    // Three head reads leave four locks on the line.
+    for (int count = 0; count < 3; count++) begin
+      pops_granted = 1;
+      repeat (12) @(posedge core_clk);
+    end
+    if (ref_lock_most != REF_DEPTH - 4 || ref_fifo_count != REF_DEPTH - 4 || breq_hold) begin
+      fail($sformatf("after three reads line %0d has %0d locks and the FIFO %0d entries", {set, way}, ref_lock_most,
+                     ref_fifo_count));
+    end
+
+    // Hits on the neighbour and on a way of the other half, then the new tag.
+    do begin
+      newcomer = make_tag(random_slot(), set);
+    end while (newcomer inside {tags});
+    push_pass(tags[way ^ 2'd1], 1'b0, 2'b11, 8'hff, 1'b0);
+    push_pass(tags[way ^ 2'd2], 1'b0, 2'b11, 8'hff, 1'b0);
+    push_pass(newcomer, 1'b0, 2'b11, 8'hff, 1'b0);
+    repeat (12) @(posedge core_clk);
+    set_defaults();
+    latency_min = 8;
+    latency_max = 20;
+    wait_drained();
+    if (line_tag[{set, way ^ 2'd3}] != newcomer) begin
+      fail($sformatf("the new tag %h did not take way %0d of set %0d", newcomer, way ^ 2'd3, set));
+    end
+    windows += 1;
+  endtask
+
+  task automatic test_lock_release();
+    latency_min = 8;
+    latency_max = 20;
+    for (int line = 0; line < 64; line++) begin
+      release_window(4'(line / 4), 2'(line));
+    end
+    $display("lock release windows: %0d", windows);
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  // rst_n is low for `length` cycles from the next edge. The entries not yet
+  // sent are dropped, as the top's front end drops them, and a new request
+  // goes out in the first cycle after rst_n rises.
+  // rst_n changes just after an edge, so the bench's own edge process sees
+  // the old value at that edge as the bank does.
+  task automatic pulse_reset(int length);
+    int sent_before;
+    @(posedge core_clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (length - 1) @(posedge core_clk);
+    #0.1;
+    pending.delete();
+    last_lookup = 1'b0;
+    push_request();
+    release_access = 1'b1;
+    sent_before = first_accesses;
+    @(posedge core_clk);
+    #0.1;
+    rst_n = 1'b1;
+    @(posedge core_clk);
+    if (first_accesses == sent_before) begin
+      fail("no entry was sent in the first cycle after reset");
+    end
+  endtask
+
+  // Each round resets the bank at a random cycle of random traffic, for the
+  // mid-traffic minimum, then drains it and resets it for the shortest
+  // length while idle, from whatever lines, locks and pseudo-LRU bits the
+  // traffic left.
+  task automatic test_reset_mid();
+    int busy_cycles;
+    int entries_before;
+    fill_pool(6, 5);
+    for (int round = 0; round < 8; round++) begin
+      send_percent = random_range(50, 100);
+      pop_percent = random_range(20, 100);
+      miss_pop_percent = random_range(30, 100);
+      latency_min = 8;
+      latency_max = random_range(20, 200);
+      merge_percent = random_range(0, 60);
+      push_requests(300);
+      busy_cycles = random_range(20, 600);
+      repeat (busy_cycles) @(posedge core_clk);
+      entries_before = sent_count - returned_count;
+      $display("round %0d: reset for %0d cycles after %0d cycles of traffic, %0d entries in flight, %0d lines owed",
+               round, RESET_BUSY, busy_cycles, entries_before, l2_outstanding);
+      pulse_reset(RESET_BUSY);
+      resets_busy += 1;
+      push_requests(200);
+      wait_drained();
+      if (!drained()) begin
+        final_checks();
+        fail("the bank did not drain after a reset in mid-traffic");
+      end
+      pulse_reset(RESET_SHORT);
+      resets_idle += 1;
+      push_requests(100);
+      wait_drained();
+    end
+    $display("resets: %0d in mid-traffic, %0d idle, %0d entries sent in the first cycle after reset", resets_busy,
+             resets_idle, first_accesses);
+  endtask
+
   task automatic final_checks();
     if (pending.size() != 0) begin
       report($sformatf("%0d entries never sent", pending.size()));
@@ -971,8 +1150,8 @@ module tfu_bank_tb;
     if (l2_outstanding != 0) begin
       report($sformatf("%0d lines requested and not filled", l2_outstanding));
     end
-    if (l2_requests != miss_count) begin
-      report($sformatf("%0d misses, %0d lines requested", miss_count, l2_requests));
+    if (l2_requests != miss_count - miss_base) begin
+      report($sformatf("%0d misses, %0d lines requested", miss_count - miss_base, l2_requests));
     end
     if (bmiss_valid || bret_count != 0 || !ref_idle) begin
       report("the bank is not empty at the end");
@@ -1009,6 +1188,13 @@ module tfu_bank_tb;
     lookup_was_held = 1'b0;
     last_lookup = 1'b0;
     last_tag = '0;
+    release_access = 1'b0;
+    miss_base = 0;
+    resets_busy = 0;
+    resets_idle = 0;
+    first_accesses = 0;
+    pops_granted = 0;
+    windows = 0;
     set_defaults();
 
     rst_n = 1'b0;
@@ -1024,6 +1210,8 @@ module tfu_bank_tb;
       "depth": test_depth();
       "slots": test_slots();
       "plru": test_plru();
+      "reset_mid": test_reset_mid();
+      "lock_release": test_lock_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -24,7 +24,17 @@ module tfu_top_checker #(
   // From the program
   input  int unsigned  credit_limit,
   input  int           window_first,
-  input  int           window_last
+  input  int           window_last,
+  // South
+  input  logic         hclk,
+  input  logic         hsel,
+  input  logic [11:0]  haddr,
+  input  logic [1:0]   htrans,
+  input  logic         hwrite,
+  input  logic [31:0]  hwdata,
+  input  logic         hreadyout,
+  input  logic         hresp,
+  input  logic         ahb_busy
 );
 
   localparam int LATENCY = 16;
@@ -33,6 +43,9 @@ module tfu_top_checker #(
   localparam int RESET_ACTED = 5;     // edges after core_rst_n falls by which the outputs are cleared
   localparam int RESET_EARLIEST = 2;  // edges after core_rst_n falls from which the reset may have acted
   localparam int RELEASE_READY = 6;   // edges after core_rst_n rises with req_ready still low
+  localparam int AHB_SETTLE = 8;      // core cycles after an AHB transfer before acceptance is judged
+  localparam int AFTER_STALL = 24;    // cycles after tex_stall falls that count as after a stall
+  localparam int SPLIT_SETTLE = 4;    // cycles after a request that may split leaves, before acceptance is judged
 
   // CASE DATA
   // A record holds the request [129:0], its beat [385:130] and mask
@@ -53,6 +66,7 @@ module tfu_top_checker #(
     bit              quiet;
     bit              cause_pending;  // late, and no L2 line of it or ahead of it seen yet
     bit              in_span;
+    bit              may_split;  // may raise the early split flag at some mip
   } flight_t;
 
   flight_t flight[$];
@@ -104,18 +118,33 @@ module tfu_top_checker #(
   int          span_latency_min;
   int          span_latency_max;
   int          spans_closed;
+  // Acceptance through a stall
+  logic [3:0]  width_bound [64];  // largest log2_width a slot may hold
+  logic [3:0]  height_bound [64];
+  logic        slot_known [64];
+  logic [3:0]  stage_width;       // largest log2_width written to DESC_STAGE1
+  logic [3:0]  stage_height;
+  logic        write_phase;
+  logic [11:0] write_address;
+  logic [2:0]  stall_history;    // tex_stall one, two and three cycles back
+  int unsigned ahb_idle;
+  int unsigned since_stall;
+  longint      split_seen;        // last cycle with a request in flight that may split
+  longint      hold_judged;
+  longint      hold_judged_after_stall;
   // Output hold under stall
   logic        held_valid;
   logic [255:0] held_data;
   logic [1:0]  held_mask;
 
+  string test_name;
+
   initial begin
-    string name;
-    if (!$value$plusargs("test=%s", name)) begin
-      name = "workload";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
     end
-    $readmemh($sformatf("tests/cases/tfu_top_%s.req", name), records);
-    $readmemh($sformatf("tests/cases/tfu_top_%s.lines", name), lines);
+    $readmemh($sformatf("tests/cases/tfu_top_%s.req", test_name), records);
+    $readmemh($sformatf("tests/cases/tfu_top_%s.lines", test_name), lines);
     cycle = 0;
     stalled = 0;
     stalled_1 = 0;
@@ -141,6 +170,21 @@ module tfu_top_checker #(
     held_valid = 0;
     held_data = '0;
     held_mask = '0;
+    stall_history = '0;
+    stage_width = '0;
+    stage_height = '0;
+    write_phase = 0;
+    write_address = '0;
+    for (int i = 0; i < 64; i++) begin
+      width_bound[i] = 4'd12;
+      height_bound[i] = 4'd12;
+      slot_known[i] = 0;
+    end
+    ahb_idle = 0;
+    since_stall = AFTER_STALL + 1;
+    split_seen = -SPLIT_SETTLE - 1;
+    hold_judged = 0;
+    hold_judged_after_stall = 0;
     for (int i = 0; i < 64; i++) begin
       accepted_at[i] = 0;
     end
@@ -397,6 +441,122 @@ module tfu_top_checker #(
     end
   endtask
 
+  // ACCEPTANCE THROUGH A STALL
+  // A bank raises breq_hold only for its own reasons: a lookup held for a
+  // locked set, or a reference FIFO that cannot drain behind a miss. A
+  // tex_stall alone never raises it, because the release buffer takes every
+  // beat of an on-time stream while the stall lasts. breq_hold is not a port
+  // of the top, so it is judged by its effect: in an on-time hit stream with
+  // no split, action or reset, req_ready is low only in the cycles that the
+  // stall rule names (tex_stall high three cycles earlier), and a hold shows
+  // as a low req_ready in any other cycle.
+
+  // DESCRIPTOR SIZES
+  // The early split flag needs |u0 - u1| << lw >= 3 * 2^20 (or the same in
+  // v and lh) with both samples enabled, and lw is at most the descriptor's
+  // log2_width. Every write to DESC_STAGE1 and DESC_COMMIT is watched on the
+  // bus, and each slot keeps the largest sizes that any commit may have
+  // left in it, so a request judged unflagged here is never flagged.
+  localparam logic [11:0] DESC_STAGE1 = 12'h024;
+  localparam logic [11:0] DESC_COMMIT = 12'h040;
+
+  always @(posedge hclk) begin
+    logic [5:0] slot;
+    if (write_phase && hreadyout) begin
+      write_phase = 0;
+      if (write_address == DESC_STAGE1) begin
+        stage_width = hwdata[5:2] > stage_width ? hwdata[5:2] : stage_width;
+        stage_height = hwdata[9:6] > stage_height ? hwdata[9:6] : stage_height;
+      end
+      if (write_address == DESC_COMMIT) begin
+        slot = hwdata[5:0];
+        if (slot_known[slot]) begin
+          width_bound[slot] = stage_width > width_bound[slot] ? stage_width : width_bound[slot];
+          height_bound[slot] = stage_height > height_bound[slot] ? stage_height : height_bound[slot];
+        end else if (!hresp) begin
+          width_bound[slot] = stage_width;
+          height_bound[slot] = stage_height;
+          slot_known[slot] = 1;
+        end
+      end
+    end
+    if (hsel && htrans[1] && hreadyout && hwrite) begin
+      write_phase = 1;
+      write_address = {haddr[11:2], 2'b00};
+    end
+  end
+
+  function automatic bit may_split(input int index);
+    logic [129:0] fields;
+    longint du;
+    longint dv;
+    fields = records[index][129:0];
+    du = longint'(signed'(fields[105:82])) - longint'(signed'(fields[57:34]));
+    dv = longint'(signed'(fields[81:58])) - longint'(signed'(fields[33:10]));
+    if (du < 0) begin
+      du = -du;
+    end
+    if (dv < 0) begin
+      dv = -dv;
+    end
+    du = du << width_bound[fields[129:124]];
+    dv = dv << height_bound[fields[129:124]];
+    return fields[9:8] == 2'b11 && (du >= 3 * (1 << 20) || dv >= 3 * (1 << 20));
+  endfunction
+
+  function automatic bit on_time_stream();
+    if (quiet < QUIET_CYCLES || ahb_idle < AHB_SETTLE) begin
+      return 0;
+    end
+    if (since_release > 0 && since_release <= 4 * RELEASE_READY) begin
+      return 0;
+    end
+    if (cycle - split_seen <= SPLIT_SETTLE) begin
+      return 0;
+    end
+    foreach (flight[p]) begin
+      if (flight[p].late) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic check_stall_hold();
+    note_splits();
+    if (reset_low > 0 || !on_time_stream()) begin
+      return;
+    end
+    hold_judged++;
+    if (since_stall <= AFTER_STALL) begin
+      hold_judged_after_stall++;
+    end
+    if (!req_ready && !stall_history[2]) begin
+      fail($sformatf("req_ready low with tex_stall low three cycles earlier, in an on-time hit stream %0d cycles after a stall: a bank held the front end",
+                     since_stall));
+    end
+  endtask
+
+  // The in-flight bound and the release path count a split's two entries
+  // until a cycle or two after its beat leaves.
+  function automatic void note_splits();
+    foreach (flight[p]) begin
+      if (flight[p].may_split) begin
+        split_seen = cycle;
+        return;
+      end
+    end
+  endfunction
+
+  // The stall run must reach the rule, or the check could never fail there.
+  task automatic close_stall_hold();
+    $display("acceptance judged for a bank hold in %0d cycles, %0d of them within %0d cycles after a stall",
+             hold_judged, hold_judged_after_stall, AFTER_STALL);
+    if (test_name == "stall" && hold_judged_after_stall < 1000) begin
+      fail($sformatf("the stall run judged acceptance in only %0d cycles after a stall", hold_judged_after_stall));
+    end
+  endtask
+
   // NORTH EDGE
   task automatic north_edge();
     l2_line_t entry;
@@ -519,6 +679,7 @@ module tfu_top_checker #(
         fail("east outputs changed while tex_stall was high");
       end
       check_ready();
+      check_stall_hold();
       if (reset_low < RESET_EARLIEST) begin
         evaluate_due(progress_base, taken);
       end
@@ -538,6 +699,7 @@ module tfu_top_checker #(
         entry.cause_pending = 0;
         entry.quiet = quiet >= QUIET_CYCLES;
         entry.in_span = span_accept(offer_index);
+        entry.may_split = offer_index >= 0 && may_split(offer_index);
         if (offer_index < 0) begin
           fail("request accepted while none was offered");
         end
@@ -551,6 +713,9 @@ module tfu_top_checker #(
       end
     end
 
+    ahb_idle = ahb_busy ? 0 : ahb_idle + 1;
+    since_stall = tex_stall ? 0 : since_stall + 1;
+    stall_history = {stall_history[1:0], tex_stall};
     held_valid = enable && tex_valid && tex_stall && core_rst_n;
     held_data = tex_data;
     held_mask = tex_mask;

@@ -260,7 +260,16 @@ module tfu_top_tb;
     .l2_fill_id    (l2_fill_id),
     .credit_limit  (credit_limit),
     .window_first  (window_first),
-    .window_last   (window_last)
+    .window_last   (window_last),
+    .hclk          (hclk),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hwdata        (hwdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .ahb_busy      (ahb_busy)
   );
 
   // STALL GENERATOR
@@ -814,6 +823,7 @@ module tfu_top_tb;
     if (u_checker.span_open()) begin
       fail($sformatf("span %0d did not close", u_checker.spans_closed));
     end
+    u_checker.close_stall_hold();
     $display("FIGURE cycles %0d", u_checker.cycle);
     $display("FIGURE hit_latency_cycles %0d", u_checker.max_on_time);
     if (window_first >= 0) begin

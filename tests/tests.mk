@@ -38,3 +38,11 @@ test: proof-desc-write
 
 proof-desc-write:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_desc_hold.py
+
+# The wrapper FIFO under two resets that reach its sides at different
+# times, on abc pdr. It fails today (runs/function.rst), so make test does
+# not run it yet.
+.PHONY: proof-fifo-reset
+
+proof-fifo-reset:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_fifo_reset.py
