@@ -29,6 +29,8 @@ FLAT_SIGNOFF_CORNER = $(if $(filter fast,$(FLAT_CORNER)),FF,SS)
 FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/$(FLAT_SIGNOFF_CORNER).spef
 FLAT_BANK_SPEF ?= $(FLAT_BANK_SIGNOFF)/parasitics/$(FLAT_SIGNOFF_CORNER).spef
 FLAT_OUT ?= $(CURDIR)/build/flat/$(FLAT_MODE)_$(FLAT_CORNER)
+# The top's sign-off SDC as read, whose reference registers the flat run must share
+FLAT_TOP_SDC_REFERENCE ?= $(if $(filter orfs,$(FLAT_FROM)),,$(FLAT_TOP_SIGNOFF)/timing/$(FLAT_MODE)/$(FLAT_SIGNOFF_CORNER)/effective.sdc)
 
 # Set to 1 only for work on placed data: figures are then without wires.
 FLAT_NO_PARASITICS ?= 0
@@ -44,7 +46,7 @@ flat-timing:
 	FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_OUT) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
-	FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) \
+	FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_TOP_SDC_REFERENCE=$(FLAT_TOP_SDC_REFERENCE) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/flow/scripts/flat_timing.tcl \
 	  2>&1 | tee $(FLAT_OUT)/flat_timing.log
 

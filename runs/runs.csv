@@ -178,3 +178,12 @@ loop_slack_check,tfu_bank_plain,3_place,2026-12-26,25f93f7+changes,,,,,,,,"loop_
 function_top_fill3,tfu_top,function,2026-12-26,16958c6+changes,,,,,,,,"signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants on the final RTL and the bench with the breq_hold check: bench 16 items pass, lines 99.5% branches 99.3%, mutants 30/30, control 19/20, workload 20,060 cycles"
 revb_bench_fill3,tfu_top,function,2026-12-26,16958c6+changes,,,,,,,,"make revb-test-function on the pair registers and the new checker, with eco/revb_tb.patch's checker hunk rewritten for it: design 14/14, bench pass (16 items)"
 xprop_top_fill2,tfu_top,function,2026-12-26,db1bc5e,,,,,,,,"make xprop-top with the pair registers' load enable: 0 failed checks"
+top_next_synth1,tfu_top,1_synth,2026-12-26,db1bc5e~1+changes,,,,,,,,"synthesis with the pair registers before their load enable: the two sets merged into one (bfill_data[*] flops drive all four banks); RTL given a load enable"
+top_next_place1,tfu_top,3_place,2026-12-26,db1bc5e+changes,,,,,,,,"guide regions for the pair registers between the banks' fill pins: GPL-0307 divergence, region overflow stuck at 19.4"
+top_next_place2,tfu_top,3_place,2026-12-26,db1bc5e+changes,-1288.1,-431303.5,12.7,,,,,"guide regions spanning both banks' fill pins, bank views 250 ps: 3,079 repair buffers; front end and configuration registers pushed out of the west strip"
+top_next_e3,tfu_top,3_place,2026-12-26,db1bc5e+changes,-1270.1,-423238.0,,,,,,"as top_next_place2 with the earlier bank views (no limit): same spread"
+top_next_e2,tfu_top,3_place,2026-12-26,db1bc5e+changes,-440.0,-147653.9,,,,,,"as top_next_place2 with the views at a 320 ps limit: 579 repair buffers"
+top_next_f1,tfu_top,3_place,2026-12-26,db1bc5e+changes,-1343.3,-518911.3,,,,,,"pair registers placed FIRM beside the banks ahead of global placement: first DPL-0033 (resized inverters into row-end taps), then fill arbiter and front end spread"
+top_next_e1,tfu_top,3_place,2026-12-26,db1bc5e+changes,-150.5,-18078.9,12.6,,,,,"no guide for the pair registers, bank views 250 ps: 2,759 repair buffers; worst in the east unit (released_q -> next_data)"
+flat_reference,flat,6_final,2026-12-26,08af496+changes,-91.8,-765.3,24.4,,,,,"make flat-timing func slow on signoff_top_reva5 and signoff_bank3 with the port budgets counted from the top sign-off's reference registers (u_cmd_fifo.mem[0][20], u_east.buffer_data[1][271]): port -> top +42.6 ps (was -7.2 ps from the mean with the banks' registers); top -> u_bank0 -91.8 ps as before. A first version that took the mean of the top's registers in the flat session picked u_east.buffer_data[0][590] and stopped on the comparison with sign-off's"
+flat_bad_reference,flat,6_final,2026-12-26,08af496+changes,,,,,,,,"make flat-timing with FLAT_TOP_SDC_REFERENCE set to the source SDC, which names no reference register: FAIL, as it must"

@@ -240,9 +240,67 @@ if { $wires } {
 # CONSTRAINTS
 # Clocks are propagated before the SDC asks for the mean register arrival, so
 # that its port budgets count from the built tree, as at each level alone.
+# The top's SDC takes as reference the register nearest the mean arrival of
+# the registers it can see, which in a flat session would take in the banks'
+# registers too. The SDC is read here from a copy in which each clock's
+# reference is the register that the top's sign-off chose (its effective
+# SDC), so that the port budgets count from the same register as the top's
+# own timing. Without a sign-off run, the mean leaves out every register
+# inside a bank instance.
+set flat_sdc $out/[file rootname [file tail $sdc]]_flat.sdc
+set anchor "source /opt/signoff/sdc.tcl"
+set text [read [open $sdc]]
+if { [string first $anchor $text] < 0 } {
+  fail "$sdc has no line '$anchor' to count port budgets from"
+}
+if { [info exists ::env(FLAT_TOP_SDC_REFERENCE)] && $::env(FLAT_TOP_SDC_REFERENCE) ne "" } {
+  set reference_sdc [input_file FLAT_TOP_SDC_REFERENCE]
+  set references [dict create]
+  foreach line [split [read [open $reference_sdc]] "\n"] {
+    if { [regexp -- {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin] } {
+      if { [dict exists $references $clock] && [dict get $references $clock] ne $pin } {
+        fail "$reference_sdc gives $clock two reference registers"
+      }
+      dict set references $clock $pin
+    }
+  }
+  if { [dict size $references] == 0 } {
+    fail "$reference_sdc has no port delay with a reference register"
+  }
+  set counting "proc at_mean_arrival {clock} {
+    set references [list $references]
+    if {!\[dict exists \$references \$clock\]} { error \"no reference register for \$clock in $reference_sdc\" }
+    return \[list -clock \$clock -reference_pin \[get_pins \[dict get \$references \$clock\]\]\]
+}"
+  note "port budgets count from the top's sign-off registers ($reference_sdc): [join [dict values $references] {, }]"
+} else {
+  set counting {
+rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+        dict for {pin corners} $pins {
+            if {![string match u_bank*/* [sta::get_full_name $pin]]} {
+                dict set found $clock $pin $corners
+            }
+        }
+    }
+    return $found
+}
+}
+  note "port budgets count from the top-level registers' mean: FLAT_TOP_SDC_REFERENCE is not set"
+}
+set copy [open $flat_sdc w]
+puts $copy [string map [list $anchor "$anchor\n$counting"] $text]
+close $copy
+
 set ::clock_tree_built 1
-if { [catch { read_sdc $sdc } message] } {
-  fail "read_sdc $sdc: $message"
+if { [catch { read_sdc $flat_sdc } message] } {
+  fail "read_sdc $flat_sdc: $message"
+}
+if { [info commands ::clock_arrival::latencies_all] ne "" } {
+  rename ::clock_arrival::latencies {}
+  rename ::clock_arrival::latencies_all ::clock_arrival::latencies
 }
 foreach clock [all_clocks] {
   if { ![$clock is_virtual] } {

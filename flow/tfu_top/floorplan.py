@@ -201,7 +201,8 @@ proc hard_blockage {x0 y0 x1 y1} {
     odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# A fence that the named registers must stay in; other cells may enter it.
+# A fence that the named registers must stay in. The global placer also keeps
+# every other cell out of it (runs top_next_place2 and top_next_e1).
 # Flat synthesis names only registers after their module, so the unit's
 # gates join it by their fanout: a gate whose outputs reach, through other
 # gates, only the unit's registers and the ports named like them.
