@@ -187,3 +187,7 @@ top_next_f1,tfu_top,3_place,2026-12-26,db1bc5e+changes,-1343.3,-518911.3,,,,,,"p
 top_next_e1,tfu_top,3_place,2026-12-26,db1bc5e+changes,-150.5,-18078.9,12.6,,,,,"no guide for the pair registers, bank views 250 ps: 2,759 repair buffers; worst in the east unit (released_q -> next_data)"
 flat_reference,flat,6_final,2026-12-26,08af496+changes,-91.8,-765.3,24.4,,,,,"make flat-timing func slow on signoff_top_reva5 and signoff_bank3 with the port budgets counted from the top sign-off's reference registers (u_cmd_fifo.mem[0][20], u_east.buffer_data[1][271]): port -> top +42.6 ps (was -7.2 ps from the mean with the banks' registers); top -> u_bank0 -91.8 ps as before. A first version that took the mean of the top's registers in the flat session picked u_east.buffer_data[0][590] and stopped on the comparison with sign-off's"
 flat_bad_reference,flat,6_final,2026-12-26,08af496+changes,,,,,,,,"make flat-timing with FLAT_TOP_SDC_REFERENCE set to the source SDC, which names no reference register: FAIL, as it must"
+top_next_p1,tfu_top,3_place,2026-12-26,377e258+changes,-187.3,-38208.8,,,,,,"no guide, bank views at a 320 ps limit: 2,195 then 206 repair buffers"
+top_next_p2,tfu_top,3_place,2026-12-26,377e258+changes,-205.7,-13966.0,,,,,,"no guide, the earlier bank views (no limit): 226 repair buffers at the end; the views are not what made placement worse"
+top_next_e1_grt,tfu_top,5_1_grt,2026-12-26,377e258+changes,-156.5,-17402.4,,,,,,"top_next_e1 through the clock tree and global route: register tree 10 delay buffers, gated mean 716.7 ps; 36 nets across the banks buffered and spaced; clock balance on the first global route moved 35 groups (spread 654.5 to 932.1 ps); setup repair ended -156.5 ps (107 endpoints), hold repair found 1,258 endpoints; the incremental global route after repair stopped with GRT-0116 (congestion)"
+top_next_g1,tfu_top,3_place,2026-12-26,377e258+changes,-381.3,-60997.0,12.2,,,,,"pair registers' enable kept as a multiplexer (CLOCK_GATE_EXCLUDE, 526 registers ungated, 59 clock gates): worst only inside the east unit; at the clock tree stage 1 delay buffer ahead of the register tree, gated mean 535.7 ps, banks behind 1 to 2 delay stages"

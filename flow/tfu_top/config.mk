@@ -38,6 +38,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export CLOCK_GATE_MIN_FLOPS = 8
+# The fill pair registers' load enable stays a multiplexer: gated, their
+# 263-flop groups across the west strip delayed the whole register tree by
+# 140 ps (run top_next_e1).
+export CLOCK_GATE_EXCLUDE = bfill_data bfill_line u_fill_pair0.bfill_* u_fill_pair1.bfill_*
 export SCAN_ENABLE_PORT = scan_en
 # The east edge's release buffer is 18 beats of flops by design.
 export SYNTH_MEMORY_MAX_BITS = 8192
@@ -91,6 +95,16 @@ export HOLD_SLACK_MARGIN = 10
 # Signals up to M7; M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTE
+# pre_grt.tcl buffers and spaces the nets across the bank column, then
+# balances the clock tree on a first global route (clock_balance.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export CROSSING_BUFFER = BUFx16f_ASAP7_75t_SL
+export CROSSING_NDR_SPACING = M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096
+export CLOCK_BALANCE_TOLERANCE_PS = 20
+export CLOCK_BALANCE_PORT_TOLERANCE_PS = 15
+export CLOCK_BALANCE_RADIUS_UM = 60
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layer_rc.tcl

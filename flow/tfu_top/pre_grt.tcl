@@ -1,0 +1,145 @@
+# NETS ACROSS THE BANKS
+# No row lies between or over the banks, so a net from one side of the bank
+# column to the other cannot be repeated midway. After routing, such nets
+# of 170 to 200 um missed the 320 ps slew limit at their far pins (runs
+# signoff_top_reva2 and signoff_top_reva3). Each gets a strong buffer beside
+# its driver and a rule of triple spacing, which took the last of them under
+# the limit in the fifth round (run top_vt4).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc bank_column {block} {
+    set x0 ""
+    set x1 ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tfu_bank"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x0 eq "" || [$box xMin] < $x0} {
+            set x0 [$box xMin]
+        }
+        if {$x1 eq "" || [$box xMax] > $x1} {
+            set x1 [$box xMax]
+        }
+    }
+    if {$x0 eq ""} {
+        utl::error FLW 951 "No tfu_bank instance"
+    }
+    return [list $x0 $x1]
+}
+
+proc iterm_x {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# -1 west of the column, 1 east of it, 0 over it
+proc column_side {x column} {
+    lassign $column x0 x1
+    if {$x < $x0} {
+        return -1
+    }
+    if {$x > $x1} {
+        return 1
+    }
+    return 0
+}
+
+# Loads of a net on the other side of the column from its driver
+proc crossing_loads {net column} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        return {}
+    }
+    set side [column_side [iterm_x $driver] $column]
+    if {$side == 0} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[column_side [iterm_x $iterm] $column] == -$side} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set column [bank_column $block]
+create_ndr -name crossing_spaced -spacing $::env(CROSSING_NDR_SPACING)
+
+# Nets are picked first and edited after, by name, since a buffer insertion
+# can replace the net objects of the design.
+set picked {}
+foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set loads [crossing_loads $net $column]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend picked [list [$net getName] $type [$driver getName] $location [lmap iterm $loads {$iterm getName}]]
+}
+
+set crossings 0
+foreach entry $picked {
+    lassign $entry net_name type driver_name location load_names
+    # A clock net keeps the tree's buffers and takes the spacing alone.
+    if {$type eq "CLOCK"} {
+        if {[[$block findNet $net_name] getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr crossing_spaced -net $net_name
+            puts "Crossing: clock net $net_name spaced, [llength $load_names] loads across the banks"
+        }
+        continue
+    }
+    set load_pins {}
+    foreach name $load_names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 952 "Crossing: no pin $name of net $net_name ([string length $name] characters)"
+            continue
+        }
+        lappend load_pins $pin
+    }
+    if {[llength $load_pins] == 0} {
+        utl::warn FLW 953 "Crossing: net $net_name left as it is"
+        continue
+    }
+    insert_buffer -buffer_cell $::env(CROSSING_BUFFER) -net $net_name -load_pins $load_pins \
+        -location $location -buffer_name crossing_buffer_$crossings -net_name crossing_net_$crossings
+    # With one load pin the new buffer and net take names of their own, so
+    # the net is found from a load.
+    set crossing_net [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]
+    assign_ndr -ndr crossing_spaced -net $crossing_net
+    puts "Crossing: $net_name from $driver_name, [llength $load_names] loads across the banks, now on $crossing_net"
+    incr crossings
+}
+puts "Crossing: $crossings nets across the bank column"
+if {$crossings > 0} {
+    detailed_placement
+}
+
+# CLOCK BALANCE
+# A first global route gives the clock nets' wires. The balanced tree is
+# then routed again by the stage's own global route.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_PATH)
+set_propagated_clock [all_clocks]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+
+# The port budgets count from the register nearest the registers' mean
+# arrival when the SDC is read, so it is read again on the balanced tree.
+# The estimate from placement also clears the removed buffers' nets from the
+# global-route estimate, which repair_design otherwise stops on (EST-0104).
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC_PATH)
