@@ -97,11 +97,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTE
-# pre_grt.tcl buffers and spaces the nets across the bank column, then
+# pre_grt.tcl buffers the nets across the bank column, then
 # balances the clock tree on a first global route (clock_balance.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export CROSSING_BUFFER = BUFx16f_ASAP7_75t_SL
-export CROSSING_NDR_SPACING = M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096
+# No spacing rule on them (pre_grt.tcl, run top_next_g1_grt)
+export CROSSING_NDR_SPACING =
 export CLOCK_BALANCE_TOLERANCE_PS = 20
 export CLOCK_BALANCE_PORT_TOLERANCE_PS = 15
 export CLOCK_BALANCE_RADIUS_UM = 60

@@ -3,8 +3,9 @@
 # column to the other cannot be repeated midway. After routing, such nets
 # of 170 to 200 um missed the 320 ps slew limit at their far pins (runs
 # signoff_top_reva2 and signoff_top_reva3). Each gets a strong buffer beside
-# its driver and a rule of triple spacing, which took the last of them under
-# the limit in the fifth round (run top_vt4).
+# its driver, and a spacing rule when CROSSING_NDR_SPACING gives one (the
+# fifth ECO round's triple spacing took the last of them under the limit,
+# run top_vt4).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -69,7 +70,13 @@ proc crossing_loads {net column} {
 }
 
 set column [bank_column $block]
-create_ndr -name crossing_spaced -spacing $::env(CROSSING_NDR_SPACING)
+# The spacing rule is optional: with it, the incremental global route after
+# repair stopped on congestion over the banks, where each spaced net counted
+# 200 tracks of usage against a capacity of 0 (run top_next_g1_grt).
+set spaced [env_var_exists_and_non_empty CROSSING_NDR_SPACING]
+if {$spaced} {
+    create_ndr -name crossing_spaced -spacing $::env(CROSSING_NDR_SPACING)
+}
 
 # Nets are picked first and edited after, by name, since a buffer insertion
 # can replace the net objects of the design.
@@ -94,7 +101,7 @@ foreach entry $picked {
     lassign $entry net_name type driver_name location load_names
     # A clock net keeps the tree's buffers and takes the spacing alone.
     if {$type eq "CLOCK"} {
-        if {[[$block findNet $net_name] getNonDefaultRule] eq "NULL"} {
+        if {$spaced && [[$block findNet $net_name] getNonDefaultRule] eq "NULL"} {
             assign_ndr -ndr crossing_spaced -net $net_name
             puts "Crossing: clock net $net_name spaced, [llength $load_names] loads across the banks"
         }
@@ -118,7 +125,9 @@ foreach entry $picked {
     # With one load pin the new buffer and net take names of their own, so
     # the net is found from a load.
     set crossing_net [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]
-    assign_ndr -ndr crossing_spaced -net $crossing_net
+    if {$spaced} {
+        assign_ndr -ndr crossing_spaced -net $crossing_net
+    }
     puts "Crossing: $net_name from $driver_name, [llength $load_names] loads across the banks, now on $crossing_net"
     incr crossings
 }
