@@ -368,7 +368,7 @@ A bank after the clock tree and hold repair is about 30,000 cells, about 15% ove
 The top's own logic is 27,026 cells at synthesis and 31,670 placed, against a plan of 16,000.
 Most of the difference is the east unit: a 12-beat release buffer of 258-bit entries with its prefetch registers (about 3,600 flops), sized so that ``breq_hold`` stays low through a ``tex_stall``.
 The planned top size is corrected to about 32,000 placed cells, within the 1.5 x 32,000 ceiling of the locked limits, and the block to about 4 x 30,000 + 32,000 = 152,000 placed cells.
-The two fill pair registers add 2 x 265 = 530 flops to the top (two valid bits, six line bits, the beat bit and 256 data bits each). These counts are from before they were added, and the top has not been synthesised with them yet.
+The two fill pair registers add 2 x 265 = 530 flops to the top (two valid bits, six line bits, the beat bit and 256 data bits each). With them the top synthesises to 29,947 cells, against 28,146 before (runs top_next_g1 and signoff_top_reva5); the difference includes each pair's 263 load multiplexers, since the pair registers take no clock gate.
 
 Top outline.
 The column is 4 x 82 + 3 x 12 = 364 um high.
