@@ -6,9 +6,9 @@ It reads a shading-rate image to bias the level of detail, coalesces lookups at 
 The design has two levels: the bank partition `tfu_bank`, hardened once and placed four times, and the top `tfu_top`, with ten SRAMs in all.
 Revision B is a functional ECO on revision A (1x2 and 2x1 coalescing under CTRL[1], `eco/`).
 
-![tfu_top revision A as last signed off: banks (blue), SRAMs (green), front end (light blue), east unit (orange), fill arbiter (green), configuration registers (pink)](runs/img/tfu_top_vt5b_slew_units.png)
+![tfu_top with the fill register per bank pair: banks (blue), SRAMs (green), front end (light blue), east unit (orange), fill arbiter (green), configuration registers (pink)](runs/img/tfu_top_next_slew_units.png)
 
-The picture is the routed top of revision A as last signed off, before the fill register per bank pair (runs `top_eco5b`, `top_vt5b`, `top_slew5b`, commit 28170f4), drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out.
+The picture is the routed top at the current RTL, rebuilt in its own flow and not yet closed (runs `top_next_g1` to `top_next_g1_slew`, commit 77f499b), drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out. The last signed-off top, before the pair registers, is `runs/img/tfu_top_vt5b_slew_units.png`.
 
 ## Sign-off state
 
@@ -17,7 +17,7 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at every le
 
 - The bank is signed off: SIGNOFF PASS, 28 checks (run `signoff_bank5`, commit 25f93f7 with the SDC of db1bc5e).
 - Revisions A and B were signed off on the RTL before the fill register per bank pair (runs `signoff_top_reva5`, commit 28170f4, and `signoff_top_revb6`, commit 4cd03cb). Timed flat, that layout misses setup at SS by 91.8 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt5b`), so a chip built from it fails at 937 ps.
-- The RTL now has a fill register beside each bank pair (design review 3-1, commit db1bc5e). The top at this RTL is being rebuilt in its own flow and is not signed off; its state is in `runs/tfu_top.rst` and below.
+- The RTL now has a fill register beside each bank pair (design review 3-1, commit db1bc5e). The top at this RTL was rebuilt in its own flow, with no post-route ECO round, and routed; its sign-off ends in SIGNOFF FAIL with 26 checks passing (run `signoff_top_next_slew`): setup -67.5 ps, hold -33.9 ps, 220 slew pins, port skew 102.9 ps. Timed flat, its fill data meets setup into every bank (+119.3 ps into `u_bank0`, run `flat_next_slew`). Revision B has not been laid out on it.
 - `make -k signoff` rebuilds the bank, the top through five post-route ECO rounds, and revision B, in about 11 hours. It does not fit one session, and it still builds the old top.
 
 ## Targets and results
@@ -29,8 +29,8 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at every le
 | Miss latency | 20 + L2 latency (specification) | 29 cycles at the bench's shortest L2 setting, 28 before the pair registers | design review 3-1, db1bc5e |
 | Core clock, bank | 937 ps | setup +2.0 ps (SS), hold +3.3 ps (FF) | `signoff_bank5` |
 | Core clock, top (revision A, old RTL) | 937 ps | setup +5.1 ps, hold +2.9 ps, worst slew 0.310 ns | `signoff_top_reva5`, 28170f4 |
-| Core clock, top (revision A, pair registers) | 937 ps | not closed: -95.5 ps after global route in the flow's own timing | `top_next_g1_grt2`, fcc5c54 |
-| Flat timing (project's own) | no miss | -91.8 ps at SS into `u_bank0` on the old RTL; port to top +42.6 ps with the top sign-off's reference registers | `flat_vt5b`; `flat_reference` |
+| Core clock, top (revision A, pair registers) | 937 ps | setup -67.5 ps (85 endpoints), hold -33.9 ps (FF), not closed | `signoff_top_next_slew`, 57fc4c4 |
+| Flat timing (project's own) | no miss | pair registers: into the banks +82.2 to +182.1 ps, top to top -67.5 ps, FF hold -33.9 ps; old RTL: -91.8 ps into `u_bank0` | `flat_next_slew`, 57fc4c4; `flat_vt5b` |
 | Revision B | signed off on revision A, at most 300 ECO cells | PASS on the old RTL, 36 cells | `signoff_top_revb6`, 4cd03cb |
 | Static IR drop | 3% per rail | bank 0.54%, top 1.997%, stacked 2.467% | `signoff_bank5`, `signoff_top_reva5`, `stacked_ir_vt5b` |
 | SLVT share | 32% at each level | bank 6.2%, top 17.6% | `vt_eco2`, `top_slew5b` |
@@ -41,8 +41,8 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at every le
 
 ## Open items
 
-- The top with the fill register per bank pair is not closed. After the clock tree and global route its flow timing reads -95.5 ps setup and -23.6 ps hold (run `top_next_g1_grt2`); its worst paths are the front end's S3 to S4 address path with 140 ps of adverse skew, the request valid input and the fill data input. Its detailed route, threshold-voltage and slew stages and sign-off follow in `runs/tfu_top.rst`.
-- Flat timing with the pair registers has not been read on a routed database.
+- The top with the fill register per bank pair is not closed (run `signoff_top_next_slew`): setup -67.5 ps on the front end's S3 to S4 address path, about 140 ps of adverse skew; hold -33.9 ps at FF from the L2 fill inputs and -19.3 ps into `u_bank0` in flat timing; 220 slew pins at hold buffers of the global-route stage that drive long nets; port skew 102.9 ps. Causes and next steps are in `runs/tfu_top.rst`. `signoff/pending` lists the flat misses.
+- Revision B has not been laid out on the rebuilt top.
 - Five post-route ECO rounds of the old top are still in the build; their fixes are being moved into the flow's stages (`flow/tfu_top/pre_grt.tcl`, `flow/tfu_top/clock_balance.tcl`, `flow/scripts/clock_gates.tcl`), which are under trial.
 - `make signoff` does not fit one session (about 11 hours) and does not run the hand-off, flat, IR and scan checks on its own databases.
 - The bank is signed off with a BUFx2 on each input; its views carry a 250 ps input slew limit and are written at that slew, so a slew up to 250 ps at a bank pin is covered by the top's timing through the views, not by the bank's own run (`runs/tfu_bank.rst`).
