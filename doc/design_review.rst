@@ -103,7 +103,7 @@ A row stays open until that run passes on the RTL. The states below are from the
      - high
      - Architecture change after RTL freeze: a fill register beside each bank pair (``u_fill_pair0``, ``u_fill_pair1``). A miss takes one more cycle.
      - Runs function_top_fill1, function_bank_fill1, revb_bench_fill1, xprop_top_fill1; flat timing on a new layout
-     - RTL changed and its function checks pass; layout and flat timing not yet rerun
+     - RTL changed and its function checks pass; flat timing on the rebuilt top meets setup into every bank (+119.3 ps into ``u_bank0``, run flat_next_slew); the rebuilt top itself is not closed
 
 Fill register per bank pair (3-1)
 ---------------------------------
