@@ -88,4 +88,6 @@ dict for {key value} $groups {
 close $summary
 puts "Paths: $out"
 puts [exec cat $out/summary.txt]
-puts [exec sort -n $out/groups.txt | head -40]
+# Through sh, whose status is head's: sort ends on a broken pipe when head
+# closes it, which exec takes for a failure.
+puts [exec sh -c "sort -n $out/groups.txt | head -40"]

@@ -3,17 +3,24 @@
 # the estimate after the tree build had them within 60 ps (run top_final1):
 # gates behind delay chains and long trunk wires routed slower than the
 # placement estimate. Their arrivals are read here from a global route of the
-# whole design. Each group whose mean is off the median of all core_clk
+# whole design. Each group whose mean is off the mean of all core_clk
 # registers by more than CLOCK_BALANCE_TOLERANCE_PS has its clock input moved
 # to the nearby net of the ungated network whose arrival puts it nearest the
-# median: clock gates, leaf buffers that drive registers only, each SRAM's
+# mean: clock gates, leaf buffers that drive registers only, each SRAM's
 # clock pin, and each port register, whose arrival the sign-off holds near
-# the port registers' mean. Buffers left without loads are removed.
+# the registers' mean. Buffers left without loads are removed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
 set port_tolerance $::env(CLOCK_BALANCE_PORT_TOLERANCE_PS)
 set radius $::env(CLOCK_BALANCE_RADIUS_UM)
+# A port register moved alone hangs at the end of a stub from its new net;
+# at 60 um such a stub gave 97.8 ps of clock slew at TT against the 60 ps
+# limit (breq_addr[25], run signoff_top_next_slew).
+set port_radius $radius
+if {[env_var_exists_and_non_empty CLOCK_BALANCE_PORT_RADIUS_UM]} {
+    set port_radius $::env(CLOCK_BALANCE_PORT_RADIUS_UM)
+}
 
 proc is_register {inst} {
     set master [[$inst getMaster] getName]
@@ -187,9 +194,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The target is the registers' mean, which the sign-off holds the port
+# registers to.
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "Clock balance: %d core_clk registers, median %.1f ps, from %.1f to %.1f ps" \
+set total 0.0
+foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+}
+set target [expr {$total / [llength $arrivals]}]
+puts [format "Clock balance: %d core_clk registers, mean %.1f ps, from %.1f to %.1f ps" \
     [llength $arrivals] $target [lindex $arrivals 0] [lindex $arrivals end]]
 
 set candidates {}
@@ -209,7 +222,7 @@ foreach group [clock_groups $block $candidates] {
     set mean [mean_arrival $sinks]
     set shift [expr {$mean - $target}]
     if {abs($shift) > $tolerance} {
-        lappend off [list $pin $sinks $mean $shift [expr {abs($shift)}]]
+        lappend off [list $pin $sinks $mean $shift [expr {abs($shift)}] $radius]
     }
 }
 dict for {name pin} [port_registers $block] {
@@ -219,7 +232,7 @@ dict for {name pin} [port_registers $block] {
     }
     set shift [expr {$mean - $target}]
     if {abs($shift) > $port_tolerance} {
-        lappend off [list $pin [list $pin] $mean $shift [expr {abs($shift)}]]
+        lappend off [list $pin [list $pin] $mean $shift [expr {abs($shift)}] $port_radius]
     }
 }
 
@@ -233,7 +246,7 @@ set moved [dict create]
 set taken [dict create]
 set balance_moves 0
 foreach group $off {
-    lassign $group pin sinks mean shift
+    lassign $group pin sinks mean shift size group_radius
     set inst [$pin getInst]
     if {[dict exists $anchored [$inst getName]]} {
         continue
@@ -252,7 +265,7 @@ foreach group $off {
             continue
         }
         set distance [distance_um $buffer $pin $dbu]
-        if {$distance > $radius} {
+        if {$distance > $group_radius} {
             continue
         }
         set error [expr {abs($arrival + 0.1 * $distance - $needed)}]
@@ -263,7 +276,7 @@ foreach group $off {
     }
     if {$best eq "" || $best_error > abs($shift) - 5.0} {
         puts [format "Clock balance: %s (%d registers at %.1f ps) has no better net within %.0f um" \
-            [$pin getName] [llength $sinks] $mean $radius]
+            [$pin getName] [llength $sinks] $mean $group_radius]
         continue
     }
     lassign $best buffer net arrival

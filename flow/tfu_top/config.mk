@@ -87,6 +87,12 @@ export SCAN_LAST_EXCLUDE = *sync_stage1* *rst_stage1*
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+# One tree per strip, each from a root buffer of its own (pre_cts.tcl,
+# post_cts.tcl balances the two roots).
+export CTS_STRIP_ROOTS = 1
+# Clock gates with this many registers or more take a stronger cell
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_R
+export CTS_GATE_MIN_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -106,6 +112,12 @@ export CROSSING_NDR_SPACING =
 export CLOCK_BALANCE_TOLERANCE_PS = 20
 export CLOCK_BALANCE_PORT_TOLERANCE_PS = 15
 export CLOCK_BALANCE_RADIUS_UM = 60
+export CLOCK_BALANCE_PORT_RADIUS_UM ?= 60
+# Slew after timing repair (post_grt.tcl), with margins for the stage's
+# design repair (pre_grt.tcl)
+export POST_GLOBAL_ROUTE_TCL ?=
+export GRT_SLEW_MARGIN ?=
+export GRT_CAP_MARGIN ?=
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layer_rc.tcl

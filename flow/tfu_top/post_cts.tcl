@@ -141,32 +141,49 @@ estimate_parasitics -placement
 # came out up to 90 ps after the gated ones (runs/tfu_top.rst). The chain is
 # cut from its end until the ungated registers' mean reaches the gated
 # registers' mean.
-proc clock_root_name {net} {
-    for {set level 0} {$level < 60} {incr level} {
+# Where a register's clock comes from: its strip root (strip_clock_west or
+# strip_clock_east, or "port" without strip roots) and whether a clock gate
+# lies between.
+proc clock_origin {net} {
+    set gated 0
+    for {set level 0} {$level < 80} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return "port"
+            return [list port $gated]
         }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return [$inst getName]
+        if {[string match strip_clock_* [$inst getName]]} {
+            return [list [$inst getName] $gated]
         }
-        set net [[$inst findITerm A] getNet]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [list [$inst getName] $gated]
+        }
     }
-    return ""
+    return [list "" $gated]
 }
 
-proc register_means {} {
+# Slow-corner mean arrival of the core_clk registers of one origin, gated
+# and ungated: {gated_mean ungated_mean gated_count ungated_count}
+proc register_means {origin} {
     sta::find_timing_cmd 1
     set sums {gated 0.0 ungated 0.0}
     set counts {gated 0 ungated 0}
-    set block [ord::get_db_block]
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
         if {![dict exists $corners slow]} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        set kind [expr {[clock_root_name [$iterm getNet]] eq "port" ? "ungated" : "gated"}]
+        lassign [clock_origin [$iterm getNet]] root gated
+        if {$root ne $origin} {
+            continue
+        }
+        set kind [expr {$gated ? "gated" : "ungated"}]
         dict set sums $kind [expr {[dict get $sums $kind] + [dict get $corners slow] * 1e12}]
         dict incr counts $kind
     }
@@ -175,10 +192,16 @@ proc register_means {} {
         [dict get $counts gated] [dict get $counts ungated]]
 }
 
-set register_root [$block findInst clkbuf_regs_0_core_clk]
-if {$register_root ne "NULL"} {
+proc all_register_mean {origin} {
+    lassign [register_means $origin] gated_mean ungated_mean gated_count ungated_count
+    set count [expr {$gated_count + $ungated_count}]
+    return [expr {($gated_mean * $gated_count + $ungated_mean * $ungated_count) / max(1, $count)}]
+}
+
+# The builder's delay buffers ahead of a register tree's root, nearest first
+proc delay_chain {root} {
     set chain {}
-    set net [[$register_root findITerm A] getNet]
+    set net [[$root findITerm A] getNet]
     while {true} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
@@ -187,37 +210,99 @@ if {$register_root ne "NULL"} {
         lappend chain [$driver getInst]
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    lassign [register_means] gated_mean ungated_mean gated_count ungated_count
-    puts [format "Register tree: %d delay buffers ahead of its root; gated registers %d at %.1f ps, ungated %d at %.1f ps" \
-        [llength $chain] $gated_count $gated_mean $ungated_count $ungated_mean]
+    return $chain
+}
+
+proc remove_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+        if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+# Register trees: the builder names each root clkbuf_regs_0_<clock>, with a
+# suffix where a clock has several; each is cut against the gated registers
+# of its own origin (the port, or its strip root).
+set register_trees {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} {
+        continue
+    }
+    set origin [lindex [clock_origin [[$inst findITerm Y] getNet]] 0]
+    if {$origin eq "port" || [string match strip_clock_* $origin]} {
+        lappend register_trees [list $origin $inst]
+    }
+}
+foreach entry $register_trees {
+    lassign $entry origin register_root
+    set chain [delay_chain $register_root]
+    lassign [register_means $origin] gated_mean ungated_mean gated_count ungated_count
+    puts [format "Register tree %s: %d delay buffers ahead of its root; gated registers %d at %.1f ps, ungated %d at %.1f ps" \
+        [$register_root getName] [llength $chain] $gated_count $gated_mean $ungated_count $ungated_mean]
     set removed 0
     foreach buffer $chain {
-        if {$ungated_mean <= $gated_mean} {
+        if {$gated_count == 0 || $ungated_mean <= $gated_mean} {
             break
         }
-        set input_net [[$buffer findITerm A] getNet]
-        set output_net [[$buffer findITerm Y] getNet]
-        foreach load [$output_net getITerms] {
-            if {[$load getInst] ne $buffer} {
-                $load disconnect
-                $load connect $input_net
-            }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output_net
+        remove_buffer $buffer
         incr removed
         estimate_parasitics -placement
-        lassign [register_means] gated_mean ungated_mean
+        lassign [register_means $origin] gated_mean ungated_mean
     }
-    puts [format "Register tree: %d delay buffers removed; gated at %.1f ps, ungated at %.1f ps" \
-        $removed $gated_mean $ungated_mean]
+    puts [format "Register tree %s: %d delay buffers removed; gated at %.1f ps, ungated at %.1f ps" \
+        [$register_root getName] $removed $gated_mean $ungated_mean]
 }
+
+# STRIP BALANCE
+# The earlier strip root gets delay stages on its input, beside it, while
+# the gap between the strips' register means is over half a stage.
+proc strip_balance {block} {
+    set west [$block findInst strip_clock_west]
+    set east [$block findInst strip_clock_east]
+    if {$west eq "NULL" || $east eq "NULL"} {
+        return
+    }
+    set means [dict create west [all_register_mean strip_clock_west] east [all_register_mean strip_clock_east]]
+    puts [format "Strip balance: west registers at %.1f ps, east at %.1f ps" [dict get $means west] [dict get $means east]]
+    set stage_delay 22.0
+    set dbu [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < 16} {incr stage} {
+        set early [expr {[dict get $means west] < [dict get $means east] ? "west" : "east"}]
+        set late [expr {$early eq "west" ? "east" : "west"}]
+        set gap [expr {[dict get $means $late] - [dict get $means $early]}]
+        if {$gap < $stage_delay / 2.0} {
+            break
+        }
+        set root [$block findInst strip_clock_$early]
+        lassign [$root getLocation] x y
+        set input [[$root findITerm A] getNet]
+        insert_buffer -net [$input getName] -load_pins [get_pins strip_clock_$early/A] \
+            -buffer_cell BUFx12_ASAP7_75t_L \
+            -location [list [expr {double($x) / $dbu - 2}] [expr {double($y) / $dbu}]] \
+            -buffer_name strip_delay_${early}_$stage -net_name core_clk_${early}_delay_$stage
+        estimate_parasitics -placement
+        set before [dict get $means $early]
+        dict set means $early [all_register_mean strip_clock_$early]
+        set stage_delay [expr {max(5.0, [dict get $means $early] - $before)}]
+        puts [format "Strip balance: stage %d ahead of the %s root, %s registers now at %.1f ps" \
+            $stage $early $early [dict get $means $early]]
+    }
+}
+strip_balance $block
 
 set register_mean [mean_clock_arrival core_clk slow]
 puts [format "Bank clocks: top register mean %.1f ps, bank internal %.1f ps (view %.1f to %.1f)" \
     $register_mean $bank_internal $view_min $view_max]
 
-set max_delay_stages 12
+# With one tree per strip the registers sit near 800 ps at SS, and 12
+# stages left the banks about 50 ps short (run top_strip_h2).
+set max_delay_stages 16
 foreach pin $::bank_clock_pins {
     set bank [[$pin getInst] getName]
     lassign [pin_centre $pin] x y

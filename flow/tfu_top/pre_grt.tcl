@@ -1,3 +1,14 @@
+# SLEW MARGIN
+# The stage's design repair works to GRT_SLEW_MARGIN percent under the
+# 320 ps limit, since the routed nets came out slower than their global
+# routes (run signoff_top_next_slew). Placement keeps the stock margin.
+if {[env_var_exists_and_non_empty GRT_SLEW_MARGIN]} {
+    set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
+if {[env_var_exists_and_non_empty GRT_CAP_MARGIN]} {
+    set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
+}
+
 # NETS ACROSS THE BANKS
 # No row lies between or over the banks, so a net from one side of the bank
 # column to the other cannot be repeated midway. After routing, such nets
