@@ -45,24 +45,140 @@ test-flow: tfu_bank-place
 	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top_early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command at each level.
-# The top reads the bank's abstract and its views of the final database.
-# 'make -k signoff' runs the top's check even when the bank's fails.
-signoff: signoff-bank signoff-top signoff-revb
+# Every level and revision from a clean checkout to GDS, sign-off at each,
+# and the project's own checks on the databases made. The stages run side by
+# side in a make of their own with SIGNOFF_JOBS jobs. Each stage pins its own
+# threads, and the order below keeps their sum at or under 15: the top's
+# flow beside the bank's sign-off, revision A's sign-off and checks beside
+# revision B's layout. Each stage's tool commands append their wall time to
+# SIGNOFF_TIMES (flow/stage_time.sh), whose table is printed at the end, also
+# when a stage failed. 'make -k signoff' gives every check its verdict.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_TIMES = $(CURDIR)/build/signoff_times.csv
 
-signoff-bank: tfu_bank-eco
-	signoff run signoff/tfu_bank.toml --out build/signoff/tfu_bank
+signoff:
+	mkdir -p build
+	if [ -f $(SIGNOFF_TIMES) ]; then mv $(SIGNOFF_TIMES) $(SIGNOFF_TIMES:.csv=.previous.csv); fi
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-stages STAGE_TIMES=$(SIGNOFF_TIMES) || { $(STAGE_TIME) --table $(SIGNOFF_TIMES); exit 1; }
+	$(STAGE_TIME) --table $(SIGNOFF_TIMES)
 
-bank-handoff: tfu_bank-eco
-	$(MAKE) tfu_bank-abstract
-	$(MAKE) tfu_bank-views BANK_STAGE=6_final BANK_VIEW_VARIANT=eco
+# A .WAIT orders without making the later targets depend on the earlier
+# ones, so that under -k the checks run after a sign-off run that failed.
+# The top's sign-off reads the bank's run (check levels), and the checks
+# read both levels' sign-off outputs. Revision A's checks run one at a time,
+# beside revision B's layout (8 threads); revision B's run side by side,
+# after revision A's.
+signoff-stages: bank-line reva-checks revb-checks check-xprop
 
-signoff-top: bank-handoff
-	$(MAKE) tfu_top-slew-stage
-	signoff run signoff/tfu_top.toml -D variant=$(VARIANT) --out build/signoff/tfu_top-$(VARIANT)
+bank-line: signoff-bank check-scan-bank
+
+reva-signoff: signoff-bank $(TOP_FINAL_RESULTS)/6_final.gds .WAIT signoff-top check-scan-reva
+
+reva-checks: reva-signoff .WAIT check-flat-reva-func-slow .WAIT check-flat-reva-func-fast \
+	  .WAIT check-flat-reva-shift-slow .WAIT check-flat-reva-shift-fast .WAIT check-ir-reva \
+	  .WAIT check-handoff-check-reva
+
+revb-signoff: signoff-bank $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2_yosys.v \
+	  .WAIT signoff-revb check-scan-revb
+
+revb-checks: revb-signoff reva-checks .WAIT check-flat-revb-func-slow check-flat-revb-func-fast \
+	  check-flat-revb-shift-slow check-flat-revb-shift-fast check-ir-revb check-handoff-check-revb
+
+# Sign-off runs are timed here rather than through flow/stage_time.sh, so
+# that the command runs as it is.
+signoff-bank: $(BANK_ECO_RESULTS)/6_final.gds
+	start=$$(date +%s); signoff run signoff/tfu_bank.toml --out build/signoff/tfu_bank; \
+	  $(STAGE_TIME) --record signoff_bank $$start $$?
+
+bank-handoff: $(BANK_ABSTRACT_DONE) $(BANK_VIEWS_DONE)
+
+signoff-top: $(TOP_FINAL_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds bank-handoff build/tfu_top_$(VARIANT)
+	start=$$(date +%s); \
+	  signoff run signoff/tfu_top.toml -D variant=$(VARIANT) -D stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-$(VARIANT); \
+	  $(STAGE_TIME) --record signoff_reva $$start $$?
 
 # Revision B: its patched RTL synthesised alone, and its layout ECO on the
 # database that revision A signs off
-signoff-revb: signoff-top revb-synth
-	$(MAKE) revb-eco
-	signoff run signoff/tfu_top_revb.toml --out build/signoff/tfu_top-revb
+signoff-revb: $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2_yosys.v $(BANK_ECO_RESULTS)/6_final.gds \
+	  bank-handoff revb-sources build/tfu_top_$(VARIANT)
+	start=$$(date +%s); \
+	  signoff run signoff/tfu_top_revb.toml -D reva_stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-revb; \
+	  $(STAGE_TIME) --record signoff_revb $$start $$?
+
+# PROJECT CHECKS
+# Each check runs in a make of its own, pointed at one revision's databases
+# and sign-off outputs. Called through SUBMAKE rather than $(MAKE), a check
+# is listed by make -n and not run. A check on sign-off outputs depends on
+# the databases that sign-off read, so that it never runs on an earlier
+# run's outputs after a stage failed.
+SUBMAKE = $(MAKE) --no-print-directory
+SIGNOFF_INPUTS_reva = $(TOP_FINAL_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds bank-handoff
+SIGNOFF_INPUTS_revb = $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2_yosys.v \
+	  $(BANK_ECO_RESULTS)/6_final.gds bank-handoff
+
+.PHONY: signoff-stages bank-line reva-signoff reva-checks revb-signoff revb-checks check-xprop
+.PHONY: check-xprop-bank check-xprop-reva check-xprop-revb check-scan-bank check-scan-reva check-scan-revb
+.PHONY: check-ir-reva check-ir-revb check-handoff-reva check-handoff-revb
+.PHONY: check-handoff-check-reva check-handoff-check-revb
+
+# Four-state reset simulation of each RTL, one at a time
+check-xprop: check-xprop-bank .WAIT check-xprop-reva .WAIT check-xprop-revb
+
+check-xprop-bank:
+	$(STAGE_TIME) xprop_bank $(SUBMAKE) xprop-bank
+
+check-xprop-reva:
+	$(STAGE_TIME) xprop_reva $(SUBMAKE) xprop-top
+
+check-xprop-revb: revb-sources
+	$(STAGE_TIME) xprop_revb $(SUBMAKE) xprop-top XPROP_RTL_ROOT=$(CURDIR)/$(REVB_WORK) XPROP_WORK=$(CURDIR)/build/xprop/revb
+
+# Scan shift through every chain; the top's chains run through the bank's
+# final netlist.
+SIGNOFF_SCAN_BANK = SCAN_BANK_ODB=$(BANK_ECO_RESULTS)/6_final.odb
+
+check-scan-bank: $(BANK_ECO_RESULTS)/6_final.gds
+	$(STAGE_TIME) scan_flush_bank $(SUBMAKE) scan-flush-bank $(SIGNOFF_SCAN_BANK)
+
+check-scan-reva: $(TOP_FINAL_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds
+	$(STAGE_TIME) scan_flush_reva $(SUBMAKE) scan-flush-top $(SIGNOFF_SCAN_BANK) \
+	  SCAN_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_FLUSH_WORK=$(CURDIR)/build/scan_flush/reva
+
+check-scan-revb: $(REVB_SLEW_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds
+	$(STAGE_TIME) scan_flush_revb $(SUBMAKE) scan-flush-top $(SIGNOFF_SCAN_BANK) \
+	  SCAN_TOP_ODB=$(REVB_SLEW_RESULTS)/6_final.odb SCAN_FLUSH_WORK=$(CURDIR)/build/scan_flush/revb
+
+# Flat timing, both modes at SS and FF, on each revision's sign-off outputs
+# $(1) revision, $(2) mode, $(3) corner
+define flat_check
+.PHONY: check-flat-$(1)-$(2)-$(3)
+check-flat-$(1)-$(2)-$(3): $$(SIGNOFF_INPUTS_$(1))
+	$$(STAGE_TIME) flat_$(1)_$(2)_$(3) $$(SUBMAKE) flat-timing FLAT_VARIANT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	  FLAT_OUT=$$(CURDIR)/build/flat/$(1)/$(2)_$(3)
+endef
+$(foreach revision,reva revb,$(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(eval $(call flat_check,$(revision),$(mode),$(corner))))))
+
+# Stacked static IR drop
+check-ir-reva: $(SIGNOFF_INPUTS_reva)
+	$(STAGE_TIME) stacked_ir_reva $(SUBMAKE) stacked-ir STACKED_IR_WORK=$(CURDIR)/build/stacked_ir/reva \
+	  STACKED_IR_TOP_SIGNOFF=$(CURDIR)/build/signoff/tfu_top-$(VARIANT) STACKED_IR_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb
+
+check-ir-revb: $(SIGNOFF_INPUTS_revb)
+	$(STAGE_TIME) stacked_ir_revb $(SUBMAKE) stacked-ir STACKED_IR_WORK=$(CURDIR)/build/stacked_ir/revb \
+	  STACKED_IR_TOP_SIGNOFF=$(CURDIR)/build/signoff/tfu_top-revb STACKED_IR_TOP_ODB=$(REVB_SLEW_RESULTS)/6_final.odb \
+	  STACKED_IR_CONFIG=signoff/tfu_top_revb.toml
+
+# Hand-off views and their check, one revision at a time (make handoff and
+# make handoff-check do both)
+check-handoff-reva: $(SIGNOFF_INPUTS_reva)
+	$(STAGE_TIME) handoff_reva $(SUBMAKE) handoff-revision HANDOFF_REVISION=reva
+
+check-handoff-check-reva: check-handoff-reva
+	$(STAGE_TIME) handoff_check_reva $(SUBMAKE) handoff-check-revision HANDOFF_REVISION=reva
+
+check-handoff-revb: $(SIGNOFF_INPUTS_revb)
+	$(STAGE_TIME) handoff_revb $(SUBMAKE) handoff-revision HANDOFF_REVISION=revb
+
+check-handoff-check-revb: check-handoff-revb
+	$(STAGE_TIME) handoff_check_revb $(SUBMAKE) handoff-check-revision HANDOFF_REVISION=revb

@@ -7,87 +7,231 @@ The tools are those of the machine: ``signoff`` (the project's sign-off command)
 Targets
 -------
 
+A time names the run that measured it.
+Where no run measured it, the time is marked as an estimate.
+
 .. list-table::
    :header-rows: 1
 
    * - Command
      - What it does
+     - Threads
      - Time
    * - ``make test``
      - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the floorplan and scan target check, and the four-state reset check. ``.ci/run`` installs what it needs and runs this.
+     - 4 (the bank's flow)
      - about 20 min (a fresh clone took 15.1 min at commit b3eafc8, 60 checks passed)
-   * - ``make -f flow/tfu_bank.mk tfu_bank-place`` (or ``-cts``, ``-grt``, ``-route``, ``-final``, ``-eco``)
-     - The bank flow to that stage, in ``build/tfu_bank``; ``-eco`` is the post-route ECO (FLOW_VARIANT ``eco``) that sign-off reads.
-     - 15 min (place) to 30 min (route, 8 threads)
-   * - ``make -f flow/tfu_top.mk tfu_top-place`` (or ``-cts``, ``-grt``, ``-route``, ``-final``)
-     - The top flow; it needs the bank's abstract and views (``tfu_bank-abstract``, ``tfu_bank-views``).
-     - 15 min (place) to 100 min (route, 8 threads)
-   * - ``make -f flow/tfu_top.mk tfu_top-eco``
-     - The top's first post-route ECO round (FLOW_VARIANT ``eco``): clock groups balanced, one gated leaf split, slew, capacitance, setup and hold repaired, every net routed again in detail, then extraction and GDS.
-     - about 100 min at 12 threads
-   * - ``make -f flow/tfu_top.mk tfu_top-eco2``
-     - The second round on the first's database (FLOW_VARIANT ``eco2``): delay-cell wire buffers replaced, port registers moved, long nets' drivers strengthened, repairs timed with every touched net estimated, every net routed again.
-     - about 90 min at 8 threads
-   * - ``make -f flow/tfu_top.mk tfu_top-eco3``
-     - The third round (FLOW_VARIANT ``eco3``): one clock pin moved, a delay chain after the ``tex_stall`` input buffer, new buffers and M6-M7 routes on nets across the banks, no timing repair, every net routed again.
-     - about 70 min at 12 threads
-   * - ``make -f flow/tfu_top.mk tfu_top-vt-stage``
-     - The threshold-voltage stage (``flow/scripts/vt_swap.tcl``, FLOW_VARIANT ``vt``): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, with no route changed; then extraction and GDS.
-     - about 6 min
-   * - ``make -f flow/tfu_top.mk tfu_top-eco5b``
-     - The fifth round on the ``vt`` database (FLOW_VARIANT ``eco5b``): a rule of triple spacing on the five nets across the banks that missed the slew limit, and a delay cell ahead of four scan inputs whose launch clock that rule makes earlier; every net routed again. ``tfu_top-eco5`` is the same round with buffer chains on the fill-data nets, whose global route did not end; ``tfu_top-eco4`` is the fourth round, not adopted.
-     - about 80 min at 8 threads
-   * - ``make -f flow/tfu_top.mk tfu_top-vt5b-stage``
-     - The threshold-voltage stage on the fifth round (FLOW_VARIANT ``vt5b``).
-     - about 7 min
-   * - ``make -f flow/tfu_top.mk tfu_top-slew-stage``
-     - The slew stage (``flow/scripts/slew_swap.tcl``, FLOW_VARIANT ``vt5b_slew``, which sign-off reads): the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. It fails when a pin stays over.
-     - about 5 min
-   * - ``make revb-eco``
-     - Revision B's layout ECO (``flow/scripts/functional_eco.tcl``) on the database that revision A signs off, then extraction and GDS (FLOW_VARIANT ``revb``), its own threshold-voltage stage (``revb_vt``) and slew stage (``revb_slew``, which its sign-off reads).
-     - about 90 min at 8 threads
    * - ``make -k signoff``
-     - Every level from a clean checkout: the bank to its ECO database, its views, the top to GDS, its ECO rounds, threshold-voltage and slew stages, revision B, and ``signoff run`` at each level and revision (``-k`` goes on when a check fails).
-     - about 11 hours
+     - Every level and revision from a clean checkout, sign-off at each and the project's own checks on the databases made (next section).
+     - at most 15 at a time
+     - about 4 h 50 min (estimate from the stage times below)
+   * - ``make -f flow/tfu_bank.mk tfu_bank-final`` (or ``-synth``, ``-cts``, ``-grt``, ``-route``)
+     - The bank's flow to that stage, in ``build/tfu_bank``.
+     - 4, route 8
+     - see the next section
+   * - ``make -f flow/tfu_bank.mk tfu_bank-eco``
+     - The bank's post-route ECO (FLOW_VARIANT ``eco``), which sign-off and the top read.
+     - 8
+     - see the next section
+   * - ``make -f flow/tfu_top.mk tfu_top-final`` (or ``-floorplan``, ``-place``, ``-cts``, ``-grt``, ``-route``)
+     - The top's flow to that stage, in ``build/tfu_top``. It needs the bank's abstract and views, which it builds first.
+     - 4, route 8
+     - see the next section
+   * - ``make -f flow/tfu_top.mk tfu_top-vt-stage``
+     - The threshold-voltage stage (``flow/scripts/vt_swap.tcl``, FLOW_VARIANT ``vt``): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, up to 8 passes, with no route changed; then extraction and GDS.
+     - 2
+     - 15.5 min (run top_next_g1_vt)
+   * - ``make -f flow/tfu_top.mk tfu_top-slew-stage``
+     - The slew stage (``flow/scripts/slew_swap.tcl``, FLOW_VARIANT ``slew``) on the ``vt`` database: the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. Pins left over the limit are reported and left to sign-off (``TOP_SLEW_KEEP_GOING=0`` makes the stage fail on them).
+     - 2
+     - 4 min (run top_next_g1_slew)
+   * - ``make -f flow/tfu_top.mk tfu_top-reva``
+     - Revision A's final database, the variant named by ``TOP_FINAL_STAGE`` (``slew``).
+     - as its stages
+     - as its stages
+   * - ``make revb-synth``
+     - Revision B's patched RTL synthesised alone (Yosys with the top's settings), the reference of its ECO.
+     - 1
+     - 1 min 35 s (run revb_synth1)
+   * - ``make revb-eco``
+     - Revision B's layout ECO (``flow/scripts/functional_eco.tcl``) on revision A's final database, then extraction and GDS (FLOW_VARIANT ``revb``), its own threshold-voltage stage (``revb_vt``) and slew stage (``revb_slew``, which its sign-off reads).
+     - 8, then 2
+     - 69.5 min (run revb_bytebuf), 6 min (run revb_vt), about 5 min (estimate)
    * - ``make flat-timing FLAT_CORNER=slow FLAT_MODE=func``
-     - Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF.
-     - 2 min a run
+     - Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF (``FLAT_VARIANT`` names the revision).
+     - 2
+     - about 2 min a run (estimate)
    * - ``make stacked-ir``
      - Stacked static IR drop from both levels' sign-off runs.
-     - 2 min
+     - 2
+     - about 2 min (estimate)
    * - ``make flat-excerpt FLAT_EXCERPT_FROM=DIR``
      - Writes ``runs/reports/flat_timing.txt`` from the four flat-timing runs under DIR.
+     - 1
      - seconds
-   * - ``make -f flow/tfu_top.mk tfu_top-eco6``
-     - The sixth round, not adopted (FLOW_VARIANT ``eco6``): the fifth round's edits with chains on the nets whose bank pins see over 700 ps, through ``flow/scripts/eco_full_grt.tcl``, whose global route takes only the nets without wires, on M5-M7. Its detailed route did not converge (run ``top_eco6_t700``).
-     - stopped after 100 min at 8 threads
-   * - ``make -f flow/tfu_top.mk tfu_top-eco6-grt``
-     - The sixth round up to its global route: it checks that every signal net has a stored global route and reports the slew at the routed nets' load pins from the global routes.
-     - about 6 min
-   * - ``make -f flow/tfu_top.mk tfu_top-eco5-grt-probe``
-     - Global route of the fifth round's new nets over the routed design (``flow/scripts/grt_probe.tcl``), without detailed routing.
-     - about 5 min
    * - ``make model``
      - The Murphi protocol models (outside CI).
+     - 1
      - about 5 min
    * - ``make scan-flush-bank``, ``make scan-flush-top``, ``make xprop-top``, ``make xprop-bank``
      - The project's own netlist checks.
+     - 1
      - minutes
    * - ``make proof-desc-write``
      - The k-induction proof behind the one multicycle path (descriptor SRAM write data), and the same proof on a broken copy, which must fail. Part of ``make test``.
+     - 1
      - 3 s
    * - ``make handoff``, ``make handoff-check``
-     - The hand-off views of both revisions under ``build/handoff`` (GDS, LEF, Liberty with port limits, netlists, SPEF, SDC, the bank's abstract) and their read-back in OpenROAD and OpenSTA against sign-off's figures (``doc/integration.rst``).
-     - about 8 min
+     - The hand-off views of both revisions under ``build/handoff`` (GDS, LEF, Liberty with port limits, netlists, SPEF, SDC, the bank's abstract) and their read-back in OpenROAD and OpenSTA against sign-off's figures.
+     - 1, check 3
+     - about 8 min (estimate)
    * - ``make -f flow/loops.mk loop-plain-place``, ``loop-slack``
-     - The plain-loop variant of the bank through placement, and the loop slack of a placed database (``doc/loops.rst``).
-     - about 25 min at 4 threads
+     - The plain-loop variant of the bank through placement, and the loop slack of a placed database.
+     - 4
+     - about 25 min
    * - ``make proof-fifo-reset``
-     - The wrapper FIFO under independently timed resets on abc pdr. It fails today and is not part of ``make test`` (``runs/function.rst``).
+     - The wrapper FIFO under independently timed resets on abc pdr. It fails today and is not part of ``make test`` (Function runs).
+     - 1
      - minutes
 
-The post-route stages of both levels and revision B are redone when the content of their inputs and settings changes (``flow/stamps.mk`` keeps a SHA-1 stamp of each), not their dates.
-The stages up to GDS are ORFS's own, which compares dates: writing the bank's views again remakes the top from synthesis.
-Call the post-route stages by their result files (for example ``make -f flow/tfu_top.mk build/tfu_top/results/asap7/tfu_top/vt5b_slew/6_final.gds``), since the phony targets walk the stock stages by date.
+Sign-off build
+--------------
+
+``make -k signoff`` builds every level and revision into ``build/`` and judges each.
+The bank goes from synthesis to its post-route ECO, and its abstract and views come from that database.
+The top goes from synthesis through its threshold-voltage and slew stages (``base``, ``vt``, ``slew``).
+Revision B is its patched RTL synthesised alone and its layout ECO on revision A's final database, with its own threshold-voltage and slew stages.
+``signoff run`` then judges the bank, revision A and revision B.
+The project's own checks run on the databases made: flat timing in both modes at SS and FF, stacked IR, scan flush through every chain and the hand-off views with their check for both revisions, and the four-state reset check of the bank's, revision A's and revision B's RTL.
+
+The stages run side by side in a make of their own with ``SIGNOFF_JOBS`` jobs (8).
+Each stage pins its own threads (``NUM_CORES`` on the ORFS command line), and the order keeps their sum at or under 15 on this machine's 15 cores:
+
+* the bank's flow alone, with the four-state reset checks (1 thread) and its abstract (4) beside its placement;
+* the bank's sign-off (4) and scan flush (1) beside its views and the top's flow, whose route takes 8;
+* revision A's sign-off (4) and scan flush (1) beside revision B's layout ECO (8), then revision A's other checks one at a time (at most 3);
+* revision B's sign-off (4) and scan flush (1), then its checks side by side (at most 13).
+
+A sign-off run is counted as 4 threads, the most that the tool command lines in an earlier run's output folder ask for.
+The command takes no thread count, and whether it runs tools side by side was not measured.
+Detailed routing depends on the thread count, so the route and ECO stages always run at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Command
+     - Threads
+     - Time
+   * - Bank synthesis to global route
+     - ORFS ``do-`` targets of each stage
+     - 4
+     - about 17 min (estimate)
+   * - Bank route
+     - ORFS ``do-5_2_route`` to ``do-5_route.sdc``
+     - 8
+     - 29 min (run bank_route3)
+   * - Bank finish and ECO
+     - ``do-finish do-gds``, ``flow/scripts/eco.tcl``
+     - 4, ECO 8
+     - about 25 min (estimate; about 70 min from synthesis to the ECO database in all)
+   * - Bank abstract and views
+     - ``flow/scripts/write_abstract.tcl``, ``flow/scripts/write_views.tcl`` at three corners
+     - 4
+     - about 3 min (estimate)
+   * - Bank sign-off
+     - ``signoff run signoff/tfu_bank.toml``
+     - 4
+     - 6 min (run signoff_bank1)
+   * - Top synthesis
+     - ORFS ``do-yosys-canonicalize do-yosys do-1_synth``
+     - 4
+     - 1 min (run top_next_g1)
+   * - Top floorplan and placement
+     - ``do-floorplan``, ``do-place``
+     - 4
+     - 9 min (run top_next_g1)
+   * - Top clock tree
+     - ``do-cts``
+     - 4
+     - 7 min (run top_next_g1_cts); other runs of the top took up to 25 min (estimate)
+   * - Top global route
+     - ``do-grt``
+     - 4
+     - 16 min (run top_next_g1_grt2); up to 30 min (estimate)
+   * - Top route
+     - ``do-5_2_route`` to ``do-5_route.sdc``
+     - 8
+     - 43 min (run top_next_g1_route, from the router's log)
+   * - Top finish
+     - ``do-finish do-gds``
+     - 4
+     - 3 min (run top_next_g1_route)
+   * - Top threshold-voltage stage
+     - ``flow/scripts/vt_swap.tcl``, up to 8 passes
+     - 2
+     - 15.5 min (run top_next_g1_vt)
+   * - Top slew stage
+     - ``flow/scripts/slew_swap.tcl``
+     - 2
+     - 4 min (run top_next_g1_slew)
+   * - Revision A sign-off
+     - ``signoff run signoff/tfu_top.toml``
+     - 4
+     - 31 min (run signoff_top_base)
+   * - Revision B synthesis
+     - Yosys alone
+     - 1
+     - 1 min 35 s (run revb_synth1)
+   * - Revision B layout ECO
+     - ``flow/scripts/functional_eco.tcl``, finish and GDS
+     - 8
+     - 69.5 min (run revb_bytebuf)
+   * - Revision B threshold-voltage and slew stages
+     - as revision A's
+     - 2
+     - 6 min (run revb_vt), about 5 min (estimate)
+   * - Revision B sign-off
+     - ``signoff run signoff/tfu_top_revb.toml``
+     - 4
+     - 24 min (run signoff_top_revb6)
+   * - Flat timing, stacked IR, hand-off, scan flush, four-state reset
+     - the targets in the table above
+     - 1 to 3 each
+     - about 20 min a revision one at a time (estimate)
+
+The longest path runs through the bank's flow, its views, the top's flow, revision B's layout, its stages, sign-off and checks.
+With the times above it takes about 4 h 50 min, or about 5 h 30 min with the clock tree, global route and route at the longest times seen (25, 30 and 52 min).
+
+Every tool command of a stage goes through ``flow/stage_time.sh``, which appends ``stage,start,end,seconds,status`` to ``build/signoff_times.csv`` and passes on the command's exit status.
+Sign-off runs are timed by their recipe and recorded the same way.
+At the end ``make signoff`` prints one line a stage (first start, last end, seconds, status) and the total, also when a stage failed.
+The previous run's file is kept as ``build/signoff_times.previous.csv``.
+The slew stages leave pins over the limit to sign-off, so their ``top_slew_swaps`` and ``top_revb_slew_swaps`` rows show a failure while the stage goes on.
+
+Under ``-k`` every check runs once the databases it reads are built, also when a sign-off run before it failed.
+A check on sign-off outputs depends on the databases that sign-off read, so it never runs on an earlier run's outputs after a stage failed.
+
+Stages and their inputs
+-----------------------
+
+Each stage of both levels and revision B runs again when the content of its inputs or settings changes, not their dates (``flow/stamps.mk`` keeps a SHA-1 stamp of each).
+A stage's inputs are the previous stage's database, the settings file, the constraints, the hook scripts that the stage runs and, at the top, the bank's abstract and views.
+A change of ``flow/tfu_top/config.mk`` or ``flow/tfu_bank/config.mk`` therefore reruns that level from synthesis.
+The ORFS stages run ORFS's ``do-`` targets, which skip its own date checks, one at a time (``-j1 -S``), whatever ``-j`` and ``-k`` make was given.
+A second ``make signoff`` with nothing changed rebuilds nothing, and runs sign-off and the checks again.
+
+The phony targets (``tfu_top-route``, ``tfu_top-vt-stage`` and so on) name the stages' result files.
+CI's targets are the exception: ``tfu_bank-floorplan``, ``tfu_bank-place``, ``tfu_bank-abstract``, ``tfu_bank-views`` and ``tfu_top-synth`` call ORFS's own targets, which compare dates, as before.
+``make test`` writes the bank's views from its placement into the same files as the sign-off build.
+The views' and abstract's stages keep the SHA-1 of the files they wrote, and run again when those differ, so the top is never built on the views from placement.
+
+A stage's file target in a folder that was built without stamps runs every stage before it, the bank's included.
+To run only one late stage there, name the earlier stage's result as old, for example::
+
+    make -f flow/tfu_top.mk TOP_WORK=DIR DIR/results/asap7/tfu_top/vt/6_final.gds -o DIR/results/asap7/tfu_top/base/6_final.gds
+
+``TOP_VT_START`` and ``TOP_VT_VARIANT`` (and ``TOP_SLEW_START`` and ``TOP_SLEW_VARIANT``) name one more threshold-voltage (or slew) stage for such work.
+A later stage of revision A, such as a scripted post-route ECO, becomes the final database by setting ``TOP_FINAL_STAGE``, which sign-off, the checks and revision B's ECO read.
 
 ``build/`` holds every generated file and is not committed.

@@ -27,40 +27,49 @@ revb-test-function: revb-sources
 # Yosys alone on the patched copy, with the top's settings: ORFS only writes
 # them out (make vars), and its flow does not run. Synthesis reads no
 # floorplan, so an empty one stands in. The netlist is the ECO's reference
-# and sign-off's files.synth.
+# and sign-off's files.synth. It is made again when the content of revision
+# A's RTL, the patch, the settings or the bank's views changes.
 REVB_SYNTH = $(CURDIR)/$(REVB_WORK)/synth
 REVB_VARS = $(REVB_SYNTH)/objects/asap7/tfu_top/base/vars.sh
 REVB_SYNTH_RESULTS = $(REVB_SYNTH)/results/asap7/tfu_top/base
 REVB_SYNTH_LOGS = $(REVB_SYNTH)/logs/asap7/tfu_top/base
+REVB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tfu_top/config.mk WORK_HOME=$(REVB_SYNTH) \
+	  TOP_GENERATED=$(REVB_SYNTH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-revb-synth: revb-sources
+revb-synth: $(REVB_SYNTH_RESULTS)/1_2_yosys.v
+
+STAMP_INPUTS_revb_synth = $(TOP_RTL) eco/revb_rtl.patch flow/tfu_top/config.mk flow/tfu_top/flow.sdc \
+	flow/scripts/synth.tcl flow/scripts/clock_gates.tcl $(BANK_VIEWS_DONE)
+STAMP_SETTINGS_revb_synth = $(call stage_settings,$(REVB_ORFS))
+$(call stamp,revb_synth): | $(BANK_VIEWS_DONE)
+
+$(REVB_SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,revb_synth) | revb-sources
 	rm -rf $(REVB_SYNTH)
 	mkdir -p $(REVB_SYNTH_RESULTS) $(REVB_SYNTH_LOGS) $(REVB_SYNTH)/reports/asap7/tfu_top/base
 	touch $(REVB_SYNTH)/floorplan.mk
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tfu_top/config.mk WORK_HOME=$(REVB_SYNTH) \
-	  TOP_GENERATED=$(REVB_SYNTH) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	$(STAGE_TIME) revb_synth $(REVB_ORFS) \
 	  VERILOG_FILES="$$(echo $(CURDIR)/$(REVB_WORK)/rtl/common/*.sv $(CURDIR)/$(REVB_WORK)/rtl/top/*.sv)" vars
 	cd $(FLOW_HOME) && . $(REVB_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts PYTHON_EXE=$(PYTHON_EXE) && \
 	  echo $$ABC_CLOCK_PERIOD_IN_PS > $$SDC_FILE_CLOCK_PERIOD && \
-	  yosys $$YOSYS_FLAGS -c scripts/synth_canonicalize.tcl > $(REVB_SYNTH_LOGS)/1_1_yosys_canonicalize.log && \
-	  yosys $$YOSYS_FLAGS -c $$SYNTH_SCRIPT > $(REVB_SYNTH_LOGS)/1_2_yosys.log
+	  $(STAGE_TIME) revb_synth yosys $$YOSYS_FLAGS -c scripts/synth_canonicalize.tcl > $(REVB_SYNTH_LOGS)/1_1_yosys_canonicalize.log && \
+	  $(STAGE_TIME) revb_synth yosys $$YOSYS_FLAGS -c $$SYNTH_SCRIPT > $(REVB_SYNTH_LOGS)/1_2_yosys.log
 
 # LAYOUT
 # flow/scripts/functional_eco.tcl on a copy of the routed top that revision A
-# signs off, with the top's routing layers and fill cells. Its routed
-# database then goes through the flow's finish (extraction, reports) and GDS
-# steps as the FLOW_VARIANT revb.
+# signs off (TOP_FINAL_STAGE), with the top's routing layers and fill cells.
+# Its routed database then goes through the flow's finish (extraction,
+# reports) and GDS steps as the FLOW_VARIANT revb.
 REVB_ECO = $(REVB_WORK)/eco
-REVB_ECO_START ?= $(TOP_WORK)/results/asap7/tfu_top/vt5b_slew/6_final.odb
-REVB_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb
+REVB_ECO_START = $(TOP_FINAL_RESULTS)/6_final.odb
+REVB_RESULTS = $(TOP_VARIANTS)/revb
 # Revision B's own threshold-voltage stage (flow/tfu_top.mk) on its routed
 # database.
-REVB_VT_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_vt
+REVB_VT_RESULTS = $(TOP_VARIANTS)/revb_vt
 # Then the slew stage (flow/tfu_top.mk) on that one; sign-off reads this.
 # Its first run left 6 pins over 310 ps on the QN net of s1_byte[0], whose
 # flop had no faster twin left (run revb_slew_first), so it goes on to sign-off
-# with them.
-REVB_SLEW_RESULTS = $(TOP_WORK)/results/asap7/tfu_top/revb_slew
+# with them (TOP_SLEW_KEEP_GOING).
+REVB_SLEW_RESULTS = $(TOP_VARIANTS)/revb_slew
 # Detailed routing depends on the thread count, so it is pinned. Eight
 # threads leave room for a top run of eight beside it.
 REVB_CORES = 8
@@ -70,11 +79,7 @@ REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAP
 
 .PHONY: revb-eco
 
-revb-eco: tfu_top-slew-stage
-	$(MAKE) $(REVB_RESULTS)/6_final.gds
-	$(MAKE) -f flow/tfu_top.mk $(REVB_VT_RESULTS)/6_final.gds TOP_VT_START=revb TOP_VT_VARIANT=revb_vt
-	$(MAKE) -f flow/tfu_top.mk $(REVB_SLEW_RESULTS)/6_final.gds TOP_SLEW_START=revb_vt TOP_SLEW_VARIANT=revb_slew \
-	  TOP_SLEW_KEEP_GOING=1
+revb-eco: $(REVB_SLEW_RESULTS)/6_final.gds
 
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -82,11 +87,15 @@ REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1
 STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl
 STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
-$(call stamp,revb_eco): | $(REVB_ECO_START)
+$(call stamp,revb_eco): | $(TOP_FINAL_RESULTS)/6_final.gds
 
 $(REVB_RESULTS)/6_final.gds: $(call stamp,revb_eco)
 	mkdir -p $(REVB_ECO)/start $(REVB_RESULTS)
 	cp $(REVB_ECO_START) $(REVB_ECO)/start/6_final.odb
-	$(REVB_ECO_ENV) openroad -exit -threads $(REVB_CORES) flow/scripts/functional_eco.tcl > $(REVB_RESULTS)/functional_eco.log 2>&1
+	$(STAGE_TIME) revb_eco env $(REVB_ECO_ENV) openroad -exit -threads $(REVB_CORES) flow/scripts/functional_eco.tcl \
+	  > $(REVB_RESULTS)/functional_eco.log 2>&1
 	cp $(TOP_RESULTS)/5_route.sdc $(REVB_RESULTS)/5_route.sdc
-	$(TOP_ORFS_CLOCKED) FLOW_VARIANT=revb do-finish do-gds
+	$(STAGE_TIME) revb_eco $(TOP_ORFS_CLOCKED) $(ORFS_SERIAL) FLOW_VARIANT=revb do-finish do-gds
+
+$(eval $(call top_vt_stage,revb,revb_vt))
+$(eval $(call top_slew_stage,revb_vt,revb_slew))

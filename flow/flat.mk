@@ -6,14 +6,14 @@ FLAT_MODE ?= func
 FLAT_VARIANT ?= $(if $(VARIANT),$(VARIANT),reva)
 FLAT_THREADS ?= 2
 
-# FLAT_FROM=orfs takes the flow's own results instead. The flow extracts the
-# slow corner alone.
+# FLAT_FROM=orfs takes the flow's own results of revision A and the bank
+# instead. The flow extracts the slow corner alone.
 ifeq ($(FLAT_FROM),orfs)
 ifeq ($(FLAT_CORNER),fast)
 $(error FLAT_FROM=orfs: the flow writes no SPEF of the fast corner)
 endif
-FLAT_TOP_RESULTS ?= $(CURDIR)/build/tfu_top_$(FLAT_VARIANT)/results/asap7/tfu_top/base
-FLAT_BANK_RESULTS ?= $(CURDIR)/build/tfu_bank/results/asap7/tfu_bank/base
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/tfu_top_$(FLAT_VARIANT)/results/asap7/tfu_top/$(TOP_FINAL_STAGE)
+FLAT_BANK_RESULTS ?= $(CURDIR)/build/tfu_bank/results/asap7/tfu_bank/eco
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef

@@ -13,8 +13,8 @@ HANDOFF_SIGNOFF_revb ?= $(CURDIR)/build/signoff/tfu_top-revb
 HANDOFF_SIGNOFF_BANK ?= $(CURDIR)/build/signoff/tfu_bank
 
 # Flow results that hold each level's GDS (signoff/*.toml, [files] gds)
-HANDOFF_TOP_RESULTS_reva ?= $(CURDIR)/build/tfu_top_reva/results/asap7/tfu_top/vt5b_slew
-HANDOFF_TOP_RESULTS_revb ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/revb_slew
+HANDOFF_TOP_RESULTS_reva ?= $(CURDIR)/build/tfu_top_reva/results/asap7/tfu_top/$(TOP_FINAL_STAGE)
+HANDOFF_TOP_RESULTS_revb ?= $(REVB_SLEW_RESULTS)
 HANDOFF_BANK_RESULTS ?= $(CURDIR)/build/tfu_bank/results/asap7/tfu_bank/eco
 
 # The bank's abstract and Liberty views. The top's views and its check are

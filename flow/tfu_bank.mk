@@ -1,5 +1,7 @@
 # BANK PARTITION FLOW
-include flow/stamps.mk
+ifndef TFU_BANK_MK
+TFU_BANK_MK = 1
+include flow/stages.mk
 PYTHON_EXE ?= python3
 BANK_WORK := $(CURDIR)/build/tfu_bank
 BANK_CONFIG := $(CURDIR)/flow/tfu_bank/config.mk
@@ -20,8 +22,45 @@ bank_vt = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LO
 .PHONY: tfu_bank-timing tfu_bank-vt tfu_bank-image tfu_bank-early
 
 # STAGES
-tfu_bank-synth:
-	$(BANK_ORFS) synth
+# Each stage runs ORFS's do- targets of one stage on the previous stage's
+# database, which skip ORFS's own date checks, and runs again when the
+# content of its inputs or settings changes. CI's targets
+# (tfu_bank-floorplan, tfu_bank-place, tfu_bank-abstract, tfu_bank-views)
+# call ORFS's own targets instead, as they always have.
+BANK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_INPUTS = flow/tfu_bank/config.mk flow/tfu_bank/flow.sdc flow/scripts/set_rc.tcl
+
+# $(1) stage, $(2) result, $(3) previous results, $(4) threads, $(5) ORFS
+# targets, $(6) further inputs, $(7) command after the ORFS targets
+define bank_stage
+STAMP_INPUTS_bank_$(1) = $(3) $$(BANK_INPUTS) $(6)
+STAMP_SETTINGS_bank_$(1) = $$(call stage_settings,$$(BANK_ORFS) $(5) $(7))
+$(2) $$(call stamp,bank_$(1)): private BANK_CORES = $(4)
+$$(call stamp,bank_$(1)): | $(3)
+$(2): $$(call stamp,bank_$(1))
+	$$(STAGE_TIME) bank_$(1) $$(BANK_ORFS) $$(ORFS_SERIAL) $(5)
+	$(if $(7),$$(STAGE_TIME) bank_$(1) $(7))
+endef
+
+$(eval $(call bank_stage,synth,$(BANK_RESULTS)/1_synth.odb,,4,do-yosys-canonicalize do-yosys do-1_synth, \
+  $(BANK_RTL) flow/scripts/synth.tcl flow/scripts/clock_gates.tcl))
+$(eval $(call bank_stage,floorplan,$(BANK_RESULTS)/2_floorplan.odb,$(BANK_RESULTS)/1_synth.odb $(BANK_WORK)/floorplan/outline.mk,4, \
+  do-floorplan,$(BANK_WORK)/floorplan/macros.tcl $(BANK_WORK)/floorplan/pins.tcl flow/tfu_bank/pdn.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call bank_stage,place,$(BANK_RESULTS)/3_place.odb,$(BANK_RESULTS)/2_floorplan.odb,4,do-place, \
+  flow/scripts/scan_stitch.tcl flow/scripts/vt_share.tcl,$$(call bank_vt,3_place)))
+$(eval $(call bank_stage,cts,$(BANK_RESULTS)/4_cts.odb,$(BANK_RESULTS)/3_place.odb,4,do-cts, \
+  flow/scripts/detach_macro_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/attach_macro_clocks.tcl))
+$(eval $(call bank_stage,grt,$(BANK_RESULTS)/5_1_grt.odb,$(BANK_RESULTS)/4_cts.odb,4,do-grt))
+$(eval $(call bank_stage,route,$(BANK_RESULTS)/5_route.odb,$(BANK_RESULTS)/5_1_grt.odb,8, \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call bank_stage,final,$(BANK_RESULTS)/6_final.gds,$(BANK_RESULTS)/5_route.odb,4,do-finish do-gds, \
+  flow/scripts/vt_share.tcl,$$(call bank_vt,6_final)))
+
+tfu_bank-synth: $(BANK_RESULTS)/1_synth.odb
+tfu_bank-cts: $(BANK_RESULTS)/4_cts.odb
+tfu_bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+tfu_bank-route: $(BANK_RESULTS)/5_route.odb
+tfu_bank-final: $(BANK_RESULTS)/6_final.gds
 
 $(BANK_WORK)/floorplan/outline.mk: flow/tfu_bank/floorplan.py
 	$(PYTHON_EXE) flow/tfu_bank/floorplan.py --out $(BANK_WORK)/floorplan
@@ -33,20 +72,6 @@ tfu_bank-place: tfu_bank-floorplan
 	$(BANK_ORFS) place
 	$(call bank_vt,3_place)
 
-tfu_bank-cts: tfu_bank-place
-	$(BANK_ORFS) cts
-
-tfu_bank-grt: tfu_bank-cts
-	$(BANK_ORFS) grt
-
-tfu_bank-route: BANK_CORES = 8
-tfu_bank-route: tfu_bank-grt
-	$(BANK_ORFS) route
-
-tfu_bank-final: tfu_bank-route
-	$(BANK_ORFS) finish
-	$(call bank_vt,6_final)
-
 # POST-ROUTE ECO
 # The routed bank's last misses: scan_out[0] to scan_out[2] left on their
 # flops by the stitch (port_buffers), and bevt_hit and bevt_merge 49 ps off
@@ -57,23 +82,22 @@ BANK_ECO_EARLIER_CLOCK = bevt_hit* bevt_merge*
 BANK_ECO_CLOCK_TARGET_PS = 335
 BANK_ECO_REROUTE_PINS = tag_store.tag??0????701???_DFF_P_/D
 
-tfu_bank-eco: tfu_bank-final
-	$(MAKE) -f flow/tfu_bank.mk $(BANK_ECO_RESULTS)/6_final.gds
+tfu_bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
-$(BANK_ECO_RESULTS)/6_final.gds: BANK_CORES = 8
 BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(BANK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(BANK_RESULTS)/6_final.spef \
 	  ECO_EARLIER_CLOCK="$(BANK_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(BANK_ECO_CLOCK_TARGET_PS) \
 	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)'
 STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl
 STAMP_SETTINGS_bank_eco = $(BANK_ECO_ARGS)
-$(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.odb
+$(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.gds
 
+$(BANK_ECO_RESULTS)/6_final.gds: private BANK_CORES = 8
 $(BANK_ECO_RESULTS)/6_final.gds: $(call stamp,bank_eco)
 	mkdir -p $(BANK_ECO_RESULTS)
-	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(BANK_ECO_ARGS)
+	$(STAGE_TIME) bank_eco $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(BANK_ECO_ARGS)
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
-	$(BANK_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(STAGE_TIME) bank_eco $(BANK_ORFS) $(ORFS_SERIAL) FLOW_VARIANT=eco do-finish do-gds
 
 # HAND-OFF VIEWS
 # The abstract needs only the floorplan: outline, pins and supply pins.
@@ -93,6 +117,38 @@ tfu_bank-views:
 	    $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
 	done
 
+# The same two as stages of make signoff, on the floorplan and on the ECO
+# database. Each marker file holds the SHA-1 of the files written, because
+# make test writes the same files from its own floorplan and placement.
+BANK_LEF = $(BANK_WORK)/tfu_bank.lef
+BANK_ABSTRACT_DONE = $(BANK_WORK)/tfu_bank_lef.sha1
+STAMP_INPUTS_bank_abstract = $(BANK_RESULTS)/2_floorplan.odb flow/scripts/write_abstract.tcl
+STAMP_SETTINGS_bank_abstract = $(call stage_settings,$(BANK_ORFS))
+$(call stamp,bank_abstract): | $(BANK_RESULTS)/2_floorplan.odb
+
+$(BANK_ABSTRACT_DONE): $(call stamp,bank_abstract)
+	$(STAGE_TIME) bank_abstract $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract ABSTRACT_ODB=2_floorplan.odb ABSTRACT_LEF=$(BANK_LEF)
+	sha1sum $(BANK_LEF) > $@
+$(eval $(call recheck_outputs,$(BANK_ABSTRACT_DONE)))
+
+BANK_VIEW_LIBS = $(foreach corner,slow fast typ,$(BANK_WORK)/tfu_bank_$(corner).lib)
+BANK_VIEWS_DONE = $(BANK_WORK)/tfu_bank_views.sha1
+STAMP_INPUTS_bank_views = $(BANK_ECO_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py \
+	constraints/tfu_bank_func.sdc
+STAMP_SETTINGS_bank_views = $(call stage_settings,$(BANK_ORFS))
+$(call stamp,bank_views): | $(BANK_ECO_RESULTS)/6_final.gds
+
+$(BANK_VIEWS_DONE): $(call stamp,bank_views)
+	for corner in slow fast typ; do \
+	  $(STAGE_TIME) bank_views $(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_LIB=$(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  $(STAGE_TIME) bank_views $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc \
+	    --skip core_clk --skip VDD --skip VSS $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	done
+	sha1sum $(BANK_VIEW_LIBS) > $@
+$(eval $(call recheck_outputs,$(BANK_VIEWS_DONE)))
+
 # REPORTS
 BANK_CORNER ?= slow
 
@@ -109,3 +165,4 @@ tfu_bank-image:
 
 tfu_bank-early:
 	signoff run signoff/tfu_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/signoff_early_bank
+endif

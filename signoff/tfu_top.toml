@@ -4,10 +4,10 @@ name = "tfu_top-$variant"
 
 [vars]
 variant = "reva"
-# The flow variant of the final database: the threshold-voltage stage after
-# the fifth post-route ECO round without its fill-data chains, and the slew
-# stage after it
-stage = "vt5b_slew"
+# The flow variant of the final database: the slew stage, after the
+# threshold-voltage stage on the routed top (base -> vt -> slew). make
+# signoff passes TOP_FINAL_STAGE here.
+stage = "slew"
 
 [files]
 synth = "build/tfu_top_$variant/results/asap7/tfu_top/base/1_2_yosys.v"

@@ -5,6 +5,11 @@ name = "tfu_top-revb"
 # Revision B is a functional ECO on revision A's routed top. Its netlist is
 # the patched RTL synthesised alone (make revb-synth), which the ECO database
 # must equal.
+[vars]
+# The flow variant of revision A's final database, which the ECO starts
+# from. make signoff passes TOP_FINAL_STAGE here.
+reva_stage = "slew"
+
 [files]
 synth = "build/revb/synth/results/asap7/tfu_top/base/1_2_yosys.v"
 odb = "build/tfu_top/results/asap7/tfu_top/revb_slew/6_final.odb"
@@ -16,7 +21,7 @@ gds = "build/tfu_top/results/asap7/tfu_top/revb_slew/6_final.gds"
 # ECO adds two flops on existing clock leaves and renames the six rate
 # registers of S2 to S4 in place.
 [frozen]
-start = "build/tfu_top_reva/results/asap7/tfu_top/vt5b_slew/6_final.odb"
+start = "build/tfu_top_reva/results/asap7/tfu_top/$reva_stage/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["cfg_coalesce_narrow$_SDFFE_PN0P_", "u_front.u_coalescer.narrow_en$_DFF_P_",
