@@ -170,9 +170,10 @@ eco_cell eco_narrow_load AO33x2_ASAP7_75t_L \
 # READ-BACK
 # Bit 1 of the read data is CTRL[1] when the word address is 0. Every other
 # register reads 0 there in revision A's mux, so the bit gains an OR with
-# CTRL[1] and the decoders. The mux's last gate is a NAND2, and
-# NAND2(a, b) | c = NAND3(a, b, ~c), so that gate becomes a NAND3 whose third
-# input is NAND3(decoders, CTRL[1]), and the read data's path gains no gate.
+# CTRL[1] and the decoders. The mux's last gate is a NAND2 or an AOI21, and
+# NAND2(a, b) | c = NAND3(a, b, ~c), so that gate becomes a NAND3 (or an
+# A2O1A1I) whose last input is NAND3(decoders, CTRL[1]), and the read data's
+# path gains no gate.
 # As an AO31x2 at the read bit the OR added 81 ps (run signoff_top_revb2),
 # and as an OR2x2 77 ps (run signoff_top_revb3).
 # The four response words must take bit 1 from one net.
@@ -196,22 +197,28 @@ for { set level 0 } { $level < 8 } { incr level } {
   set mux_net [eco_pin_net $mux_gate A]
 }
 set mux_master [[$mux_gate getMaster] getName]
-if { ![regexp {^NAND2x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
-  utl::error FLW 969 "ECO: the read bit's last gate [$mux_gate getName] is $mux_master, not a NAND2"
-}
-set mux_a [eco_pin_net $mux_gate A]
-set mux_b [eco_pin_net $mux_gate B]
 set ctrl_value_n [eco_cell eco_ctrl_value_n NAND3x1_ASAP7_75t_L \
   [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $mux_gate]
 set mux_name [$mux_gate getName]
+if { [regexp {^NAND2x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
+  set read_master NAND3x1_ASAP7_75t_$mux_vt
+  set read_inputs [list A [eco_pin_net $mux_gate A] B [eco_pin_net $mux_gate B] C $ctrl_value_n]
+} elseif { [regexp {^AOI21x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
+  # AOI21(a1, a2, b) | c = A2O1A1I(a1, a2, b, ~c)
+  set read_master A2O1A1Ixp33_ASAP7_75t_$mux_vt
+  set read_inputs [list A1 [eco_pin_net $mux_gate A1] A2 [eco_pin_net $mux_gate A2] \
+    B [eco_pin_net $mux_gate B] C $ctrl_value_n]
+} else {
+  utl::error FLW 969 "ECO: the read bit's last gate $mux_name is $mux_master, not a NAND2 or an AOI21"
+}
 foreach iterm [$mux_gate getITerms] {
   if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
     $iterm disconnect
   }
 }
-eco_cell eco_ctrl_read NAND3x1_ASAP7_75t_$mux_vt [list A $mux_a B $mux_b C $ctrl_value_n] Y $mux_gate $mux_net
+eco_cell eco_ctrl_read $read_master $read_inputs Y $mux_gate $mux_net
 odb::dbInst_destroy $mux_gate
-puts "ECO: read mux gate $mux_name ($mux_master) became eco_ctrl_read (NAND3x1) with CTRL\[1\] on C"
+puts "ECO: read mux gate $mux_name ($mux_master) became eco_ctrl_read ($read_master) with CTRL\[1\] on its last input"
 
 # COALESCER
 # The copy of CTRL[1] at the coalescer, on the clock leaf of the copy of

@@ -112,12 +112,12 @@ export CROSSING_NDR_SPACING =
 export CLOCK_BALANCE_TOLERANCE_PS = 20
 export CLOCK_BALANCE_PORT_TOLERANCE_PS = 15
 export CLOCK_BALANCE_RADIUS_UM = 60
-export CLOCK_BALANCE_PORT_RADIUS_UM ?= 60
+export CLOCK_BALANCE_PORT_RADIUS_UM = 30
 # Slew after timing repair (post_grt.tcl), with margins for the stage's
-# design repair (pre_grt.tcl)
-export POST_GLOBAL_ROUTE_TCL ?=
-export GRT_SLEW_MARGIN ?=
-export GRT_CAP_MARGIN ?=
+# design repair (pre_grt.tcl); run top_strip_h5_grt against top_strip_h6_grt
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+export GRT_SLEW_MARGIN = 25
+export GRT_CAP_MARGIN = 20
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layer_rc.tcl
