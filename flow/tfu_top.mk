@@ -12,7 +12,7 @@ TOP_BANK_LIBS = $(CURDIR)/build/tfu_bank/tfu_bank_slow.lib $(CURDIR)/build/tfu_b
 
 # Revision A's final database, which sign-off, flat timing, stacked IR,
 # scan flush, hand-off and revision B's layout ECO read
-TOP_FINAL_STAGE ?= slew
+TOP_FINAL_STAGE ?= eco
 TOP_FINAL_RESULTS = $(TOP_VARIANTS)/$(TOP_FINAL_STAGE)
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -35,7 +35,7 @@ top_vt_share = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RU
 
 .PHONY: tfu_top-floorplan-files tfu_top-synth tfu_top-floorplan tfu_top-place
 .PHONY: tfu_top-cts tfu_top-grt tfu_top-route tfu_top-final tfu_top-vt-stage
-.PHONY: tfu_top-slew-stage tfu_top-reva tfu_top-timing tfu_top-vt tfu_top-image
+.PHONY: tfu_top-slew-stage tfu_top-eco-stage tfu_top-reva tfu_top-timing tfu_top-vt tfu_top-image
 .PHONY: tfu_top-early tfu_top-clocks tfu_top-congestion
 
 # FLOORPLAN FILES
@@ -239,6 +239,33 @@ $(eval $(call top_slew_stage,$(TOP_SLEW_START),$(TOP_SLEW_VARIANT)))
 $(eval $(call top_slew_stage,vt,slew))
 
 tfu_top-slew-stage: $(TOP_SLEW_RESULTS)/6_final.gds
+
+# POST-ROUTE ECO STAGE
+# On the slew stage's database and its extraction (flow/scripts/eco.tcl with
+# flow/tfu_top/eco_final.tcl): slew and capacitance repaired by buffering
+# and sizing, then hold at FF; only new and resized cells are placed again,
+# and only their nets routed again (FLOW_VARIANT eco).
+TOP_ECO_START ?= slew
+TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
+TOP_ECO_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
+	  ECO_SPEF_SLOW=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef ECO_SPEF_FAST=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_final.tcl ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN_PS=5 \
+	  ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 \
+	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
+STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
+	flow/scripts/eco.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc
+STAMP_SETTINGS_top_eco_stage = $(TOP_ECO_ARGS)
+$(call stamp,top_eco_stage): | $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: private TOP_CORES = 8
+$(TOP_ECO_RESULTS)/6_final.gds: $(call stamp,top_eco_stage)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(STAGE_TIME) top_eco $(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final $(TOP_ECO_ARGS)
+	cp $(TOP_VARIANTS)/$(TOP_ECO_START)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(STAGE_TIME) top_eco $(TOP_ORFS_CLOCKED) $(ORFS_SERIAL) FLOW_VARIANT=eco do-finish do-gds
+
+tfu_top-eco-stage: $(TOP_ECO_RESULTS)/6_final.gds
 tfu_top-reva: $(TOP_FINAL_RESULTS)/6_final.gds
 
 # REPORTS

@@ -4,10 +4,10 @@ name = "tfu_top-$variant"
 
 [vars]
 variant = "reva"
-# The flow variant of the final database: the slew stage, after the
-# threshold-voltage stage on the routed top (base -> vt -> slew). make
-# signoff passes TOP_FINAL_STAGE here.
-stage = "slew"
+# The flow variant of the final database: the post-route ECO stage, after
+# the threshold-voltage and slew stages on the routed top
+# (base -> vt -> slew -> eco). make signoff passes TOP_FINAL_STAGE here.
+stage = "eco"
 
 [files]
 synth = "build/tfu_top_$variant/results/asap7/tfu_top/base/1_2_yosys.v"

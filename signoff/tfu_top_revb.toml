@@ -8,7 +8,7 @@ name = "tfu_top-revb"
 [vars]
 # The flow variant of revision A's final database, which the ECO starts
 # from. make signoff passes TOP_FINAL_STAGE here.
-reva_stage = "slew"
+reva_stage = "eco"
 
 [files]
 synth = "build/revb/synth/results/asap7/tfu_top/base/1_2_yosys.v"
