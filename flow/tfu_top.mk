@@ -246,12 +246,15 @@ tfu_top-slew-stage: $(TOP_SLEW_RESULTS)/6_final.gds
 # and sizing, then hold at FF; only new and resized cells are placed again,
 # and only their nets routed again (FLOW_VARIANT eco).
 TOP_ECO_START ?= slew
+# Untouched pins whose access point the router lost in an earlier try of
+# this stage (DRT-1231, run top_strip_h5_eco2); their nets are routed again.
+TOP_ECO_REROUTE_PINS ?= u_east.buffer_wr??1???_SDFFE_PN0P_/SE
 TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef ECO_SPEF_FAST=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_final.tcl ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN_PS=5 \
-	  ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 \
+	  ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" \
 	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
 STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	flow/scripts/eco.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc

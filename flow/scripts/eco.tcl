@@ -221,6 +221,11 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters [$port_buffer getName] -left 2 -right 2
 detailed_placement
 set_placement_padding -masters [$port_buffer getName] -left 0 -right 0
+# Padding that a level's edits gave new cells ends here too, so that the
+# fillers close the gaps.
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

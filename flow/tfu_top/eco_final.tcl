@@ -117,6 +117,11 @@ foreach inst [$block getInsts] {
 # REPAIRS
 # The flow's clocked list of cells that repairs may not use
 set_dont_use $::env(DONT_USE_CELLS)
+# The nets across the bank column keep their buffers and routes: no row lies
+# over the banks, so a repair buffer lands beside one end, and the net routed
+# again took crossing_net_2913747 from 373 to 568 ps of slew and east_taken
+# to count_ge15 to -79.6 ps (run signoff_top_strip_h5_eco).
+set_dont_touch [get_nets -quiet crossing_net_*]
 set before [eco_masters $block]
 eco_parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -146,3 +151,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: final repair added $added cells and resized $resized"
+
+# PADDING
+# Abutted to a flop, a new cell took the access point of its SE pin, and
+# the router stopped with DRT-1231 on that untouched net (run
+# top_strip_h5_eco1). Each new or resized cell keeps two sites clear on each
+# side while it is legalised.
+# The detailed placer's own call takes the instances themselves, since
+# set_placement_padding looks them up by names that hold escaped brackets.
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 2 2
+}
