@@ -45,8 +45,12 @@ Where no run measured it, the time is marked as an estimate.
      - The slew stage (``flow/scripts/slew_swap.tcl``, FLOW_VARIANT ``slew``) on the ``vt`` database: the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. Pins left over the limit are reported and left to sign-off (``TOP_SLEW_KEEP_GOING=0`` makes the stage fail on them).
      - 2
      - 4 min (run top_next_g1_slew)
+   * - ``make -f flow/tfu_top.mk tfu_top-eco-stage``
+     - The post-route ECO stage (``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, FLOW_VARIANT ``eco``) on the ``slew`` database: registers far from their clock leaf move to a near leaf, then slew, setup and hold are repaired on the extraction, and only the touched nets are routed again; then extraction and GDS.
+     - 8
+     - 44 min beside revision B's layout (run top_strip_h5_eco3)
    * - ``make -f flow/tfu_top.mk tfu_top-reva``
-     - Revision A's final database, the variant named by ``TOP_FINAL_STAGE`` (``slew``).
+     - Revision A's final database, the variant named by ``TOP_FINAL_STAGE`` (``eco``).
      - as its stages
      - as its stages
    * - ``make revb-synth``
@@ -99,7 +103,7 @@ Sign-off build
 
 ``make -k signoff`` builds every level and revision into ``build/`` and judges each.
 The bank goes from synthesis to its post-route ECO, and its abstract and views come from that database.
-The top goes from synthesis through its threshold-voltage and slew stages (``base``, ``vt``, ``slew``).
+The top goes from synthesis through its threshold-voltage, slew and post-route ECO stages (``base``, ``vt``, ``slew``, ``eco``).
 Revision B is its patched RTL synthesised alone and its layout ECO on revision A's final database, with its own threshold-voltage and slew stages.
 ``signoff run`` then judges the bank, revision A and revision B.
 The project's own checks run on the databases made: flat timing in both modes at SS and FF, stacked IR, scan flush through every chain and the hand-off views with their check for both revisions, and the four-state reset check of the bank's, revision A's and revision B's RTL.
@@ -232,6 +236,6 @@ To run only one late stage there, name the earlier stage's result as old, for ex
     make -f flow/tfu_top.mk TOP_WORK=DIR DIR/results/asap7/tfu_top/vt/6_final.gds -o DIR/results/asap7/tfu_top/base/6_final.gds
 
 ``TOP_VT_START`` and ``TOP_VT_VARIANT`` (and ``TOP_SLEW_START`` and ``TOP_SLEW_VARIANT``) name one more threshold-voltage (or slew) stage for such work.
-A later stage of revision A, such as a scripted post-route ECO, becomes the final database by setting ``TOP_FINAL_STAGE``, which sign-off, the checks and revision B's ECO read.
+``TOP_FINAL_STAGE`` (``eco``) names revision A's final database, which sign-off, the checks and revision B's ECO read.
 
 ``build/`` holds every generated file and is not committed.

@@ -247,8 +247,9 @@ tfu_top-slew-stage: $(TOP_SLEW_RESULTS)/6_final.gds
 # and only their nets routed again (FLOW_VARIANT eco).
 TOP_ECO_START ?= slew
 # Untouched pins whose access point the router lost in an earlier try of
-# this stage (DRT-1231, run top_strip_h5_eco2); their nets are routed again.
-TOP_ECO_REROUTE_PINS ?= u_east.buffer_wr??1???_SDFFE_PN0P_/SE
+# this stage (DRT-1231, runs top_strip_h5_eco2 and top_strip_h5_eco4); their
+# nets are routed again.
+TOP_ECO_REROUTE_PINS ?= u_east.buffer_wr??1???_SDFFE_PN0P_/SE u_east.pass_data??5???_DFF_P_/D
 TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \

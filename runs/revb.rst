@@ -208,3 +208,19 @@ Its slew stage found 8 standard-cell pins over 310 ps with the flow's extraction
 
 Equivalence with the patched RTL's netlist, the frozen rules against ``vt5b_slew``, DRC, LVS, gatesim, the bench, coverage and mutants pass.
 Worst paths per mode and the slew report: ``runs/reports/tfu_top_revb_slew_signoff_paths.txt`` (``flow/scripts/signoff_excerpt.py``).
+
+Revision B on the rebuilt top
+-----------------------------
+
+Revision B's layout ECO (``make revb-eco``, ``flow/scripts/functional_eco.tcl``) ran on the rebuilt top's slew-stage database (run top_strip_h5_slew), beside revision A's post-route ECO stage, so that both fit in one round of work; its frozen check reads that database (``-D reva_stage=slew``).
+The rebuilt top ends the read mux on bit 1 in an AOI21 (``_35575_``), not a NAND2, so the ECO folds the read-back into an A2O1A1Ixp33 there: AOI21(a1, a2, b) | c = A2O1A1I(a1, a2, b, ~c).
+A dry run on the first rebuilt top placed the same 30 cells (run revb_dry_next).
+
+* Layout: 30 new cells, every net routed again, 0 violations after 49.4 min at 8 threads (run revb_strip).
+* Threshold-voltage stage: setup -90.1 to -14.5 ps, hold +1.9 ps at FF, 25 swaps; slew stage: 2 swaps, 51 pins over 310 ps left.
+* Sign-off (run signoff_top_revb_strip, ``signoff run signoff/tfu_top_revb.toml -D reva_stage=slew --record``): SIGNOFF FAIL with 27 checks passing, equivalence, frozen (11 of 11), the goal (36 of 300 cells), DRC, LVS, IR, gatesim and rtl among them. It fails where revision A's slew stage fails: setup -14.5 ps (28 endpoints, ``u_bank3/bret_pass`` into the east unit), hold -17.9 ps at SS (``l2_fill_data`` into ``fill_data``), 39 slew pins, 63.9 ps of clock-pin slew at TT at ``breq_addr[25]``.
+* Scan flush through all five chains passes (build/scan_flush/revb).
+* Flat timing (run flat_revb_strip): setup -18.3 ps at SS, hold -17.9 ps at SS and -5.6 ps at FF, core_clk spread 117.9 ps at SS.
+* Stacked IR fails its own consistency check: its solve of the top gives 13.511 mV where the top's sign-off gives 13.872 mV (``make stacked-ir``, run stacked_ir_revb_strip). The cause was not looked into.
+
+Revision B has not been laid out on revision A's post-route ECO database.

@@ -6,9 +6,10 @@ It reads a shading-rate image to bias the level of detail, coalesces lookups at 
 The design has two levels: the bank partition `tfu_bank`, hardened once and placed four times, and the top `tfu_top`, with ten SRAMs in all.
 Revision B is a functional ECO on revision A (1x2 and 2x1 coalescing under CTRL[1], `eco/`).
 
-![tfu_top with the fill register per bank pair: banks (blue), SRAMs (green), front end (light blue), east unit (orange), fill arbiter (green), configuration registers (pink)](runs/img/tfu_top_next_slew_units.png)
+![tfu_top, rebuilt with a clock tree per strip: banks (blue), SRAMs (green), front end (light blue), east unit (orange), fill arbiter (green), configuration registers (pink)](runs/img/tfu_top_strip_eco_units.png)
 
-The picture is the routed top at the current RTL, rebuilt in its own flow and not yet closed (runs `top_next_g1` to `top_next_g1_slew`, commit 77f499b), drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out. The last signed-off top, before the pair registers, is `runs/img/tfu_top_vt5b_slew_units.png`.
+The picture is the routed top at the current RTL after the third try of its post-route ECO stage (run `top_strip_h5_eco3`, commit 0ce1333), drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out.
+`runs/img/tfu_top_strip_clock_map.png` and `runs/img/tfu_top_next_slew_clock_map.png` show each register's clock arrival at SS against the mean, with the tree by strip and with the earlier single tree (`flow/tfu_top/clock_map.py`).
 
 ## Sign-off state
 
@@ -16,9 +17,9 @@ The picture is the routed top at the current RTL, rebuilt in its own flow and no
 It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level and revision and the project's own checks (flat timing, stacked IR, scan flush, the four-state check) pass on its databases.
 
 - The bank is signed off: SIGNOFF PASS, 28 checks (run `signoff_bank5`, commit 25f93f7 with the SDC of db1bc5e).
-- Revisions A and B were signed off on the RTL before the fill register per bank pair (runs `signoff_top_reva5`, commit 28170f4, and `signoff_top_revb6`, commit 4cd03cb). Timed flat, that layout misses setup at SS by 91.8 ps on the fill data into `u_bank0` and `u_bank1` (run `flat_vt5b`), so a chip built from it fails at 937 ps.
-- The RTL now has a fill register beside each bank pair (design review 3-1, commit db1bc5e). The top at this RTL was rebuilt in its own flow, with no post-route ECO round, and routed; its sign-off ends in SIGNOFF FAIL with 26 checks passing (run `signoff_top_next_slew`): setup -67.5 ps, hold -33.9 ps, 220 slew pins, port skew 102.9 ps. Timed flat, its fill data meets setup into every bank (+119.3 ps into `u_bank0`, run `flat_next_slew`). Revision B has not been laid out on it.
-- `make -k signoff` rebuilds the bank, the top through five post-route ECO rounds, and revision B, in about 11 hours. It does not fit one session, and it still builds the old top.
+- The top at the current RTL (a fill register beside each bank pair, design review 3-1) is rebuilt in its own flow, with a clock tree per strip, a slew pass at global route, and one scripted post-route ECO stage. Its sign-off does not pass yet: the full sign-off of its slew stage ends in SIGNOFF FAIL with 26 checks passing, port skew among them (run `signoff_top_strip_h5`): setup -14.0 ps at 23 endpoints, hold -16.2 ps at SS at 4 endpoints, 41 slew pins, 63.7 ps of clock-pin slew at TT at 2 pins. The third try of the post-route ECO stage (run `signoff_top_strip_h5_eco`, stopped after 23 checks) cut slew to 7 pins and hold to -6.9 ps at one endpoint and passed the clock checks, but lost setup (-79.6 ps) by repairing a net across the bank column; the stage now leaves those nets alone, and its next try stopped in the router on a pin no edit touched (DRT-1231, run `top_strip_h5_eco4`).
+- Revision B is laid out again on the rebuilt top's slew-stage database: SIGNOFF FAIL with 27 checks passing, equivalence, frozen and the goal (36 of 300 cells) among them; it fails where revision A's slew stage fails (run `signoff_top_revb_strip`).
+- `make -k signoff` now rebuilds every level and revision in the new flow, runs the stages side by side at pinned threads, runs flat timing, stacked IR, scan flush, the four-state and hand-off checks on its own databases, and records each stage's wall time (`build/signoff_times.csv`). Its graph was checked with dry runs and a simulation of the stages, and is estimated at about 5 hours; it has not been run from a clean checkout.
 
 ## Targets and results
 
@@ -28,23 +29,23 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at every le
 | Hit latency | constant, at most 16 cycles | 16 in every run | `function_top_fill3`, 08af496 |
 | Miss latency | 20 + L2 latency (specification) | 29 cycles at the bench's shortest L2 setting, 28 before the pair registers | design review 3-1, db1bc5e |
 | Core clock, bank | 937 ps | setup +2.0 ps (SS), hold +3.3 ps (FF) | `signoff_bank5` |
-| Core clock, top (revision A, old RTL) | 937 ps | setup +5.1 ps, hold +2.9 ps, worst slew 0.310 ns | `signoff_top_reva5`, 28170f4 |
-| Core clock, top (revision A, pair registers) | 937 ps | setup -67.5 ps (85 endpoints), hold -33.9 ps (FF), not closed | `signoff_top_next_slew`, 57fc4c4 |
-| Flat timing (project's own) | no miss | pair registers: into the banks +82.2 to +182.1 ps, top to top -67.5 ps, FF hold -33.9 ps; old RTL: -91.8 ps into `u_bank0` | `flat_next_slew`, 57fc4c4; `flat_vt5b` |
-| Revision B | signed off on revision A, at most 300 ECO cells | PASS on the old RTL, 36 cells | `signoff_top_revb6`, 4cd03cb |
-| Static IR drop | 3% per rail | bank 0.54%, top 1.997%, stacked 2.467% | `signoff_bank5`, `signoff_top_reva5`, `stacked_ir_vt5b` |
-| SLVT share | 32% at each level | bank 6.2%, top 17.6% | `vt_eco2`, `top_slew5b` |
+| Core clock, top (revision A) | 937 ps | slew stage: setup -14.0 ps, hold -16.2 ps (SS), 41 slew pins; ECO try 3: setup -79.6 ps, hold -6.9 ps, 7 slew pins; not closed | `signoff_top_strip_h5`, `signoff_top_strip_h5_eco`, 0ce1333 |
+| Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew passes; core_clk registers at 625 to 706 ps (1st to 99th percentile) after the tree, against 473 to 647 ps with one tree | `signoff_top_strip_h5`, `top_strip_h5` |
+| Flat timing (project's own) | no miss | revision A slew stage: setup -17.8 ps (`u_bank3` into the top), hold -16.2 ps (SS), -6.4 ps (FF, ports into `u_bank0`); core_clk spread 120.3 ps, from 208.3 ps | `flat_strip_slew`, `flat_revb_strip` |
+| Revision B | signed off on revision A, at most 300 ECO cells | on the rebuilt top: 36 cells, equivalence and frozen pass; setup -14.5 ps, hold -17.9 ps, not closed | `signoff_top_revb_strip`, 0ce1333 |
+| Static IR drop | 3% per rail | bank 0.54%, top 1.94% (revision B's sign-off); stacked IR fails its own consistency check on the rebuilt top | `signoff_bank5`, `signoff_top_revb_strip`, `stacked_ir_revb_strip` |
+| SLVT share | 32% at each level | bank 6.2%, top 13.6% | `vt_eco2`, `top_strip_h5_vt` |
 | Cells | about 120,000 | 120,667 in all (sign-off count) | `signoff_top_base` |
-| Die area | bank 13,950 to 14,800 um2, top at most 107,000 um2 | bank 14,375 um2, top 103,912 um2 | `signoff_bank5`, `signoff_top_reva5` |
+| Die area | bank 13,950 to 14,800 um2, top at most 107,000 um2 | bank 14,375 um2, top 103,912 um2 | `signoff_bank5`, `signoff_top_strip_h5` |
 | Bench coverage | 90% lines and branches | top 99.5% / 99.3%, bank 100% / 100% | `function_top_fill3`, bank run in `runs/function.rst` |
 | Mutants | 85% of 30, 70% of 20 control | top 30 of 30, 19 of 20; bank 29 of 30 (1 set aside by rule), 20 of 20 | same |
 
 ## Open items
 
-- The top with the fill register per bank pair is not closed (run `signoff_top_next_slew`): setup -67.5 ps on the front end's S3 to S4 address path, about 140 ps of adverse skew; hold -33.9 ps at FF from the L2 fill inputs and -19.3 ps into `u_bank0` in flat timing; 220 slew pins at hold buffers of the global-route stage that drive long nets; port skew 102.9 ps. Causes and next steps are in `runs/tfu_top.rst`. `signoff/pending` lists the flat misses.
-- Revision B has not been laid out on the rebuilt top.
-- Five post-route ECO rounds of the old top are still in the build; their fixes are being moved into the flow's stages (`flow/tfu_top/pre_grt.tcl`, `flow/tfu_top/clock_balance.tcl`, `flow/scripts/clock_gates.tcl`), which are under trial.
-- `make signoff` does not fit one session (about 11 hours) and does not run the hand-off, flat, IR and scan checks on its own databases.
+- The rebuilt top is not closed. Left after the slew stage: setup -14.0 ps from `u_bank3/bret_pass` into the east unit's clock gates, hold -16.2 ps at SS on the L2 fill inputs, 41 slew pins on the banks' return data along the east edge of the column and at one net across it, and two registers 72 um from their clock leaf. The post-route ECO stage (`flow/tfu_top/eco_final.tcl`) fixes most of these in its third try and has not yet routed cleanly with the nets across the column left alone. After routing the west strip's registers run 53 ps behind the east strip's (`runs/img/tfu_top_strip_clock_map.png`); balancing the strip roots again at global route was not tried. Causes, figures and next steps are in `runs/tfu_top.rst`; `signoff/pending` holds the flat rows.
+- Stacked IR (`make stacked-ir`) fails its own check on the rebuilt top: its solve of the top differs from sign-off's drop (13.511 against 13.872 mV for revision B), and on revision A's ECO database it could not run, since that sign-off was stopped before its report was written.
+- `make signoff` has not been run from a clean checkout; its wall time is an estimate from measured stage times (`doc/build.rst`).
+- Revision B was laid out on revision A's slew-stage database, one stage before the database that revision A's sign-off reads.
 - The bank is signed off with a BUFx2 on each input; its views carry a 250 ps input slew limit and are written at that slew, so a slew up to 250 ps at a bank pin is covered by the top's timing through the views, not by the bank's own run (`runs/tfu_bank.rst`).
 - The check of the wrapper FIFO under independently timed resets (`make proof-fifo-reset`) fails: from power-up the fabric side can leave reset before the core side's copy of its cleared pointer returns, and a fabric reset in mid-traffic can show the still-running fabric side a write pointer that steps back (`runs/function.rst`). It is not in `make test`. Whether either case reaches the AHB-Lite port was not worked out.
 - One bank mutant survivor (previous-line update on a held lookup) and one top survivor (`count_ge16` reset value) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
