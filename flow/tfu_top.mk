@@ -243,8 +243,11 @@ tfu_top-slew-stage: $(TOP_SLEW_RESULTS)/6_final.gds
 # POST-ROUTE ECO STAGE
 # On the slew stage's database and its extraction (flow/scripts/eco.tcl with
 # flow/tfu_top/eco_final.tcl): slew and capacitance repaired by buffering
-# and sizing, then hold at FF; only new and resized cells are placed again,
-# and only their nets routed again (FLOW_VARIANT eco).
+# and sizing, then setup and hold, then a delay cell at each hold endpoint
+# that the repair leaves; only new and resized cells are placed again, and
+# only their nets routed again (FLOW_VARIANT eco). The slew margin is 20%:
+# the nets that the repair splits are timed from placement, and at the third
+# try's sign-off six of them ended 2 to 64 ps over the 320 ps limit.
 TOP_ECO_START ?= slew
 # Untouched pins whose access point the router lost in an earlier try of
 # this stage (DRT-1231, runs top_strip_h5_eco2 and top_strip_h5_eco4); their
@@ -254,8 +257,9 @@ TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TOP_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef ECO_SPEF_FAST=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
-	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_final.tcl ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN_PS=5 \
-	  ECO_HOLD_MARGIN_PS=5 ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_final.tcl ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN_PS=5 \
+	  ECO_HOLD_MARGIN_PS=5 ECO_HOLD_SETUP_FLOOR_PS=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" ECO_ROUTE_TRIES=3 \
 	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
 STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	flow/scripts/eco.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc

@@ -130,6 +130,58 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -s
 eco_parasitics
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -skip_pin_swap
 
+# HOLD BY DELAY CELLS
+# The hold repair stops short at the L2 fill inputs (RSZ-0064, -2.5 ps in
+# this session, -6.9 ps at sign-off in run signoff_top_strip_h5_eco): the
+# fill registers' leaves arrive about 110 ps after the port budgets'
+# reference register, and the repair may use only the plain buffers. Each
+# endpoint still under the hold margin whose setup slack exceeds
+# ECO_HOLD_SETUP_FLOOR_PS gets one delay cell ahead of its pin.
+# Paths are read before the next search: a search frees the last one's
+# paths (a read after it crashed the session), while pins stay valid.
+proc hold_endpoints {margin_ps} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
+      -group_path_count 200 -endpoint_path_count 1] {
+    lappend found [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  return $found
+}
+
+proc setup_slack_ps {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc hold_delay_cells {margin_ps setup_floor_ps cell} {
+  set count 0
+  foreach entry [hold_endpoints $margin_ps] {
+    lassign $entry pin hold
+    set name [get_full_name $pin]
+    set setup [setup_slack_ps $pin]
+    if { $setup eq "" || $setup < $setup_floor_ps } {
+      puts "ECO: hold $hold ps at $name left, setup slack '$setup' ps"
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_$label -net_name eco_hold_net_$label
+    puts "ECO: $cell ahead of $name (hold $hold ps, setup $setup ps)"
+    incr count
+  }
+  puts "ECO: $count delay cells for hold"
+}
+eco_parasitics
+hold_delay_cells $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_HOLD_SETUP_FLOOR_PS) $::env(ECO_HOLD_CELL)
+
+# The timing repairs drive some nets with smaller cells than the design
+# repair chose; design repair runs once more on the result.
+eco_parasitics
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
