@@ -58,13 +58,153 @@ Stacked IR drop
 ---------------
 
 ``flow/scripts/stacked_ir.py`` with ``flow/scripts/ir_at_pins.tcl`` (``make stacked-ir``) adds the top's worst drop over each bank instance's supply pin shapes to the bank's own worst drop, per rail, and fails above the specification's 3%.
-It takes the power of the top's sign-off run per instance and solves the top's grid in OpenROAD's PSM with that power, feeding each net at its block pins as sign-off does.
+It takes the power of the top's sign-off run per instance and solves the top's grid in OpenROAD's PSM with that power and the kit's layer resistances, feeding each net at its block pins as sign-off does.
 It stops when a file, a column or a figure is missing, when a line does not parse, when the instance power does not add up to the report's total within 1%, when the solver's worst drop differs from the top report's, or when a bank has no pin voltage.
-37 pytest cases (``tests/test_stacked_ir.py``) run in ``make test``.
+39 pytest cases (``tests/test_stacked_ir.py``) run in ``make test``.
 
 On development data (the bank's global route and the top's placement, with power from OpenSTA at the typical corner and default activity) it passed at 2.44% (VDD, ``u_bank0``).
 With the bank's VDD drop file edited to 30 mV more, it failed at 6.61 to 6.72% on the four VDD rails.
 With a voltage file edited and the report not, with a file removed, with a value replaced by ``0.69x`` and with the rows of ``u_bank2`` removed, it stopped with exit 1 and the reason.
+
+Solve against sign-off on the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On revision B of the rebuilt top the check stopped at its own consistency test (run stacked_ir_revb_strip; the check step read again on that run's folder)::
+
+   FAIL stacked IR: the top solve's worst drop 13.511 mV differs from ir_drop_mv 13.872 in build/signoff/tfu_top-revb/report.json
+
+Sign-off's solve (run signoff_top_revb_strip, its ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) gives 13.872 mV on VDD and 13.766 mV on VSS.
+Ours gave 13.485 mV and 13.511 mV, with the same 125.3 mW.
+We ran copies of ``ir_at_pins.tcl`` on the same power file, each with one change from the script as it was, at 2 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - VDD (mV)
+     - VSS (mV)
+   * - stacked_ir_revb_gap0
+     - none, ``revb_slew/6_final.odb``
+     - 13.485
+     - 13.511
+   * - stacked_ir_revb_gap1
+     - M8 and M9 at 0.401 ohm a square
+     - 13.861
+     - 13.754
+   * - stacked_ir_revb_gap2b
+     - a kit Liberty read after the database
+     - 92.565
+     - 87.328
+   * - stacked_ir_revb_gap3
+     - every layer at the kit's resistance
+     - 13.861
+     - 13.754
+   * - stacked_ir_revb_gap4
+     - pin shapes made grid wires, the net fed by a new pin on the highest pin layer
+     - 13.485
+     - 13.511
+   * - stacked_ir_revb_gap5
+     - sign-off's ``layout/final.odb``
+     - 13.485
+     - 13.511
+   * - stacked_ir_revb_gap6
+     - gap3 with every resistance rounded to 0.001 ohm
+     - 13.870
+     - 13.764
+   * - signoff_top_revb_strip
+     - sign-off's solve
+     - 13.872
+     - 13.766
+
+The cause is the resistance of M8 and M9, which carry the top's mesh.
+Sign-off solves with the kit's resistances, whatever ``set_layer_rc`` said.
+The kit gives values up to M7 and V8 only, and sign-off's solve input (``ir/VDD.tcl``) lists M7's 0.401 ohm a square for M8 and M9.
+The database holds 0.336 and 0.356 ohm from the flow's own ``upper_layer_rc.tcl``.
+``ir_at_pins.tcl`` kept those, since it set 0.4 ohm only on a layer without any value.
+M1 to M7 and the vias hold the kit's values in the database already, so gap3 equals gap1.
+
+The other candidates change nothing.
+All 13 VDD and 13 VSS block pins lie on M9, so the highest-layer feed of gap4 is the feed we had.
+``layout/final.odb`` and ``revb_slew/6_final.odb`` are the same file byte for byte.
+The instance power was compared by reading, not by a run: sign-off's solve input sets 36,272 instances, the banks at 25.678 mW each among them, and these are exactly the rows of our power file above 0 W, with the same power to the file's seven digits.
+
+Reading a Liberty into the solve session raises the drop about sevenfold (gap2b), though the reported total power stays 125.3 mW.
+A first try (stacked_ir_revb_gap2) set the kit's values with the real ``set_layer_rc`` after such a read, for its units, and gave 95.226 mV.
+We did not find out why the read changes the solve.
+
+``ir_at_pins.tcl`` now sources the platform's ``setRC.tcl`` from ``$FLOW_HOME`` in its own namespace, where ``set_layer_rc`` only records the values.
+It converts them from kohm per um of wire (times the layer's width) and kohm a cut, gives M8, M9 and V9 the value of the nearest layer of their kind below, and writes the database's and the solve's value of each layer to its log.
+It reads no Liberty.
+The feed, the instance power and the consistency test with its tolerance (2% or 0.05 mV) are unchanged.
+Our solve stays 0.011 mV (0.08%) under sign-off's on VDD.
+Sign-off's solve input lists each resistance to 0.001 ohm, and that rounding accounts for 0.009 mV of it (gap6).
+We keep the unrounded values.
+
+The fixed script stopped with exit 1 and the reason when ``FLOW_HOME`` pointed to a folder without ``setRC.tcl``, and when its ``setRC.tcl`` had no ``set_layer_rc`` line.
+
+``make stacked-ir STACKED_IR_WORK=build/ir_gap/revb STACKED_IR_TOP_SIGNOFF=build/signoff/tfu_top-revb STACKED_IR_TOP_ODB=build/tfu_top/results/asap7/tfu_top/revb_slew/6_final.odb`` (run stacked_ir_revb_fix)::
+
+   note: top solve: worst 13.861 mV, build/signoff/tfu_top-revb/report.json ir_drop_mv 13.872
+   u_bank0    VDD     13.861    3.781      17.642      2.520  PASS
+   PASS stacked IR: 8 rails within 3.0 %
+
+The run before the fix stopped ahead of the sums, so its column below adds the same bank drops (3.781 mV VDD, 3.204 mV VSS) to the pin drops in its ``pin_voltage.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top at pins, before (mV)
+     - Top at pins, after (mV)
+     - Stacked, before
+     - Stacked, after
+   * - ``u_bank0`` VDD
+     - 13.485
+     - 13.861
+     - 2.467%
+     - 2.520%
+   * - ``u_bank0`` VSS
+     - 12.731
+     - 12.968
+     - 2.276%
+     - 2.310%
+   * - ``u_bank1`` VDD
+     - 13.199
+     - 13.606
+     - 2.426%
+     - 2.484%
+   * - ``u_bank1`` VSS
+     - 13.078
+     - 13.323
+     - 2.326%
+     - 2.361%
+   * - ``u_bank2`` VDD
+     - 12.624
+     - 13.052
+     - 2.344%
+     - 2.405%
+   * - ``u_bank2`` VSS
+     - 13.511
+     - 13.754
+     - 2.388%
+     - 2.423%
+   * - ``u_bank3`` VDD
+     - 13.390
+     - 13.796
+     - 2.453%
+     - 2.511%
+   * - ``u_bank3`` VSS
+     - 12.850
+     - 13.087
+     - 2.293%
+     - 2.327%
+
+Not run or not checked:
+
+* Revision A was not run again with the fix, since its sign-off folder holds no ``report.json``.
+* The earlier runs, stacked_ir_base to stacked_ir_revb6, solved with the database's M8 and M9 values as well and were not run again.
+* A net with block pins on more than one layer still stops the script, so the highest-layer feed has only been seen with one pin layer.
 
 Final bank netlist
 ------------------

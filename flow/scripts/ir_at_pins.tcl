@@ -10,12 +10,68 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # LAYER RESISTANCE
-# The kit's LEF gives M8 and M9 no resistance, which stops the solver
-# (PSM-0021). Take 0.01 kohm/um at their 0.04 um width, 0.4 ohm a square.
-foreach name {M8 M9} {
-  set layer [$tech findLayer $name]
-  if {[$layer getResistance] == 0.0} {
-    $layer setResistance 0.4
+# Sign-off solves with the kit's resistances, not with what the database
+# holds from the flow's own set_layer_rc (M8 and M9 in upper_layer_rc.tcl).
+# The platform's set_layer_rc file is sourced here with a local
+# set_layer_rc that only records its values. A Liberty would give the real
+# command its units, but reading one changes the solve several-fold.
+namespace eval kit_rc {
+  variable values [dict create]
+
+  proc set_layer_rc {args} {
+    variable values
+    array set option $args
+    if {![info exists option(-resistance)]} {
+      return
+    }
+    if {[info exists option(-layer)]} {
+      dict set values $option(-layer) $option(-resistance)
+    } elseif {[info exists option(-via)]} {
+      dict set values $option(-via) $option(-resistance)
+    }
+  }
+
+  proc set_wire_rc {args} {}
+}
+
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set, so the kit's layer resistance cannot be read"
+}
+set kit_rc_file $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {![file readable $kit_rc_file]} {
+  error "no kit layer resistance file $kit_rc_file"
+}
+namespace eval kit_rc [list source $kit_rc_file]
+if {[dict size $kit_rc::values] == 0} {
+  error "$kit_rc_file: no set_layer_rc resistance"
+}
+
+# The kit's values are in its Liberty units, kohm per um of a wire and kohm
+# a cut. The kit stops at M7 and V8, so M8, M9 and V9 take the value of the
+# nearest layer of their kind below, as sign-off's solve does.
+set dbu [$block getDbUnitsPerMicron]
+set value_below [dict create]
+foreach layer [$tech getLayers] {
+  set type [$layer getType]
+  if {$type ni {ROUTING CUT}} {
+    continue
+  }
+  set name [$layer getName]
+  set ohms 0.0
+  if {[dict exists $kit_rc::values $name]} {
+    set kohms [dict get $kit_rc::values $name]
+    if {$type eq "ROUTING"} {
+      set ohms [expr {1000.0 * $kohms * [$layer getWidth] / $dbu}]
+    } else {
+      set ohms [expr {1000.0 * $kohms}]
+    }
+  } elseif {[dict exists $value_below $type]} {
+    set ohms [dict get $value_below $type]
+  }
+  puts [format "resistance %-4s database %8.4f solve %8.4f ohm" $name [$layer getResistance] $ohms]
+  $layer setResistance $ohms
+  if {$ohms > 0.0} {
+    dict set value_below $type $ohms
   }
 }
 
@@ -107,7 +163,6 @@ proc worst_in_box {bins x0 y0 x1 y1} {
 }
 
 set grid_um 0.5
-set dbu [$block getDbUnitsPerMicron]
 set pins [open $out_dir/pin_voltage.csv w]
 puts $pins "instance,pin,net,type,shape,layer,x0_um,y0_um,x1_um,y1_um,bins,worst_drop_mv,voltage_v"
 set solve [open $out_dir/solve.csv w]
