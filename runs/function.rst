@@ -133,7 +133,99 @@ Run: ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutant
 Lines 99.5% (1,042 of 1,047), branches 99.3% (452 of 455), mutants 30 of 30, control mutants 19 of 20.
 
 The other eleven runs pass as well. The check judges 0 to 1,803 cycles in each of them, and cycles after a stall only in ``workload`` (13), ``core_reset`` (256) and ``resets`` (153); misses, splits and actions leave the rest out.
-The second half of the stall run (splits under stalls of up to 80 cycles) is not judged, since every cycle there has a request in flight that may split.
+That check leaves out the second half of the stall run (splits under stalls of up to 80 cycles), since every cycle there has a request in flight that may split.
+The check below judges part of it.
+
+Split half of the stall run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run name: ``function_top_stallsplit1``.
+
+With split requests in flight, ``req_ready`` also falls for the early split flag in S1 and S2 and for a release path behind schedule.
+Neither shows at the ports, and the bench may not read inside the design, so those cycles cannot be judged one by one.
+A long ``tex_stall`` clears both causes, and the checker now judges the cycles that follow one.
+It reads only ports, so it runs unchanged on the netlists of the gate-level runs.
+
+The rule checked:
+
+* After a ``tex_stall`` of at least 8 cycles, S0 to S4 hold no request from before it. The stall rule lets a request in at most two cycles after the stall begins, and that request leaves S4 within 5 cycles plus 3 cycles of split slip.
+* The stall moves every due cycle in flight by its length, and the release buffer takes every beat while the stall lasts, so the release path is on schedule when it ends.
+* ``req_ready`` must then be high in every cycle from the third after the stall until three cycles after the first request accepted after the stall that may split. Its S1 flag cannot act earlier.
+* Cycles with ``tex_stall`` high three cycles earlier are left out, and so is a window in which a miss, a late beat, an AHB-Lite transfer or a reset appears.
+* Only cycles with a request in flight that may split are counted, so that no cycle is judged by both checks.
+* A low ``req_ready`` in the window fails the run. It means that a bank held the front end through the stall, or that the release path fell behind after it.
+* The stall run must judge at least 30 such cycles, or it fails.
+
+On the RTL as it stands, the stall run gives:
+
+::
+
+    acceptance judged for a bank hold in 1705 cycles, 1436 of them within 24 cycles after a stall
+    acceptance judged for a bank hold in 48 cycles with split requests in flight, after 11 stalls of at least 8 cycles
+    BENCH PASS
+
+The workload run judges 19 such cycles after 3 stalls. No other run has a long stall with splits in flight.
+The bench with the split check also passes the stall run on the synthesized netlist of the last gate-level run (repeated from its ``build.log.cmd``, from random starts 1 and 2), with the same counts.
+
+A trace monitor bound into a scratch build read the bank and east state over the split half (cycles 3499 to 4583).
+The release buffer held at most 10 beats, a return queue at most 2 entries and a reference FIFO at most 1 reserved place, against the 6 reserved places at which ``breq_hold`` rises.
+A release buffer of 4 to 8 beats raises no ``breq_hold`` there either.
+Each of those fails in the first half, where the existing check stops the run.
+So no sizing fault shows in the split half, and the planted faults act on the pops of the release buffer instead.
+Each is a one-line change to ``rtl/top/tfu_east.sv`` on a copy of the RTL.
+The bench was built on that copy as ``signoff`` builds it, and run as ``bench +verilator+seed+1 +test=stall +period_ns=0.937``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Bench without the split check
+     - Bench with the split check
+   * - ``bret_pop <= &bank_ready && room && !east_stall_q;`` (no pop while ``tex_stall`` is high)
+     - fails at cycle 2005, first half
+     - fails at cycle 2005, first half, and in the split half when the run goes on past errors
+   * - ``bret_pop <= &bank_ready && room && !(stalled_release && held_split);`` (no pop while a stalled output holds a split beat)
+     - passes
+     - fails at cycle 4012, split half
+
+With the first fault, the run was repeated with ``+verilator+error+limit+1000`` so that it goes on past the first half.
+The banks then raise ``breq_hold`` in the split half, and the new check gives 19 of the run's 59 failure lines, between cycles 3663 and 4534.
+At cycle 3805 the trace shows a bank's ``breq_hold`` high until that cycle:
+
+::
+
+    BENCH FAIL cycle 3805: req_ready low 3 cycles after a 76-cycle tex_stall, with split requests in flight and none accepted since: a bank held the front end through the stall, or the release path fell behind after it
+
+The second fault leaves traffic without splits alone, and only the new check sees it:
+
+::
+
+    BENCH FAIL cycle 4012: req_ready low 6 cycles after a 15-cycle tex_stall, with split requests in flight and none accepted since: a bank held the front end through the stall, or the release path fell behind after it
+
+Its entries waited in the return queues and reference FIFOs (at most 4 reserved places), so no bank reached ``breq_hold``, and the release path fell behind once the stall ended.
+
+Run: ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants`` on the working tree over commit e4e3409, with the split check:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  mutants      2 of 2 items passed, 756 s
+            note: survivor 105 (control): rtl/top/tfu_front.sv:471: the value after 'if (!rst_n) begin' inverted, in the logic of u_front.count_ge16
+    figures: bench_cycles=20060 bench_hit_latency_cycles=16 bench_hit_samples_per_cycle=2
+    SIGNOFF PARTIAL tfu_top-reva (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Lines 99.5% (1,043 of 1,048), branches 99.3% (454 of 457), mutants 30 of 30, control mutants 19 of 20.
+The draw is the same 52 mutants as in the top's previous sign-off run, and every verdict is the same, survivor 105 included.
+The uncovered lines and branches are the same as there.
+
+What stays unjudged:
+
+* Most of the split half. The check judges 48 of its 1,084 cycles, since 40% of its requests may split and the first of them after a stall ends the window. Elsewhere the split flags and the release path can lower ``req_ready``, and the ports do not show them.
+* A ``breq_hold`` that rises and falls within one stall. It changes no port, and it costs nothing, since the due cycles move with the stall.
+* A bank hold from too small a release buffer, in the split half. The run as generated never puts enough entries in flight there. A case with more entries in flight at the start of a stall would need a change to the case generator, which was not made.
 
 Bank reset in mid-traffic
 -------------------------

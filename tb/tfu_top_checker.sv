@@ -46,6 +46,8 @@ module tfu_top_checker #(
   localparam int AHB_SETTLE = 8;      // core cycles after an AHB transfer before acceptance is judged
   localparam int AFTER_STALL = 24;    // cycles after tex_stall falls that count as after a stall
   localparam int SPLIT_SETTLE = 4;    // cycles after a request that may split leaves, before acceptance is judged
+  localparam int STALL_DRAIN = 8;     // tex_stall cycles after which S0 to S4 hold no request from before the stall
+  localparam int SPLIT_JUDGED_MIN = 30;  // cycles the stall run must judge with split requests in flight
 
   // CASE DATA
   // A record holds the request [129:0], its beat [385:130] and mask
@@ -132,6 +134,15 @@ module tfu_top_checker #(
   longint      split_seen;        // last cycle with a request in flight that may split
   longint      hold_judged;
   longint      hold_judged_after_stall;
+  // Acceptance after a stall, with split requests in flight
+  int unsigned stall_length;     // cycles of the tex_stall burst in progress
+  int unsigned drain_stall;      // length of the burst that opened the window
+  bit          drain_open;
+  bit          drain_counted;    // the window has judged a cycle
+  longint      drain_last;       // last cycle the window judges
+  longint      split_accepted;   // last acceptance of a request that may split
+  longint      split_judged;
+  longint      split_windows;    // windows that judged a cycle
   // Output hold under stall
   logic        held_valid;
   logic [255:0] held_data;
@@ -185,6 +196,14 @@ module tfu_top_checker #(
     split_seen = -SPLIT_SETTLE - 1;
     hold_judged = 0;
     hold_judged_after_stall = 0;
+    stall_length = 0;
+    drain_stall = 0;
+    drain_open = 0;
+    drain_counted = 0;
+    drain_last = 0;
+    split_accepted = -1;
+    split_judged = 0;
+    split_windows = 0;
     for (int i = 0; i < 64; i++) begin
       accepted_at[i] = 0;
     end
@@ -504,14 +523,13 @@ module tfu_top_checker #(
     return fields[9:8] == 2'b11 && (du >= 3 * (1 << 20) || dv >= 3 * (1 << 20));
   endfunction
 
-  function automatic bit on_time_stream();
-    if (quiet < QUIET_CYCLES || ahb_idle < AHB_SETTLE) begin
+  // A hit stream with no miss, late beat, action or recent reset. Splits
+  // are left to the caller.
+  function automatic bit quiet_hits();
+    if (reset_low > 0 || quiet < QUIET_CYCLES || ahb_idle < AHB_SETTLE) begin
       return 0;
     end
     if (since_release > 0 && since_release <= 4 * RELEASE_READY) begin
-      return 0;
-    end
-    if (cycle - split_seen <= SPLIT_SETTLE) begin
       return 0;
     end
     foreach (flight[p]) begin
@@ -522,9 +540,14 @@ module tfu_top_checker #(
     return 1;
   endfunction
 
+  function automatic bit split_traffic();
+    return cycle - split_seen <= SPLIT_SETTLE;
+  endfunction
+
   task automatic check_stall_hold();
     note_splits();
-    if (reset_low > 0 || !on_time_stream()) begin
+    check_split_hold();
+    if (!quiet_hits() || split_traffic()) begin
       return;
     end
     hold_judged++;
@@ -534,6 +557,64 @@ module tfu_top_checker #(
     if (!req_ready && !stall_history[2]) begin
       fail($sformatf("req_ready low with tex_stall low three cycles earlier, in an on-time hit stream %0d cycles after a stall: a bank held the front end",
                      since_stall));
+    end
+  endtask
+
+  // ACCEPTANCE AFTER A STALL WITH SPLITS
+  // With split requests in flight, req_ready also falls for the early split
+  // flag in S1 and S2 and for a release path behind schedule, and the ports
+  // show neither. A tex_stall of STALL_DRAIN cycles clears both. The last
+  // request accepted before it, two cycles after it began, leaves S4 within
+  // 5 cycles plus 3 cycles of split slip, so S0 to S4 are empty from the
+  // third cycle after the stall. The stall moves every due cycle in flight
+  // by its length, and the release buffer takes every beat while it lasts,
+  // so the release path is on schedule. req_ready must then stay high until
+  // a request accepted after the stall may raise the flag, three cycles
+  // after its acceptance. A low req_ready in that window means that a bank
+  // held the front end through the stall, or that the release path fell
+  // behind once it ended.
+  task automatic check_split_hold();
+    if (!quiet_hits()) begin
+      drain_open = 0;
+      return;
+    end
+    if (!drain_open || cycle > drain_last || stall_history[2] || !split_traffic()) begin
+      return;
+    end
+    split_judged++;
+    if (!drain_counted) begin
+      drain_counted = 1;
+      split_windows++;
+    end
+    if (!req_ready) begin
+      fail($sformatf("req_ready low %0d cycles after a %0d-cycle tex_stall, with split requests in flight and none accepted since: a bank held the front end through the stall, or the release path fell behind after it",
+                     since_stall, drain_stall));
+    end
+  endtask
+
+  // Runs at the end of each cycle, after acceptance. A request that may
+  // split and was accepted after the stall began (against the stall rule)
+  // keeps the window shut.
+  task automatic track_stall_window(input bit accepted_may_split);
+    if (accepted_may_split) begin
+      split_accepted = cycle;
+      if (drain_last > cycle + 2) begin
+        drain_last = cycle + 2;
+      end
+    end
+    if (tex_stall) begin
+      stall_length++;
+    end else if (stall_length > 0) begin
+      if (stall_length >= STALL_DRAIN) begin
+        drain_open = 1;
+        drain_last = longint'(1) << 62;
+        if (split_accepted > cycle - longint'(stall_length) + 2) begin
+          drain_last = split_accepted + 2;
+        end
+        drain_stall = stall_length;
+        drain_counted = 0;
+      end
+      stall_length = 0;
     end
   endtask
 
@@ -552,8 +633,13 @@ module tfu_top_checker #(
   task automatic close_stall_hold();
     $display("acceptance judged for a bank hold in %0d cycles, %0d of them within %0d cycles after a stall",
              hold_judged, hold_judged_after_stall, AFTER_STALL);
+    $display("acceptance judged for a bank hold in %0d cycles with split requests in flight, after %0d stalls of at least %0d cycles",
+             split_judged, split_windows, STALL_DRAIN);
     if (test_name == "stall" && hold_judged_after_stall < 1000) begin
       fail($sformatf("the stall run judged acceptance in only %0d cycles after a stall", hold_judged_after_stall));
+    end
+    if (test_name == "stall" && split_judged < SPLIT_JUDGED_MIN) begin
+      fail($sformatf("the stall run judged acceptance in only %0d cycles with split requests in flight", split_judged));
     end
   endtask
 
@@ -629,6 +715,7 @@ module tfu_top_checker #(
     longint progress_base;
     flight_t entry;
     bit taken;
+    bit accepted_may_split;
 
     // Reset phases, counted in edges with the port low or high
     if (!core_rst_n) begin
@@ -645,6 +732,7 @@ module tfu_top_checker #(
 
     progress_base = cycle - stalled;
     taken = enable && tex_valid && !tex_stall;
+    accepted_may_split = 0;
 
     if (enable && reset_low == RESET_ACTED) begin
       flight.delete();
@@ -705,6 +793,7 @@ module tfu_top_checker #(
         end
         flight.push_back(entry);
         accepted_total++;
+        accepted_may_split = entry.may_split;
       end
       if (l2_busy()) begin
         quiet = 0;
@@ -713,6 +802,7 @@ module tfu_top_checker #(
       end
     end
 
+    track_stall_window(accepted_may_split);
     ahb_idle = ahb_busy ? 0 : ahb_idle + 1;
     since_stall = tex_stall ? 0 : since_stall + 1;
     stall_history = {stall_history[1:0], tex_stall};
