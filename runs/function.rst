@@ -66,7 +66,7 @@ Then:
     PASS  mutants      2 of 2 items passed, 159 s
 
 28 of 30 were caught, and 20 of 20 in control logic. Lines and branches are covered at 100%.
-Two survivors change no output under the port rules. This is argued from the RTL, not proved by a tool.
+Two survivors changed no output under the port rules. This was argued from the RTL at the time; the second is now proved by a formal equivalence check (section Mutant survivors, run mutant_equiv1), and the first was removed with the lock counter's top bit.
 
 * ``lock[line] - 1`` bit 3 stuck at 0: the ``breq_hold`` rule keeps at most REF_DEPTH - 1 = 7 entries between the west edge and the head read, so a lock never reached 8 and bit 3 never set.
   The lock counter was then cut to 3 bits (``LOCK_WIDTH = clog2(REF_DEPTH)``), since its top bit served nothing.
@@ -338,9 +338,113 @@ Run: ``signoff run signoff/tfu_bank.toml --only lock,design,bench,coverage,mutan
      - 20 of 20
      - 20 of 20
 
-The other two survivors have no new test and no proof yet, so they stand on the argument above:
+The other two survivors change no output under the port rules, and run mutant_equiv1 proves it with SymbiYosys:
 
 * ``!held`` stuck at 1 in the previous-line update (bank). A held lookup stays in B2 and writes ``previous_line`` when it goes through, before any merge can read it.
 * ``count_ge16`` reset to 1 (top). The register is loaded from ``limits_next`` at the first edge after reset, and until ``release_count`` reaches 3 ``req_ready`` stays low whatever it holds.
 
-Neither can be caught by a bench run, since no output changes. Each needs a formal check under the port rules.
+No bench run can catch either, so neither gets a new test.
+
+Run mutant_equiv1: ``make proof-mutant-equiv`` on the working tree over commit c0a07ce, on one thread, with the machine loaded to about 20 by layout runs.
+It runs ``tests/test_formal_mutant_equiv.py``.
+For each mutant, ``tests/formal/mutant_equiv/make_mutant.py`` writes a copy of the RTL file at check time, with the one statement changed and the module renamed.
+Each miter then runs three tasks:
+
+* ``survivor``: the original against the survivor, on abc pdr, which proves every assertion in every cycle with no bound.
+* ``reach``: a bounded run (abc bmc3, 12 cycles for the bank, 4 for the front end) with one more assertion, that the mutated register always equals the original's. It must fail, which shows that the mutant's own difference is reachable under the same assumptions.
+* ``bad``: the same miter on another mutant of the same register, one that does change an output. It must fail.
+
+::
+
+    SBY  3:54:23 [/work/main/build/mutant_equiv/bank_survivor] summary: engine_0 (abc pdr) returned PASS
+    SBY  3:54:23 [/work/main/build/mutant_equiv/bank_survivor] DONE (PASS, rc=0)
+    SBY  3:57:55 [/work/main/build/mutant_equiv/bank_bad] summary:   failed assertion tfu_bank_lookup_equiv.same_fifo_line at tfu_bank_lookup_equiv.sv:192.5-192.69 step 3
+    SBY  4:01:26 [/work/main/build/mutant_equiv/front_survivor] summary: engine_0 (abc pdr) returned PASS
+    SBY  4:01:26 [/work/main/build/mutant_equiv/front_survivor] DONE (PASS, rc=0)
+    SBY  4:01:50 [/work/main/build/mutant_equiv/front_bad] summary:   failed assertion tfu_front_equiv.same_fe_accept at tfu_front_equiv.sv:232.7-232.73 step 6
+    6 passed in 629.13s (0:10:29)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miter
+     - Task
+     - Mutant
+     - Result
+     - Time
+   * - Bank lookup
+     - ``survivor``
+     - ``!held`` stuck at 1
+     - PASS, 11 of 11 assertions proved
+     - 193 s
+   * - Bank lookup
+     - ``reach``
+     - ``!held`` stuck at 1
+     - FAIL as required, ``previous_lines_stay_equal`` in step 8
+     - 132 s
+   * - Bank lookup
+     - ``bad``
+     - ``!held`` stuck at 0
+     - FAIL as required, ``same_fifo_line`` and ``same_fifo_filled`` in step 3
+     - 114 s
+   * - Front end
+     - ``survivor``
+     - ``count_ge16`` reset to 1
+     - PASS, 25 of 25 assertions proved
+     - 211 s
+   * - Front end
+     - ``reach``
+     - ``count_ge16`` reset to 1
+     - FAIL as required, ``count_ge16_stays_equal`` in step 1
+     - 11 s
+   * - Front end
+     - ``bad``
+     - ``count_ge16`` loads ``!limits_next[1]``
+     - FAIL as required, ``same_fe_accept``, ``same_fe_empty`` and both SRAM read enables in step 6
+     - 13 s
+
+Times include Yosys, which takes 50 to 56 s of each bank task.
+They move with the machine's load.
+
+Bank lookup miter.
+The miter holds the real ``tfu_bank`` and a second lookup, the survivor's ``tfu_bank_lookup``, wired by hierarchical reference to exactly the inputs of the bank's own lookup.
+All 11 outputs of the two lookups are compared in every cycle.
+The rest of the bank sees the lookup only through these outputs, so while they agree, a bank built with the survivor passes through the same states as the original and shows the same values at every port.
+Both lookups start from the same register values, whatever they are, and the rest of the bank starts free.
+The SRAM macros give way to free read data, since no decision of the lookup depends on it.
+The port rules assumed are these:
+
+* ``rst_n`` is low in the first cycle.
+* ``breq_valid`` is low in every cycle after a cycle with ``breq_hold`` high (Mukdahan-TFU specification, section Flow control).
+* A merge is sent only as a lookup, when the bank's previous entry was a lookup. A null entry, an invalidate and a reset make the previous entry null (Mukdahan-TFU interface, section Address stage, Coalescing). Equal tags are not assumed, so the proof also covers merges that the top never sends.
+
+The ``reach`` trace is the case the argument above leaves out.
+Four misses lock the four ways of set 4, a lookup of set 0 passes, and a fifth lookup of set 4 is held in B2 when a reset drops it.
+The survivor's previous line is then line 19 and the original's line 0.
+The coalescing rule keeps every merge away until a new lookup writes both.
+The ``bad`` mutant writes the previous line on merges only, so a merge that follows a lookup takes an older line.
+
+Front end miter.
+``tfu_front`` is the smallest module that holds ``count_ge16``.
+The miter holds the original and the survivor side by side on the same inputs and compares all 16 output ports from the second cycle.
+Every other unit of the top sees the front end only through these ports, so equal ports give equal values at the top's ports.
+The entry fields (``breq_tag`` to ``breq_more``) are compared while ``breq_valid`` is high, and of an invalidate only the slot (``breq_tag[27:22]``) and ``breq_inval_all``, which is all that a bank reads of one (Mukdahan-TFU interface, section Bank partition).
+Every register of both copies starts free, which covers any power-up state.
+The SRAM macros give way to free read data, which is assumed equal in the two copies once each has read after the first cycle.
+The pins of both SRAMs are asserted equal in every cycle (writes from the first cycle, read enables and addresses from the second), so the assumption stands for two SRAMs that start with the same contents.
+The inputs assumed are these:
+
+* ``rst_n`` is low in the first cycle.
+* A configuration write (``cfg_rate_we``, ``cfg_desc_we``) or an invalidate (``cfg_inval``) comes only while S0 to S4 and the output registers are empty (Mukdahan-TFU specification, section Configuration actions).
+
+Nothing else is assumed, so ``breq_hold``, ``cfg_pending`` and the east status are free in every cycle.
+The ``reach`` trace shows ``count_ge16`` at 1 in the survivor and 0 in the original one cycle into the reset.
+In the ``bad`` trace, ``east_late`` is high four cycles after the reset with no entry in flight.
+The mutant reads the bound as reached and keeps ``req_ready`` low, so the original accepts a request in the next cycle and the mutant does not.
+
+What the proofs leave out:
+
+* The bank proof holds at REF_DEPTH 8, the value built.
+* The front proof does not compare the entry fields in cycles without an entry, nor the fields of an invalidate other than the slot. A bank loads them into its skid and B2 register in such cycles and does not use them, as the interface states. No proof covers that claim.
+* The front proof assumes that the SRAMs of both copies hold the same contents at power-up.
+* ``make test`` does not run the target, since it took 10.5 min on one thread in run mutant_equiv1.

@@ -46,3 +46,11 @@ proof-desc-write:
 
 proof-fifo-reset:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_fifo_reset.py
+
+# Equivalence of the two mutants that survive the benches, each against the
+# RTL under the port rules, on abc pdr, with a mutant that must fail. The
+# run takes over 10 min on one thread, so make test does not run it.
+.PHONY: proof-mutant-equiv
+
+proof-mutant-equiv:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_mutant_equiv.py
