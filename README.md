@@ -43,13 +43,14 @@ It is signed off only when one `make signoff` run gives SIGNOFF PASS at every le
 ## Open items
 
 - The rebuilt top is not closed. Left after the slew stage: setup -14.0 ps from `u_bank3/bret_pass` into the east unit's clock gates, hold -16.2 ps at SS on the L2 fill inputs, 41 slew pins on the banks' return data along the east edge of the column and at one net across it, and two registers 72 um from their clock leaf. The post-route ECO stage (`flow/tfu_top/eco_final.tcl`) fixes most of these in its third try and has not yet routed cleanly with the nets across the column left alone. After routing the west strip's registers run 53 ps behind the east strip's (`runs/img/tfu_top_strip_clock_map.png`); balancing the strip roots again at global route was not tried. Causes, figures and next steps are in `runs/tfu_top.rst`; `signoff/pending` holds the flat rows.
-- Stacked IR (`make stacked-ir`) fails its own check on the rebuilt top: its solve of the top differs from sign-off's drop (13.511 against 13.872 mV for revision B), and on revision A's ECO database it could not run, since that sign-off was stopped before its report was written.
+- Stacked IR (`make stacked-ir`) now solves the top with the kit's layer resistances, as sign-off does, and matches sign-off's drop (13.861 against 13.872 mV for revision B on its slew-stage layout; the worst bank rail 2.520%, run `stacked_ir_revb_fix`).
 - `make signoff` has not been run from a clean checkout; its wall time is an estimate from measured stage times (`doc/build.rst`).
 - Revision B was laid out on revision A's slew-stage database, one stage before the database that revision A's sign-off reads.
 - The bank is signed off with a BUFx2 on each input; its views carry a 250 ps input slew limit and are written at that slew, so a slew up to 250 ps at a bank pin is covered by the top's timing through the views, not by the bank's own run (`runs/tfu_bank.rst`).
 - The check of the wrapper FIFO under independently timed resets (`make proof-fifo-reset`) fails: from power-up the fabric side can leave reset before the core side's copy of its cleared pointer returns, and a fabric reset in mid-traffic can show the still-running fabric side a write pointer that steps back (`runs/function.rst`). It is not in `make test`. Whether either case reaches the AHB-Lite port was not worked out.
-- One bank mutant survivor (previous-line update on a held lookup) and one top survivor (`count_ge16` reset value) change no output under the port rules; this is argued in `runs/function.rst`, not proved by a tool.
-- The top bench judges `breq_hold` during a `tex_stall` through `req_ready` in on-time hit streams only; the stall run's split half is not judged.
+- The bank's mutant survivor (previous-line update on a held lookup) and the top's (`count_ge16` reset value) are proved equivalent to the RTL under the port rules by `make proof-mutant-equiv` (abc pdr, run `mutant_equiv1`); the front end's proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal.
+- The top bench judges `breq_hold` during a `tex_stall` through `req_ready`: in on-time hit streams, and in the stall run's split half only in the windows after stalls of 8 cycles or more (48 of 1,084 cycles, run `function_top_stallsplit1`).
+- The RTL assertion in `tfu_fill` (configuration load with misses in flight) fires before reset in a Verilator build with random initial values (`+verilator+rand+reset+2`); sign-off's runs do not use that setting.
 - The hand-off check differs from sign-off in shift mode (+62 to +132 ps setup at the top), since sign-off reads the kit's sequential Liberty without the clock gates' `when` conditions (`doc/integration.rst`).
 - Sign-off times the SRAMs from typical views under a 10% derate, and the kit has one set of RC rules for both corners.
 
