@@ -114,6 +114,83 @@ foreach inst [$block getInsts] {
     $distance $arrival [$best getName] $best_distance $best_arrival]
 }
 
+# PORT REGISTERS
+# Sign-off keeps every register on a port path within 46.85 ps (5% of the
+# period) of the registers' mean arrival at SS. The sixth try left
+# fill_data[102] 47.3 ps after the mean (run signoff_top_strip_h5_eco6), in
+# the west strip, whose registers run about 50 ps behind the east strip's
+# after routing. A port register more than 40 ps from the mean moves to the
+# leaf of the same root within ECO_CLOCK_STUB_UM whose arrival is nearest
+# the mean.
+set port_skew_ps 40.0
+
+# Registers that a core_clk port reaches or feeds through logic. The scan
+# and test ports are left out: sign-off's functional mode holds scan_en and
+# test_mode, while the flow's SDC leaves them free, and scan_en reaches
+# every register.
+proc functional_ports {ports} {
+  set found {}
+  foreach port $ports {
+    if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+proc core_clock_register {inst} {
+  set clocks [get_property [get_pins [[$inst findITerm CLK] getName]] clocks]
+  return [expr {"core_clk" in [lmap clock $clocks {get_name $clock}]}]
+}
+
+proc port_registers {} {
+  set cells [get_fanout -from [functional_ports [all_inputs -no_clocks]] -endpoints_only -only_cells]
+  set cells [concat $cells [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -only_cells]]
+  set found {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && [core_clock_register $inst]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set register_mean [mean_clock_arrival core_clk slow]
+set port_moves 0
+set registers [port_registers]
+puts [format "ECO: %d port registers, register mean %.1f ps" [llength $registers] $register_mean]
+foreach inst $registers {
+  set clock_pin [$inst findITerm CLK]
+  set arrival [slow_clock_arrival $clock_pin]
+  if {$arrival eq "" || abs($arrival - $register_mean) <= $port_skew_ps} {
+    continue
+  }
+  set root [clock_root [$clock_pin getNet]]
+  set best ""
+  set best_arrival $arrival
+  foreach entry [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+    lassign $entry leaf leaf_net leaf_arrival
+    if {$leaf_arrival eq "" || [distance_um $inst $leaf $dbu] > $::env(ECO_CLOCK_STUB_UM)} {
+      continue
+    }
+    if {abs($leaf_arrival - $register_mean) < abs($best_arrival - $register_mean)} {
+      set best $leaf_net
+      set best_arrival $leaf_arrival
+    }
+  }
+  if {$best eq ""} {
+    puts [format "ECO: port register %s at %.1f ps, no leaf of its root nearer the mean" [$inst getName] $arrival]
+    continue
+  }
+  lappend touched_nets [$clock_pin getNet] $best
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr port_moves
+  puts [format "ECO: port register %s from %.1f ps to %s at %.1f ps" [$inst getName] $arrival [$best getName] $best_arrival]
+}
+puts "ECO: $port_moves port registers moved to leaves nearer the mean"
+
 # REPAIRS
 # The flow's clocked list of cells that repairs may not use
 set_dont_use $::env(DONT_USE_CELLS)
@@ -122,6 +199,51 @@ set_dont_use $::env(DONT_USE_CELLS)
 # again took crossing_net_2913747 from 373 to 568 ps of slew and east_taken
 # to count_ge15 to -79.6 ps (run signoff_top_strip_h5_eco).
 set_dont_touch [get_nets -quiet crossing_net_*]
+
+# SPACED CROSSINGS
+# Such a net whose far pin is over the repair's target (the kit's 320 ps
+# input limit less ECO_SLEW_MARGIN) takes three times each layer's minimum
+# spacing and is routed again. The sixth try left one, 372 ps at
+# wire12053/A (run signoff_top_strip_h5_eco6); the same rule took the old
+# top's last eight under the limit (run top_vt4).
+set crossing_limit_ps [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+proc far_slew_ps {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc triple_spacing {} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set rule {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+      lappend rule [$layer getName] [format %.3f [expr {3.0 * [$layer getSpacing] / $dbu}]]
+    }
+  }
+  return $rule
+}
+
+set spaced 0
+foreach net [get_nets -quiet crossing_net_*] {
+  set slew [far_slew_ps $net]
+  if {$slew <= $crossing_limit_ps} {
+    continue
+  }
+  if {$spaced == 0} {
+    create_ndr -name crossing_spaced -spacing [triple_spacing]
+  }
+  set name [get_full_name $net]
+  assign_ndr -ndr crossing_spaced -net $name
+  lappend touched_nets [$block findNet $name]
+  incr spaced
+  puts [format "ECO: %s spaced, far pin at %.1f ps" $name $slew]
+}
+puts "ECO: $spaced nets across the bank column spaced"
 set before [eco_masters $block]
 eco_parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -131,18 +253,19 @@ eco_parasitics
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -skip_pin_swap
 
 # HOLD BY DELAY CELLS
-# The hold repair stops short at the L2 fill inputs (RSZ-0064, -2.5 ps in
-# this session, -6.9 ps at sign-off in run signoff_top_strip_h5_eco): the
-# fill registers' leaves arrive about 110 ps after the port budgets'
-# reference register, and the repair may use only the plain buffers. Each
-# endpoint still under the hold margin whose setup slack exceeds
-# ECO_HOLD_SETUP_FLOOR_PS gets one delay cell ahead of its pin.
+# The hold repair stops short at the L2 fill inputs (RSZ-0064; -2.5 ps in
+# the stage's own timing, -6.9 ps at sign-off in run
+# signoff_top_strip_h5_eco). The fill registers' leaves arrive about 110 ps
+# after the port budgets' reference register. Each endpoint still under the
+# hold margin whose setup slack exceeds ECO_HOLD_SETUP_FLOOR_PS gets one
+# delay cell ahead of its pin.
 # Paths are read before the next search: a search frees the last one's
 # paths (a read after it crashed the session), while pins stay valid.
-proc hold_endpoints {margin_ps} {
+proc hold_endpoints {margin_ps {pins {}}} {
+  set to [expr {[llength $pins] > 0 ? [list -to $pins] : {}}]
   set found {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
-      -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths {*}$to -path_delay min -slack_max $margin_ps \
+      -group_path_count 500 -endpoint_path_count 1] {
     lappend found [list [get_property $path endpoint] [get_property $path slack]]
   }
   return $found
@@ -156,9 +279,9 @@ proc setup_slack_ps {pin} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc hold_delay_cells {margin_ps setup_floor_ps cell} {
+proc hold_delay_cells {prefix margin_ps setup_floor_ps cell {pins {}}} {
   set count 0
-  foreach entry [hold_endpoints $margin_ps] {
+  foreach entry [hold_endpoints $margin_ps $pins] {
     lassign $entry pin hold
     set name [get_full_name $pin]
     set setup [setup_slack_ps $pin]
@@ -168,14 +291,23 @@ proc hold_delay_cells {margin_ps setup_floor_ps cell} {
     }
     regsub -all {[^A-Za-z0-9]+} $name _ label
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name eco_hold_$label -net_name eco_hold_net_$label
+      -buffer_name ${prefix}_$label -net_name ${prefix}_net_$label
     puts "ECO: $cell ahead of $name (hold $hold ps, setup $setup ps)"
     incr count
   }
   puts "ECO: $count delay cells for hold"
 }
 eco_parasitics
-hold_delay_cells $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_HOLD_SETUP_FLOOR_PS) $::env(ECO_HOLD_CELL)
+hold_delay_cells eco_hold $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_HOLD_SETUP_FLOOR_PS) $::env(ECO_HOLD_CELL)
+
+# BANK INPUTS
+# Timed flat at FF, hold into the banks read up to 11 ps worse than the
+# banks' views gave the top: scan_in[2] and scan_in[3] into u_bank0's scan
+# inputs at -5.7 ps, bfill_valid[3] into u_bank3 at -0.7 ps (run
+# flat_strip_h5_eco6). Bank input pins keep 15 ps of hold in the top's view.
+set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name==tfu_bank" *] -filter "direction==input"]
+eco_parasitics
+hold_delay_cells eco_bank_hold 15.0 $::env(ECO_HOLD_SETUP_FLOOR_PS) $::env(ECO_HOLD_CELL) $bank_inputs
 
 # The timing repairs drive some nets with smaller cells than the design
 # repair chose; design repair runs once more on the result.
