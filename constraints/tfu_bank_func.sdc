@@ -15,14 +15,24 @@ if {![info exists ::test_ports_free]} {
 # PORT DRIVERS AND LOADS
 # The bank is signed off with a BUFx2 driving each input. Its timing views
 # for the top are written with ::ideal_port_drivers set, so that the clock
-# port's driver is not counted into every arc of the view, and with every
-# other input at the largest slew the top may deliver at the bank's pins.
-# The views carry that slew as max_transition, so the top repairs to it.
+# port's driver is not counted into every arc of the view. The slow and
+# typical views take every other input at the largest slew the top may
+# deliver at the bank's pins. The views carry that slew as max_transition,
+# so the top repairs to it.
+# The views' constraints are scalars taken at one input slew. A slow input
+# lengthens the bank's own input path, so the fast view, which the top reads
+# for hold, is taken at 15 ps, the fastest slew at a bank data pin at FF on
+# the rebuilt top; at 250 ps its hold read 21 to 30 ps better than flat
+# timing did (runs flat_strip_h5_eco6 and view_hold_h5).
 set input_slew 250
+set view_slew $input_slew
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "fast"} {
+    set view_slew 15
+}
 if {![info exists ::ideal_port_drivers]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 } else {
-    set_input_transition $input_slew [all_inputs -no_clocks]
+    set_input_transition $view_slew [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 
