@@ -153,7 +153,7 @@ The hand-off views carry that model as limits:
   In run handoff1 they span 8.1 to 54.5 ps at SS and 3.5 to 23.9 ps at FF, in both revisions.
 * Every output of ``tfu_top`` has a ``max_capacitance`` of 5 fF.
 * ``core_clk`` and ``hclk`` carry no limit. Their views are written with ideal clock ports.
-* Every data input of ``tfu_bank`` has a ``max_transition`` of 250 ps, the ``input_slew`` of the bank's SDC, at which its views are timed.
+* Every data input of ``tfu_bank`` has a ``max_transition`` of 250 ps, the ``input_slew`` of the bank's SDC. The slow and typical views are timed at that slew. The fast view, which the top reads for hold, is timed at 15 ps, since its constraints are scalars and a slower input lengthens the bank's own input path and so hides hold misses at the top.
   Every output has a ``max_capacitance`` equal to the largest load of its own delay tables (92.16 to 737.28 fF).
 
 The input checks of a view from ``write_timing_model`` are single values, taken at the slew that each pin had when the view was written.
