@@ -24,7 +24,7 @@ Where no run measured it, the time is marked as an estimate.
    * - ``make -k signoff``
      - Every level and revision from a clean checkout, sign-off at each and the project's own checks on the databases made (next section).
      - at most 15 at a time
-     - about 4 h 50 min (estimate from the stage times below)
+     - about 6 to 6.5 h (from the stage times below); no run has completed from a clean checkout (``runs/tfu_top.rst``)
    * - ``make -f flow/tfu_bank.mk tfu_bank-final`` (or ``-synth``, ``-cts``, ``-grt``, ``-route``)
      - The bank's flow to that stage, in ``build/tfu_bank``.
      - 4, route 8
@@ -130,15 +130,15 @@ Detailed routing depends on the thread count, so the route and ECO stages always
    * - Bank synthesis to global route
      - ORFS ``do-`` targets of each stage
      - 4
-     - about 17 min (estimate)
+     - 14 min (run make_signoff_clean2, with other runs beside it)
    * - Bank route
      - ORFS ``do-5_2_route`` to ``do-5_route.sdc``
      - 8
-     - 29 min (run bank_route3)
+     - 29 min (run bank_route3), 39 min (run make_signoff_clean2)
    * - Bank finish and ECO
      - ``do-finish do-gds``, ``flow/scripts/eco.tcl``
      - 4, ECO 8
-     - about 25 min (estimate; about 70 min from synthesis to the ECO database in all)
+     - finish 2.5 min and ECO 12 to 24 min (run make_signoff_clean2; about 80 min from synthesis to the ECO database in all)
    * - Bank abstract and views
      - ``flow/scripts/write_abstract.tcl``, ``flow/scripts/write_views.tcl`` at three corners
      - 4
@@ -179,6 +179,10 @@ Detailed routing depends on the thread count, so the route and ECO stages always
      - ``flow/scripts/slew_swap.tcl``
      - 2
      - 4 min (run top_next_g1_slew)
+   * - Top post-route ECO stage
+     - ``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, finish and GDS
+     - 8
+     - 43 min (run top_strip_h5_eco6), 70 min beside other runs (run top_strip_h5_eco9)
    * - Revision A sign-off
      - ``signoff run signoff/tfu_top.toml``
      - 4
@@ -205,7 +209,7 @@ Detailed routing depends on the thread count, so the route and ECO stages always
      - about 20 min a revision one at a time (estimate)
 
 The longest path runs through the bank's flow, its views, the top's flow, revision B's layout, its stages, sign-off and checks.
-With the times above it takes about 4 h 50 min, or about 5 h 30 min with the clock tree, global route and route at the longest times seen (25, 30 and 52 min).
+With the times above and the top's post-route ECO stage (43 min, run top_strip_h5_eco6) it takes about 6 to 6.5 h, which is over the 6 h bound.
 
 Every tool command of a stage goes through ``flow/stage_time.sh``, which appends ``stage,start,end,seconds,status`` to ``build/signoff_times.csv`` and passes on the command's exit status.
 Sign-off runs are timed by their recipe and recorded the same way.
