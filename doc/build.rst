@@ -182,7 +182,7 @@ Detailed routing depends on the thread count, so the route and ECO stages always
    * - Top post-route ECO stage
      - ``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, finish and GDS
      - 8
-     - 43 min (run top_strip_h5_eco6), 70 min beside other runs (run top_strip_h5_eco9)
+     - 43 min (run top_strip_h5_eco6), 73 min beside other runs (run top_strip_h5_eco9)
    * - Revision A sign-off
      - ``signoff run signoff/tfu_top.toml``
      - 4
