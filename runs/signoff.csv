@@ -12,23 +12,23 @@ tfu_bank,setup_slack_ns,0.001954
 tfu_bank,synth_cells,25716
 tfu_bank,timed_endpoints,23718
 tfu_bank,wire_length_um,210823
-tfu_top-reva,bench_cycles,20033
+tfu_top-reva,bench_cycles,20060
 tfu_top-reva,bench_hit_latency_cycles,16
 tfu_top-reva,bench_hit_samples_per_cycle,2
-tfu_top-reva,cell_area_um2,5666.24
+tfu_top-reva,cell_area_um2,5917.19
 tfu_top-reva,core_area_um2,101113
 tfu_top-reva,die_area_um2,103912
 tfu_top-reva,excepted_endpoints,876
 tfu_top-reva,exceptions,35
-tfu_top-reva,hold_slack_ns,0.002873
+tfu_top-reva,hold_slack_ns,0.004174
 tfu_top-reva,max_delays_ns,13.437
 tfu_top-reva,multicycles,3
 tfu_top-reva,period_ns,0.937
-tfu_top-reva,power_mw,126.846
-tfu_top-reva,setup_slack_ns,0.005089
-tfu_top-reva,synth_cells,28146
-tfu_top-reva,timed_endpoints,33918
-tfu_top-reva,wire_length_um,517746
+tfu_top-reva,power_mw,125.288
+tfu_top-reva,setup_slack_ns,0.003408
+tfu_top-reva,synth_cells,29941
+tfu_top-reva,timed_endpoints,36038
+tfu_top-reva,wire_length_um,556863
 tfu_top-revb,bench_cycles,20060
 tfu_top-revb,bench_hit_latency_cycles,16
 tfu_top-revb,bench_hit_samples_per_cycle,2
