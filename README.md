@@ -17,7 +17,7 @@ It is signed off only when one `make signoff` run from a clean checkout gives SI
 That run has not been made: the two tries from clean checkouts stopped in the bank's ECO stage, and its critical path is about 6 to 6.5 h, over the 6 h bound (`runs/tfu_top.rst`, section make signoff from a clean checkout).
 
 - Revision A: SIGNOFF PASS, 28 checks, on the rebuilt top after its post-route ECO stage (run `signoff_top_strip_h5_eco9`, commit a7f9019). Its slew-stage database comes from run `top_strip_h5`; the ECO stage ran at commit a7f9019.
-- The bank: SIGNOFF PASS, 28 checks (run `signoff_bank5`, commit 25f93f7); its fast timing view is now written at a 15 ps input slew (commit a7f9019).
+- The bank: SIGNOFF PASS, 27 checks, on the database of run `signoff_bank5` (run `signoff_bank_h9`, commit a7f9019); its fast timing view is written at a 15 ps input slew from that commit on.
 - Revision B: laid out again on revision A's signed-off database; its result is in `runs/revb.rst`.
 - Flat timing, stacked IR and scan flush on revision A's database: see the table below.
 
@@ -28,7 +28,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 | Hit throughput | 2 samples per cycle | 2.0 | `function_top_fill3`, 08af496 |
 | Hit latency | constant, at most 16 cycles | 16 in every run | `function_top_fill3`, 08af496 |
 | Miss latency | 20 + L2 latency (specification) | 29 cycles at the bench's shortest L2 setting, 28 before the pair registers | design review 3-1, db1bc5e |
-| Core clock, bank | 937 ps | setup +2.0 ps (SS), hold +3.3 ps (FF) | `signoff_bank5`, 25f93f7 |
+| Core clock, bank | 937 ps | setup +2.0 ps (SS), hold +3.3 ps (FF) | `signoff_bank_h9`, a7f9019 |
 | Core clock, top (revision A) | 937 ps | setup +3.4 ps (SS), hold +4.2 ps; no slew pin over 320 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew 39.9 ps; clock-pin slew 58.1 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Flat timing (project's own) | no miss | revision A: met in both modes at SS and FF, setup +3.4 ps, hold +3.3 ps; core_clk spread 119.5 ps at SS | `flat_strip_h5_eco9`, a7f9019 |
