@@ -224,3 +224,27 @@ A dry run on the first rebuilt top placed the same 30 cells (run revb_dry_next).
 * Stacked IR fails its own consistency check: its solve of the top gives 13.511 mV where the top's sign-off gives 13.872 mV (``make stacked-ir``, run stacked_ir_revb_strip). The cause was not looked into.
 
 Revision B has not been laid out on revision A's post-route ECO database.
+
+Revision B on revision A's signed-off database
+----------------------------------------------
+
+Revision B's layout ECO ran on the database that revision A signs off (ECO try top_strip_h5_eco9), at commit a7f9019 (run revb_eco9).
+It placed the same 30 cells as on the slew stage, and routed all 37,746 nets again in detail, for the reason given above; the router ended with 0 violations.
+The threshold-voltage stage took setup from -108.9 to +5.2 ps with 51 swaps (48 kept), and its hold session at FF found nothing to slow.
+
+Sign-off (run signoff_top_revb_eco9, ``signoff run signoff/tfu_top_revb.toml -D reva_stage=eco --record``, 20 min):
+
+::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/SS: -0.00048 ns (at least 0), l2_fill_data[47] to fill_data[47]$_DFF_P_/D; 1 of 17665 endpoints miss, by 0.00048 ns in all
+    PASS  frozen       11 of 11 items passed
+    PASS  goals        4 of 4 items passed
+    figures: ... setup_slack_ns=0.005152 hold_slack_ns=-0.00048 ... eco_cells_added_or_moved=36
+    SIGNOFF FAIL tfu_top-revb (not signed off): 28 passed; failed: slack
+
+Every other check passes: equivalence with the patched RTL, frozen against revision A's signed-off database, the goal (36 of 300 cells), DRC, LVS, electrical, clocks, IR, gatesim and rtl.
+The one miss is hold at SS on an L2 fill input, 0.48 ps, where revision A has +3.6 ps.
+Routing every net again moves each path by a few ps, and revision B's stages after the layout ECO repair hold only at FF: the threshold-voltage stage's setup session at SS saw the -0.5 ps and does not act on hold.
+The last buffer on the path (``place11694``, BUFx3 LVT) has a slower twin of the same footprint (RVT), so a hold session at SS in the threshold-voltage stage, or revision A's post-route ECO stage run on revision B, would mend it; neither was run.
+Worst paths: ``runs/reports/tfu_top_revb_eco9_signoff_paths.txt``.

@@ -32,18 +32,18 @@ tfu_top-reva,wire_length_um,556863
 tfu_top-revb,bench_cycles,20060
 tfu_top-revb,bench_hit_latency_cycles,16
 tfu_top-revb,bench_hit_samples_per_cycle,2
-tfu_top-revb,cell_area_um2,5891.18
+tfu_top-revb,cell_area_um2,5921.01
 tfu_top-revb,core_area_um2,101113
 tfu_top-revb,die_area_um2,103912
 tfu_top-revb,eco_cells_added_or_moved,36
 tfu_top-revb,excepted_endpoints,876
 tfu_top-revb,exceptions,35
-tfu_top-revb,hold_slack_ns,-0.017917
+tfu_top-revb,hold_slack_ns,-0.00048
 tfu_top-revb,max_delays_ns,13.437
 tfu_top-revb,multicycles,3
 tfu_top-revb,period_ns,0.937
-tfu_top-revb,power_mw,125.275
-tfu_top-revb,setup_slack_ns,-0.014488
+tfu_top-revb,power_mw,125.297
+tfu_top-revb,setup_slack_ns,0.005152
 tfu_top-revb,synth_cells,30049
 tfu_top-revb,timed_endpoints,36046
-tfu_top-revb,wire_length_um,558488
+tfu_top-revb,wire_length_um,557919
