@@ -244,7 +244,7 @@ Sign-off (run signoff_top_revb_eco9, ``signoff run signoff/tfu_top_revb.toml -D 
     SIGNOFF FAIL tfu_top-revb (not signed off): 28 passed; failed: slack
 
 Every other check passes: equivalence with the patched RTL, frozen against revision A's signed-off database, the goal (36 of 300 cells), DRC, LVS, electrical, clocks, IR, gatesim and rtl.
-The one miss is hold at SS on an L2 fill input, 0.48 ps, where revision A has +3.6 ps.
+The one miss is hold at SS on an L2 fill input, by 0.48 ps.
 Routing every net again moves each path by a few ps, and revision B's stages after the layout ECO repair hold only at FF: the threshold-voltage stage's setup session at SS saw the -0.5 ps and does not act on hold.
 The last buffer on the path (``place11694``, BUFx3 LVT) has a slower twin of the same footprint (RVT), so a hold session at SS in the threshold-voltage stage, or revision A's post-route ECO stage run on revision B, would mend it; neither was run.
 Worst paths: ``runs/reports/tfu_top_revb_eco9_signoff_paths.txt``.

@@ -18,7 +18,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 
 - Revision A: SIGNOFF PASS, 28 checks, on the rebuilt top after its post-route ECO stage (run `signoff_top_strip_h5_eco9`, commit a7f9019). Its slew-stage database comes from run `top_strip_h5`; the ECO stage ran at commit a7f9019.
 - The bank: SIGNOFF PASS, 27 checks, on the database of run `signoff_bank5` (run `signoff_bank_h9`, commit a7f9019); its fast timing view is written at a 15 ps input slew from that commit on.
-- Revision B: laid out again on revision A's signed-off database; its result is in `runs/revb.rst`.
+- Revision B: laid out again on revision A's signed-off database, SIGNOFF FAIL with 28 checks passing (frozen, the goal of 36 of 300 cells, equivalence, DRC and LVS among them) on one hold endpoint at SS, -0.48 ps on `l2_fill_data[47]` (run `signoff_top_revb_eco9`, commit a7f9019).
 - Flat timing, stacked IR and scan flush on revision A's database: see the table below.
 
 ## Targets and results
@@ -32,7 +32,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 | Core clock, top (revision A) | 937 ps | setup +3.4 ps (SS), hold +4.2 ps; no slew pin over 320 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew 39.9 ps; clock-pin slew 58.1 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Flat timing (project's own) | no miss | revision A: met in both modes at SS and FF, setup +3.4 ps, hold +3.3 ps; core_clk spread 119.5 ps at SS | `flat_strip_h5_eco9`, a7f9019 |
-| Revision B | signed off on revision A, at most 300 ECO cells | see `runs/revb.rst` | |
+| Revision B | signed off on revision A, at most 300 ECO cells | 36 cells; frozen and equivalence pass; setup +5.2 ps, hold -0.48 ps at SS at one endpoint, not closed | `signoff_top_revb_eco9`, a7f9019 |
 | Static IR drop | 3% per rail | bank 0.54%, top 1.98%; stacked 2.520% at the worst bank rail | `signoff_bank5`, `signoff_top_strip_h5_eco9`, `stacked_ir_strip_h5_eco9` |
 | Scan | every chain flushes | 5 chains of revision A | `scan_reva_strip_h5_eco9` |
 | SLVT share | 32% at each level | bank 6.2%, top 13.7% | `vt_eco2`, `vt_eco9` |
@@ -44,7 +44,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 ## Open items
 
 - `make signoff` has not completed from a clean checkout, and its critical path (about 6 to 6.5 h) is over the 6 h bound. Revision A's signed-off database starts from the slew stage of run `top_strip_h5`, not from a rebuild at the current commit.
-- Revision B's layout on revision A's signed-off database, its sign-off and its flat timing are in `runs/revb.rst`; `signoff/pending` keeps the two flat rows until revision B meets them.
+- Revision B misses hold at SS by 0.48 ps at one L2 fill input: its layout ECO routes every net again, and its stages repair hold only at FF (`runs/revb.rst`). Its flat timing, stacked IR and scan flush on this database are recorded there; `signoff/pending` keeps the two flat rows until revision B meets them.
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction, and the router's estimate shows it the other way (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
 - Revision A's setup margin is +3.4 ps, under the +5.1 ps of the earlier top; setup is closed only by the post-route ECO stage.
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`).
