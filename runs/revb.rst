@@ -248,3 +248,25 @@ The one miss is hold at SS on an L2 fill input, by 0.48 ps.
 Routing every net again moves each path by a few ps, and revision B's stages after the layout ECO repair hold only at FF: the threshold-voltage stage's setup session at SS saw the -0.5 ps and does not act on hold.
 The last buffer on the path (``place11694``, BUFx3 LVT) has a slower twin of the same footprint (RVT), so a hold session at SS in the threshold-voltage stage, or revision A's post-route ECO stage run on revision B, would mend it; neither was run.
 Worst paths: ``runs/reports/tfu_top_revb_eco9_signoff_paths.txt``.
+
+The project's checks on revision B's database (its sign-off outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, func, SS (run flat_revb_eco9)
+     - VIOLATED: hold -0.5 ps at the same endpoint; setup +1.6 ps; core_clk spread 117.8 ps
+   * - Flat timing, func, FF
+     - MET: setup +215.3 ps, hold +3.3 ps
+   * - Flat timing, shift, SS
+     - VIOLATED: hold -0.5 ps at the same endpoint; setup +623.2 ps
+   * - Flat timing, shift, FF
+     - MET: setup +773.2 ps, hold +3.3 ps
+   * - Stacked IR (run stacked_ir_revb_eco9)
+     - PASS: 8 rails within 3.0%, worst ``u_bank0`` VDD 2.520%
+   * - Scan flush (run scan_revb_eco9)
+     - PASS: 5 chains
+
+Flat setup at SS (+1.6 ps) reads 3.6 ps worse than the top's sign-off (+5.2 ps).
