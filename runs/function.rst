@@ -256,7 +256,9 @@ Wrapper FIFO under two resets
 -----------------------------
 
 ``make proof-fifo-reset`` runs ``tests/formal/tfu_async_fifo_reset.sby`` on abc pdr, with the two clocks as multiclock signals.
-One formal step is half a core cycle, and each hclk half period takes 2 or 3 steps, chosen afresh, so an hclk cycle spans 2 to 3 core cycles.
+One formal step is half a core cycle.
+Each hclk half period was meant to take 2 or 3 steps, chosen afresh, but the condition in ``tfu_async_fifo_reset.sv`` toggles hclk at the second step every time.
+In this check hclk therefore runs at exactly 2 core cycles, locked in phase to ``core_clk``.
 Both reset ports fall at any step and stay low for at least 4 rising edges of each clock.
 They are synchronised into both domains as at the top, and each side of the FIFO takes the AND of the two in its own clock.
 The RTL synchronisers are replaced by models whose first stage may settle one edge late, once.
@@ -291,7 +293,171 @@ Two cases show in the traces.
 
 The follow window of three cycles covers the slower side's clear arriving late, as its comment says, but not the slower side watching the faster side's copy.
 No planted fault was run, since the check fails on the RTL itself.
-Whether these cases reach the AHB-Lite port was not worked out: the slave is reset by the same synchronised reset as the FIFO's hclk side, and the bench's reset runs pass.
+
+AHB-Lite port
+~~~~~~~~~~~~~
+
+Run fifo_port1 checks what the two cases do at the AHB-Lite port.
+``make proof-fifo-port`` runs ``tests/test_formal_fifo_port.py`` on ``tests/formal/tfu_fifo_port_check.sby``.
+The unit under check is ``tfu_ahb_slave``, both ``tfu_async_fifo`` instances, ``tfu_regs`` and the four reset synchronisers, wired as in ``tfu_top`` by ``tfu_fifo_port_probe.sv``.
+The test compares every connection of these instances in the probe with ``tfu_top.sv``, so a change of those connections in the top fails it.
+The clocks, reset ports and synchroniser models are those of the FIFO check, except that hclk takes 2 or 3 steps for each half period, as that check meant to.
+
+We assume the following of the bus and the core side:
+
+* The master drives IDLE while ``hresetn`` is low (ARM AMBA 3 AHB-Lite Protocol Specification, section 7.1.2). It starts no transfer in the first three hclk edges after ``hresetn`` rises, because the interface releases the fabric reset two to three hclk cycles after the port rises and ignores transfers until then.
+* Otherwise the master is free: any address, direction, size and transfer type, back to back, and at any time relative to ``core_rst_n``.
+* HREADY from other slaves is free outside this slave's data phases.
+* The drain and event inputs of ``tfu_regs`` are free, so an action may wait any number of cycles.
+* The read data of ``tfu_regs`` and the command word it takes are cut free (Yosys ``cutpoint``). Which transfer a word belongs to does not depend on its value, and any address and direction can come from the bus.
+
+Any one transfer can be the watched one. A mark follows its command into the command FIFO, into ``tfu_regs``, and with the answer into the response FIFO, so the assertions below cover every transfer.
+Read data is compared on bit 0, since every bit of the word passes through the same flops and the answer word is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``idle_zero_wait_okay``
+     - IDLE and BUSY get a zero wait state OKAY (AHB-Lite, section 3.2).
+   * - ``error_has_first_cycle``, ``error_has_last_cycle``
+     - ERROR takes two cycles, HREADY low then high (AHB-Lite, section 5.1.3).
+   * - ``okay_answered_by_core``
+     - A transfer that ends OKAY was taken and answered by the core side (Mukdahan-TFU interface, section AHB-Lite slave).
+   * - ``read_data_from_core``
+     - A read that ends OKAY returns the word that the core side wrote for it.
+   * - ``core_reset_error``
+     - A transfer that starts once the core reset has reached hclk ends with ERROR (interface, section Clocks, resets and modes).
+   * - ``fabric_reset_ready``
+     - ``hreadyout`` is high with OKAY while the fabric reset holds the slave.
+
+Each set-up lets one reset come back after the first release.
+``strict`` adds the interface's own timing: hclk between 2.5 and 3 core cycles, and each reset seen low at four edges of each clock.
+The FIFO check's rule counts an edge in the step at which the port falls, so a pulse there can be seen low at three edges, about 2.5 hclk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Resets after the first
+     - Engine
+     - Result
+     - Time
+   * - ``powerup_trace``
+     - none
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 48 min 31 s
+   * - ``powerup``
+     - none
+     - abc pdr
+     - undecided: five assertions proved, ``okay_answered_by_core`` and ``read_data_from_core`` still open after 144 frames
+     - stopped at the 60 min limit
+   * - ``fabric_strict_trace``
+     - ``hresetn``, strict
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 9 min 46 s
+   * - ``fabric_strict``
+     - ``hresetn``, strict
+     - abc pdr
+     - undecided: five assertions proved, ``okay_answered_by_core`` and ``read_data_from_core`` still open at frame 63
+     - stopped at the 60 min limit
+   * - ``core_strict_trace``
+     - ``core_rst_n``, strict
+     - abc bmc3, 120 steps
+     - FAIL, ``okay_answered_by_core`` at step 93
+     - 38 s
+   * - ``core_ideal_trace``
+     - ``core_rst_n``, strict, every synchroniser resolving at the first edge
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 6 min 9 s
+   * - ``fabric_trace``
+     - ``hresetn``, the FIFO check's reset rule
+     - abc bmc3, 120 steps
+     - FAIL, ``okay_answered_by_core`` at step 79
+     - 1 min 36 s
+
+Each proof runs after the bounded run of the same set-up, on one thread, with the machine loaded to about 12 to 28 by layout runs.
+In both proofs the pdr log reports the protocol and reset assertions proved (``idle_zero_wait_okay``, both ERROR assertions, ``core_reset_error`` and ``fabric_reset_ready``). sby still reports each task as undecided, and the test fails.
+The test run took 1 h 49 min for ``powerup`` and 1 h 11 min for the other tests, in two processes. ``test_port_proven`` failed for each of the three set-ups, and the wiring test and both bad inputs passed.
+
+Core reset in mid-traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This is a design finding. A read can end OKAY with a word that the core side never wrote for it.
+The trace of ``core_strict_trace`` (one step is half a core cycle):
+
+* Step 72. The slave takes the response to read R1 from the response FIFO. ``core_rst_n`` falls in the same step.
+* Step 73. The first stage of the core side's copy of the response read pointer settles one edge late.
+* Step 75. The core reset takes effect on ``core_clk``. The response FIFO's write side starts to follow and copies the read pointer that it sees, which is still the old one. At step 77 its write pointer steps back from 1 to 0, and at step 79 it is 1 again.
+* Step 78. R1 ends OKAY with its own word, and the slave takes the next read, R2, at the same edge. The hclk copy of ``core_rst_n`` settles one edge late, so the slave still sees the core side out of reset.
+* Step 83. The slave writes R2's command and waits. Its read side now sees the write pointer behind its read pointer and raises ``rd_valid`` for slot 1, which holds no answer to R2.
+* Step 88. The slave takes that word and raises ``hreadyout`` with OKAY. The core reset reaches hclk at the same edge.
+* Step 93. R2 ends OKAY with that word, while ``core_rst_n`` is still low.
+
+The core side follows from the first core cycle of its reset, while the slave hears of the same reset two to three hclk cycles later.
+A copy taken while a read-pointer step is still in its synchroniser puts the write pointer one behind the read pointer, and the hclk side reads that as a word.
+This is the second case of the FIFO check with the core reset in place of the fabric reset.
+The wrong OKAY comes before ``core_rst_n`` rises, so the reset's length does not matter, and a reset of 512 core cycles shows it as well.
+The same path ends a write OKAY that the core side never took.
+The trace needs two synchroniser first stages to settle one edge late, which the interface allows (a reset takes effect two to three cycles after the port falls).
+With every synchroniser settling at the first edge, ``core_ideal_trace`` finds no counterexample in 120 steps.
+No bench run has two transfers back to back across the start of a core reset. The bench's reset runs cut one write with the reset and start the next transfer after the reset ends.
+The RTL is not changed here. ``test_port_proven[core_strict]`` fails and stays in as a listed miss.
+
+Fabric reset and power-up
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``hresetn`` the slave takes its reset from the same hclk copy as the FIFO's hclk side, and the master is in reset as well, so a step back seen there should meet a slave in reset. No run proves this.
+``fabric_strict_trace`` finds no counterexample in 120 steps, and its proof stopped undecided at the 60 min limit.
+From power-up, ``powerup_trace`` finds no counterexample in 120 steps, and its proof stopped undecided at the same limit.
+The first case of the FIFO check therefore did not reach the port in any bounded run, but neither set-up is proven, and both proof tests fail.
+
+Under the FIFO check's reset rule, ``fabric_trace`` fails at step 79.
+There ``hresetn`` is seen low at three hclk edges only (13 steps, about 2.4 hclk cycles).
+The core side's follow window ends before the hclk side's cleared pointer arrives, so the core side takes two stale commands from the command FIFO and answers them.
+The next read then ends OKAY with one of those answers.
+The pulse is shorter than the interface's minimum, so this is not counted against the RTL. It shows that the FIFO check's reset rule is looser than the interface.
+
+Bad inputs
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Input
+     - Result
+     - Time
+   * - ``test_mutant_slave_fails``
+     - a copy of ``tfu_ahb_slave`` written at check time, in which PUSH goes to ERROR_LAST, so a transfer ends OKAY one cycle after its command is written
+     - FAIL as required, ``okay_answered_by_core`` at step 42
+     - 2 s
+   * - ``test_early_master_fails``
+     - the master's wait after ``hresetn`` rises removed
+     - FAIL as required, ``core_reset_error`` at step 22
+     - 1 s
+   * - ``test_probe_matches_top``, run by hand
+     - a probe with the slave's ``core_rst_n`` on ``core_rst_core_n``
+     - FAIL as required, ``u_ahb_slave``
+     - below 1 s
+
+In the ``early`` trace the master starts a read in the first cycle after ``hresetn`` rises while ``core_rst_n`` is still low.
+The slave is still in reset and ends the read OKAY without crossing.
+This is what the interface says (transfers are ignored while the fabric side is in reset), but AHB-Lite has no such window after HRESETn rises.
+It is listed as a weakness of the interface.
+
+What fifo_port1 leaves out:
+
+* ``powerup`` and ``fabric_strict`` are not proven (above).
+* A transfer that never ends is not checked. The assertions are safety properties only.
+* Register contents are not checked, since the read data of ``tfu_regs`` is free. Stale or repeated commands taken by the core side are seen in traces, not asserted.
+* Read data is compared on bit 0 only, by the argument above.
+* The hclk model spans 2 to 3 core cycles per hclk cycle (2.5 to 3 with ``strict``), not the fixed ratio of 2.67.
+* ``make test`` does not run the target, since it takes about three hours on one thread and fails today.
 
 Mutant survivors
 ----------------

@@ -54,3 +54,12 @@ proof-fifo-reset:
 
 proof-mutant-equiv:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_mutant_equiv.py
+
+# The AHB-Lite port across the wrapper FIFOs under both resets, on abc pdr
+# after a bounded run of each set-up, and two bad inputs that must fail. It
+# fails today and takes about three hours on one thread (runs/function.rst),
+# so make test does not run it.
+.PHONY: proof-fifo-port
+
+proof-fifo-port:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_fifo_port.py

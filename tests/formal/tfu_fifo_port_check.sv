@@ -1,0 +1,397 @@
+// Check of the AHB-Lite port across the wrapper FIFOs under two resets.
+module tfu_fifo_port_check #(
+  parameter RESETS           = 0, // 0: both ports fall again at any time, 1: power-up only,
+                                  // 2: only core_rst_n falls again, 3: only hresetn
+  parameter LONG_FIRST_RESET = 0, // 1: the first core reset holds for 7 hclk edges
+  parameter MASTER_SETTLE    = 3, // hclk edges the master waits after hresetn rises
+  parameter STRICT           = 0  // 1: hclk period 2.5 to 3 core cycles, and each
+                                  //    reset seen low at 4 edges of each clock
+) (
+  input        core_rst_port_n,
+  input        fabric_rst_port_n,
+  input        slow_half_long,
+
+  // AHB-LITE MASTER AND INTERCONNECT
+  input        hsel,
+  input [11:0] haddr,
+  input [1:0]  htrans,
+  input        hwrite,
+  input [2:0]  hsize,
+  input [31:0] hwdata,
+  input        hready_other,      // HREADY while no data phase of this slave is open
+  input        watch_pick,
+
+  // CORE SIDE
+  input [3:0]  bevt_hit,
+  input [3:0]  bevt_miss,
+  input [3:0]  bevt_merge,
+  input        fe_accept,
+  input        fe_split,
+  input        fill_l2_request,
+  input        east_taken,
+  input        fe_empty,
+  input        fill_credits_home
+);
+
+  // CLOCKS
+  // One formal step is half a core cycle, and hclk takes 2 or 3 steps for
+  // each half period, chosen afresh each time, so one hclk cycle spans 2 to
+  // 3 core cycles (the nominal ratio is 2.67). With STRICT two short half
+  // periods never follow each other, which keeps the cycle within 2.5 to 3.
+  reg       fast_clk = 1'b0;
+  reg       slow_clk = 1'b0;
+  reg [1:0] slow_steps = 2'd0;
+  reg       slow_last_short = 1'b0;
+  wire      slow_short = !slow_half_long && !(STRICT && slow_last_short);
+
+  always @($global_clock) begin
+    fast_clk <= !fast_clk;
+    if ((slow_steps == 2'd1 && slow_short) || slow_steps == 2'd2) begin
+      slow_clk <= !slow_clk;
+      slow_steps <= 2'd0;
+      slow_last_short <= slow_steps == 2'd1;
+    end else begin
+      slow_steps <= slow_steps + 2'd1;
+    end
+  end
+
+  reg  fast_clk_past = 1'b0;
+  reg  slow_clk_past = 1'b0;
+  wire fast_rise = fast_clk && !fast_clk_past;
+  wire slow_rise = slow_clk && !slow_clk_past;
+
+  always @($global_clock) begin
+    fast_clk_past <= fast_clk;
+    slow_clk_past <= slow_clk;
+  end
+
+  // RESET PORTS
+  // Each port falls at any step and stays low for at least 4 rising edges
+  // of each clock. Both are low at the start.
+  reg       core_port_past = 1'b0;
+  reg       fabric_port_past = 1'b0;
+  reg [2:0] core_low_fast = 3'd0;
+  reg [2:0] core_low_slow = 3'd0;
+  reg [2:0] fabric_low_fast = 3'd0;
+  reg [2:0] fabric_low_slow = 3'd0;
+
+  function [2:0] count_low(input port_n, input rise, input [2:0] count);
+    if (port_n) begin
+      count_low = 3'd0;
+    end else if (rise && count != 3'd7) begin
+      count_low = count + 3'd1;
+    end else begin
+      count_low = count;
+    end
+  endfunction
+
+  always @($global_clock) begin
+    core_port_past <= core_rst_port_n;
+    fabric_port_past <= fabric_rst_port_n;
+    core_low_fast <= count_low(core_rst_port_n, fast_rise, core_low_fast);
+    core_low_slow <= count_low(core_rst_port_n, slow_rise, core_low_slow);
+    fabric_low_fast <= count_low(fabric_rst_port_n, fast_rise, fabric_low_fast);
+    fabric_low_slow <= count_low(fabric_rst_port_n, slow_rise, fabric_low_slow);
+  end
+
+  // hclk and core_clk edges at which a flop sampled the port low (high):
+  // the port's value in the step before each edge.
+  reg [2:0] core_low_sampled = 3'd0;
+  reg [2:0] core_low_sampled_fast = 3'd0;
+  reg [2:0] fabric_low_sampled = 3'd0;
+  reg [2:0] fabric_low_sampled_fast = 3'd0;
+  reg [2:0] fabric_high_sampled = 3'd0;
+
+  always @($global_clock) begin
+    core_low_sampled <= count_low(core_port_past, slow_rise, core_low_sampled);
+    core_low_sampled_fast <= count_low(core_port_past, fast_rise, core_low_sampled_fast);
+    fabric_low_sampled <= count_low(fabric_port_past, slow_rise, fabric_low_sampled);
+    fabric_low_sampled_fast <= count_low(fabric_port_past, fast_rise, fabric_low_sampled_fast);
+    fabric_high_sampled <= count_low(!fabric_port_past, slow_rise, fabric_high_sampled);
+  end
+
+  // Minimum lengths. Without STRICT an edge in the step at which the port
+  // falls counts, as in the wrapper FIFO check, so a pulse can pass only
+  // three edges at which the flops see it low.
+  always @* begin
+    if (core_rst_port_n && !core_port_past) begin
+      if (STRICT) begin
+        assume (core_low_sampled_fast >= 3'd4 && core_low_sampled >= 3'd4);
+      end else begin
+        assume (core_low_fast >= 3'd4 && core_low_slow >= 3'd4);
+      end
+    end
+    if (fabric_rst_port_n && !fabric_port_past) begin
+      if (STRICT) begin
+        assume (fabric_low_sampled_fast >= 3'd4 && fabric_low_sampled >= 3'd4);
+      end else begin
+        assume (fabric_low_fast >= 3'd4 && fabric_low_slow >= 3'd4);
+      end
+    end
+  end
+
+  // Which ports may fall again after their first release.
+  reg core_released = 1'b0;
+  reg fabric_released = 1'b0;
+
+  always @($global_clock) begin
+    core_released <= core_released || core_rst_port_n;
+    fabric_released <= fabric_released || fabric_rst_port_n;
+  end
+
+  always @* begin
+    if ((RESETS == 1 || RESETS == 3) && core_released) begin
+      assume (core_rst_port_n);
+    end
+    if ((RESETS == 1 || RESETS == 2) && fabric_released) begin
+      assume (fabric_rst_port_n);
+    end
+  end
+
+  // UNIT UNDER PROOF
+  wire        hready;
+  wire        hreadyout;
+  wire        hresp;
+  wire [31:0] hrdata;
+  wire        cmd_write;
+  wire [1:0]  cmd_write_slot;
+  wire        cmd_read;
+  wire [1:0]  cmd_read_slot;
+  wire        resp_write;
+  wire [1:0]  resp_write_slot;
+  wire [31:0] resp_write_word;
+  wire        resp_read;
+  wire [1:0]  resp_read_slot;
+
+  tfu_fifo_port_probe u_probe (
+    .core_clk          (fast_clk),
+    .core_rst_n        (core_rst_port_n),
+    .hclk              (slow_clk),
+    .hresetn           (fabric_rst_port_n),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hready),
+    .hreadyout         (hreadyout),
+    .hresp             (hresp),
+    .hrdata            (hrdata),
+    .bevt_hit          (bevt_hit),
+    .bevt_miss         (bevt_miss),
+    .bevt_merge        (bevt_merge),
+    .fe_accept         (fe_accept),
+    .fe_split          (fe_split),
+    .fill_l2_request   (fill_l2_request),
+    .east_taken        (east_taken),
+    .fe_empty          (fe_empty),
+    .fill_credits_home (fill_credits_home),
+    .cmd_write         (cmd_write),
+    .cmd_write_slot    (cmd_write_slot),
+    .cmd_read          (cmd_read),
+    .cmd_read_slot     (cmd_read_slot),
+    .resp_write        (resp_write),
+    .resp_write_slot   (resp_write_slot),
+    .resp_write_word   (resp_write_word),
+    .resp_read         (resp_read),
+    .resp_read_slot    (resp_read_slot)
+  );
+
+  // ARMED
+  // Every flop of the unit starts at any value. Properties are judged from
+  // the step at which the first core reset has held its port low for three
+  // edges of each clock. The fabric port is low from the start as well.
+  reg  armed_seen = 1'b0;
+  reg  armed_past = 1'b0;
+  wire armed = armed_seen || (core_low_fast >= 3'd3 && core_low_slow >= 3'd3);
+
+  always @($global_clock) begin
+    armed_seen <= armed;
+    armed_past <= armed;
+  end
+
+  initial assume (!core_rst_port_n);
+
+  // With LONG_FIRST_RESET the power-up values are gone before traffic
+  // starts, so only resets in mid-traffic remain.
+  always @* begin
+    if (LONG_FIRST_RESET && !core_released && core_rst_port_n) begin
+      assume (core_low_slow >= 3'd7);
+    end
+  end
+
+  // STEP BEFORE EACH HCLK EDGE
+  // Flops take the values of the step before their clock edge, and so does
+  // the master when it samples the bus.
+  reg        hsel_past = 1'b0;
+  reg        transfer_past = 1'b0;
+  reg        hwrite_past = 1'b0;
+  reg        hready_past = 1'b0;
+  reg        hreadyout_past = 1'b0;
+  reg        hresp_past = 1'b0;
+  reg        hrdata_past = 1'b0;
+  reg        watch_pick_past = 1'b0;
+  reg        cmd_write_past = 1'b0;
+  reg [1:0]  cmd_write_slot_past = 2'd0;
+  reg        cmd_read_past = 1'b0;
+  reg [1:0]  cmd_read_slot_past = 2'd0;
+  reg        resp_write_past = 1'b0;
+  reg [1:0]  resp_write_slot_past = 2'd0;
+  reg        resp_write_word_past = 1'b0;
+  reg        resp_read_past = 1'b0;
+  reg [1:0]  resp_read_slot_past = 2'd0;
+
+  always @($global_clock) begin
+    hsel_past <= hsel;
+    transfer_past <= hsel && htrans[1];
+    hwrite_past <= hwrite;
+    hready_past <= hready;
+    hreadyout_past <= hreadyout;
+    hresp_past <= hresp;
+    hrdata_past <= hrdata[0];
+    watch_pick_past <= watch_pick;
+    cmd_write_past <= cmd_write;
+    cmd_write_slot_past <= cmd_write_slot;
+    cmd_read_past <= cmd_read;
+    cmd_read_slot_past <= cmd_read_slot;
+    resp_write_past <= resp_write;
+    resp_write_slot_past <= resp_write_slot;
+    resp_write_word_past <= resp_write_word[0];
+    resp_read_past <= resp_read;
+    resp_read_slot_past <= resp_read_slot;
+  end
+
+  // BUS
+  // A data phase of this slave opens at an hclk edge with HREADY high that
+  // samples hsel, and closes at the next edge with HREADY high. In it the
+  // interconnect returns hreadyout as HREADY. A fabric reset resets the
+  // master and the interconnect with it (ARM AMBA 3 AHB-Lite Protocol
+  // Specification, section 7.1.2).
+  reg phase_open = 1'b0;           // data phase of this slave, any transfer type
+  reg phase_transfer = 1'b0;       // of a NONSEQ or SEQ transfer
+  reg phase_write = 1'b0;
+  reg phase_watched = 1'b0;
+  reg phase_core_reset = 1'b0;     // its address phase met the core reset in hclk
+  reg phase_error_first = 1'b0;    // the last cycle was the first of an ERROR
+  reg watch_used = 1'b0;
+
+  wire phase_start = slow_rise && fabric_port_past && hready_past;
+  wire watch_start = phase_start && transfer_past && watch_pick_past && !watch_used;
+
+  assign hready = phase_open ? hreadyout : hready_other;
+
+  always @($global_clock) begin
+    if (slow_rise && !fabric_port_past) begin
+      phase_open <= 1'b0;
+      phase_transfer <= 1'b0;
+      phase_watched <= 1'b0;
+      phase_error_first <= 1'b0;
+    end else if (phase_start) begin
+      phase_open <= hsel_past;
+      phase_transfer <= transfer_past;
+      phase_write <= hwrite_past;
+      phase_watched <= watch_start;
+      phase_core_reset <= core_low_sampled >= 3'd3;
+      phase_error_first <= 1'b0;
+    end else if (slow_rise) begin
+      phase_error_first <= hresp_past && !hreadyout_past;
+    end
+    if (watch_start) begin
+      watch_used <= 1'b1;
+    end
+  end
+
+  // The master is in reset while hresetn is low and drives IDLE, and it
+  // waits MASTER_SETTLE hclk edges after hresetn rises: the interface
+  // releases the reset two to three hclk cycles after the port rises and
+  // ignores transfers until then.
+  always @* begin
+    if (!fabric_rst_port_n || fabric_high_sampled < MASTER_SETTLE) begin
+      assume (!(hsel && htrans[1]));
+    end
+  end
+
+  // RESPONSES
+  // Each word of both FIFOs carries a mark: it belongs to the watched
+  // transfer. A command gets the mark of the data phase in which the slave
+  // writes it, the registers answer with the mark of the last command they
+  // took, and the slave's last read of the response FIFO gives its mark.
+  // The watched transfer is any one transfer, so the properties cover every
+  // transfer.
+  // Read data is compared on bit 0 only. The FIFO and the slave move every
+  // bit of the word through the same flops, and the registers' word is
+  // free, so a wrong word on any bit shows as a wrong bit 0 as well.
+  reg [3:0]  command_mark = 4'd0;
+  reg        core_mark = 1'b0;
+  reg [3:0]  response_mark = 4'd0;
+  reg        read_mark = 1'b0;
+  reg        answer_bit = 1'b0;
+
+  always @($global_clock) begin
+    if (slow_rise && cmd_write_past) begin
+      command_mark[cmd_write_slot_past] <= phase_watched;
+    end
+    if (fast_rise && cmd_read_past) begin
+      core_mark <= command_mark[cmd_read_slot_past];
+    end
+    if (fast_rise && resp_write_past) begin
+      response_mark[resp_write_slot_past] <= core_mark;
+      if (core_mark) begin
+        answer_bit <= resp_write_word_past;
+      end
+    end
+    // A read at the edge that opens the watched data phase belongs to the
+    // phase before it.
+    if (watch_start) begin
+      read_mark <= 1'b0;
+    end else if (slow_rise && resp_read_past) begin
+      read_mark <= response_mark[resp_read_slot_past];
+    end
+  end
+
+  // PROPERTIES
+  // Judged at each hclk edge on the bus values that the master samples.
+  wire judge = slow_rise && armed_past && fabric_port_past;
+  wire phase_ends = phase_open && hreadyout_past;
+
+  always @* if (judge) begin
+    // ARM AMBA 3 AHB-Lite Protocol Specification, section 3.2: IDLE and
+    // BUSY get a zero wait state OKAY response.
+    if (phase_open && !phase_transfer) begin
+      idle_zero_wait_okay: assert (hreadyout_past && !hresp_past);
+    end
+
+    // Section 5.1.3: ERROR takes two cycles, HREADY low then high.
+    if (phase_transfer && hresp_past && hreadyout_past) begin
+      error_has_first_cycle: assert (phase_error_first);
+    end
+    if (phase_transfer && phase_error_first) begin
+      error_has_last_cycle: assert (hresp_past && hreadyout_past);
+    end
+
+    // OKAY only after the registers answered this transfer, and a read
+    // returns their word for it.
+    if (phase_watched && phase_ends && !hresp_past) begin
+      okay_answered_by_core: assert (read_mark);
+      if (!phase_write) begin
+        read_data_from_core: assert (hrdata_past == answer_bit);
+      end
+    end
+
+    // A transfer that starts once the core reset has reached hclk gets
+    // ERROR.
+    if (phase_transfer && phase_core_reset && phase_ends) begin
+      core_reset_error: assert (hresp_past);
+    end
+  end
+
+  // While the fabric reset holds the slave, hreadyout is high with OKAY.
+  // The slave's flops see the reset at the fourth hclk edge at the latest.
+  always @* begin
+    if (slow_rise && armed_past && fabric_low_sampled >= 3'd4) begin
+      fabric_reset_ready: assert (hreadyout_past && !hresp_past);
+    end
+  end
+
+endmodule

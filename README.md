@@ -48,7 +48,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction, and the router's estimate shows it the other way (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
 - Revision A's setup margin is +3.4 ps, under the +5.1 ps of the earlier top; setup is closed only by the post-route ECO stage.
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`).
-- The check of the wrapper FIFO under independently timed resets (`make proof-fifo-reset`) fails on the RTL (`runs/function.rst`). It is not in `make test`.
+- The wrapper FIFOs are not safe under a core reset in mid-traffic: a formal check at the AHB-Lite port (`make proof-fifo-port`, run `fifo_port1`) finds a read that ends OKAY with a word the core side never wrote for it, when the response FIFO's core side follows the reset before the slave sees it and two synchroniser first stages settle one edge late. The power-up and fabric-reset cases found no counterexample in 120 steps, and their proofs were undecided at 60 min. The FIFO check (`make proof-fifo-reset`) fails as well. Neither is in `make test`, and the RTL is unchanged (`runs/function.rst`).
 - The front end's mutant proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal (`make proof-mutant-equiv`).
 - The top bench judges `breq_hold` in the stall run's split half only in the windows after stalls of 8 cycles or more (48 of 1,084 cycles, run `function_top_stallsplit1`).
 - The RTL assertion in `tfu_fill` (configuration load with misses in flight) fires before reset in a Verilator build with random initial values (`+verilator+rand+reset+2`); sign-off's runs do not use that setting.
