@@ -49,8 +49,8 @@ test-flow: tfu_bank-place
 # and the project's own checks on the databases made. The stages run side by
 # side in a make of their own with SIGNOFF_JOBS jobs. Each stage pins its own
 # threads, and the order below keeps their sum at or under 15: the top's
-# flow beside the bank's sign-off, revision A's sign-off and checks beside
-# revision B's layout. Each stage's tool commands append their wall time to
+# flow from the routed bank's views beside the bank's post-route ECO and
+# sign-off, revision A's sign-off and checks beside revision B's layout. Each stage's tool commands append their wall time to
 # SIGNOFF_TIMES (flow/stage_time.sh), whose table is printed at the end, also
 # when a stage failed. 'make -k signoff' gives every check its verdict.
 SIGNOFF_JOBS ?= 8

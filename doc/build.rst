@@ -111,14 +111,20 @@ The project's own checks run on the databases made: flat timing in both modes at
 The stages run side by side in a make of their own with ``SIGNOFF_JOBS`` jobs (8).
 Each stage pins its own threads (``NUM_CORES`` on the ORFS command line), and the order keeps their sum at or under 15 on this machine's 15 cores:
 
-* the bank's flow alone, with the four-state reset checks (1 thread) and its abstract (4) beside its placement;
-* the bank's sign-off (4) and scan flush (1) beside its views and the top's flow, whose route takes 8;
+* the bank's flow to its routed database alone, with the four-state reset checks (1 thread) and its abstract (4) beside its placement;
+* the routed bank's views (4), from which the top's flow starts (4 a stage), beside the bank's post-route ECO (8);
+* the bank's sign-off (4) and scan flush (1) beside the top's route (10);
+* the top's post-route ECO stage (12) with revision B's synthesis (1) at most beside it;
 * revision A's sign-off (4) and scan flush (1) beside revision B's layout ECO (8), then revision A's other checks one at a time (at most 3);
 * revision B's sign-off (4) and scan flush (1), then its checks side by side (at most 13).
 
+The top's stages from synthesis through routing read the routed bank's views (``build/tfu_bank/route_views``), written from the bank's database before its post-route ECO.
+They differ from the ECO database's views only at the ports that the ECO changes (``make -f flow/tfu_bank.mk tfu_bank-view-diff``, run bank_view_diff): bevt_hit and bevt_merge leave up to 28 ps later at SS and 10 ps later at FF, scan_out[2:0] up to 186 ps earlier, breq_tag's setup and hold differ by up to 7 ps, and every other arc and the clock latency by under 1.5 ps.
+The top's threshold-voltage, slew and post-route ECO stages, both revisions' sign-off and the project's checks read the ECO database's views.
+
 A sign-off run is counted as 4 threads, the most that the tool command lines in an earlier run's output folder ask for.
 The command takes no thread count, and whether it runs tools side by side was not measured.
-Detailed routing depends on the thread count, so the route and ECO stages always run at 8.
+Detailed routing depends on the thread count, so each route and ECO stage always runs at its own pinned count: the bank's route and ECO at 8, the top's route at 10, the top's post-route ECO at 12, revision B's layout ECO at 8.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +149,10 @@ Detailed routing depends on the thread count, so the route and ECO stages always
      - ``flow/scripts/write_abstract.tcl``, ``flow/scripts/write_views.tcl`` at three corners
      - 4
      - about 3 min (estimate)
+   * - Routed bank's views
+     - ``flow/scripts/write_views.tcl`` at SS and FF on the bank's routed database, one session a corner
+     - 4
+     - 1 min (run bank_view_diff)
    * - Bank sign-off
      - ``signoff run signoff/tfu_bank.toml``
      - 4
@@ -165,8 +175,8 @@ Detailed routing depends on the thread count, so the route and ECO stages always
      - 16 min (run top_next_g1_grt2); up to 30 min (estimate)
    * - Top route
      - ``do-5_2_route`` to ``do-5_route.sdc``
-     - 8
-     - 43 min (run top_next_g1_route, from the router's log)
+     - 10
+     - 43 min at 8 threads (run top_next_g1_route, from the router's log)
    * - Top finish
      - ``do-finish do-gds``
      - 4
@@ -181,8 +191,8 @@ Detailed routing depends on the thread count, so the route and ECO stages always
      - 4 min (run top_next_g1_slew)
    * - Top post-route ECO stage
      - ``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, finish and GDS
-     - 8
-     - 43 min (run top_strip_h5_eco6), 73 min beside other runs (run top_strip_h5_eco9)
+     - 12
+     - 43 min at 8 threads (run top_strip_h5_eco6), 73 min at 8 beside other runs (run top_strip_h5_eco9)
    * - Revision A sign-off
      - ``signoff run signoff/tfu_top.toml``
      - 4

@@ -28,20 +28,21 @@ revb-test-function: revb-sources
 # them out (make vars), and its flow does not run. Synthesis reads no
 # floorplan, so an empty one stands in. The netlist is the ECO's reference
 # and sign-off's files.synth. It is made again when the content of revision
-# A's RTL, the patch, the settings or the bank's views changes.
+# A's RTL, the patch, the settings or the bank's views changes. Like
+# revision A's synthesis, it reads the routed bank's views.
 REVB_SYNTH = $(CURDIR)/$(REVB_WORK)/synth
 REVB_VARS = $(REVB_SYNTH)/objects/asap7/tfu_top/base/vars.sh
 REVB_SYNTH_RESULTS = $(REVB_SYNTH)/results/asap7/tfu_top/base
 REVB_SYNTH_LOGS = $(REVB_SYNTH)/logs/asap7/tfu_top/base
 REVB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tfu_top/config.mk WORK_HOME=$(REVB_SYNTH) \
-	  TOP_GENERATED=$(REVB_SYNTH) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	  TOP_GENERATED=$(REVB_SYNTH) DONT_USE_CELLS="$(TOP_DONT_USE)" BANK_LIB_DIR=$(BANK_ROUTE_VIEWS)
 
 revb-synth: $(REVB_SYNTH_RESULTS)/1_2_yosys.v
 
 STAMP_INPUTS_revb_synth = $(TOP_RTL) eco/revb_rtl.patch flow/tfu_top/config.mk flow/tfu_top/flow.sdc \
-	flow/scripts/synth.tcl flow/scripts/clock_gates.tcl $(BANK_VIEWS_DONE)
+	flow/scripts/synth.tcl flow/scripts/clock_gates.tcl $(BANK_ROUTE_VIEWS_DONE)
 STAMP_SETTINGS_revb_synth = $(call stage_settings,$(REVB_ORFS))
-$(call stamp,revb_synth): | $(BANK_VIEWS_DONE)
+$(call stamp,revb_synth): | $(BANK_ROUTE_VIEWS_DONE)
 
 $(REVB_SYNTH_RESULTS)/1_2_yosys.v: $(call stamp,revb_synth) | revb-sources
 	rm -rf $(REVB_SYNTH)
@@ -73,8 +74,11 @@ REVB_SLEW_RESULTS = $(TOP_VARIANTS)/revb_slew
 # Detailed routing depends on the thread count, so it is pinned. Eight
 # threads leave room for a top run of eight beside it.
 REVB_CORES = 8
-# Routers that kept the untouched wires lost the access point of an
-# untouched SI pin (DRT-1231), so every net is routed again in detail.
+# Only the touched nets are routed again. Routers that kept the untouched
+# wires lost the access point of an untouched SI pin (DRT-1231); the net of
+# such a pin is routed again in a further try, at most four in all
+# (flow/scripts/route_retry.tcl). Routing every net again took 69.5 min
+# (run revb_bytebuf).
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 .PHONY: revb-eco
@@ -84,8 +88,8 @@ revb-eco: $(REVB_SLEW_RESULTS)/6_final.gds
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl OR_SEED=17 \
-	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_REROUTE_ALL=1
-STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl
+	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_ROUTE_TRIES=4
+STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl flow/scripts/route_retry.tcl
 STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
 $(call stamp,revb_eco): | $(TOP_FINAL_RESULTS)/6_final.gds
 

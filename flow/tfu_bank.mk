@@ -19,7 +19,7 @@ bank_vt = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LO
 
 .PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-cts tfu_bank-grt
 .PHONY: tfu_bank-route tfu_bank-final tfu_bank-eco tfu_bank-abstract tfu_bank-views
-.PHONY: tfu_bank-timing tfu_bank-vt tfu_bank-image tfu_bank-early
+.PHONY: tfu_bank-timing tfu_bank-vt tfu_bank-image tfu_bank-early tfu_bank-view-diff
 
 # STAGES
 # Each stage runs ORFS's do- targets of one stage on the previous stage's
@@ -91,7 +91,7 @@ BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) 
 	  ECO_SPEF_SLOW=$(BANK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(BANK_RESULTS)/6_final.spef \
 	  ECO_EARLIER_CLOCK="$(BANK_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(BANK_ECO_CLOCK_TARGET_PS) \
 	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)' ECO_ROUTE_TRIES=3
-STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl
+STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/route_retry.tcl
 STAMP_SETTINGS_bank_eco = $(BANK_ECO_ARGS)
 $(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.gds
 
@@ -151,6 +151,42 @@ $(BANK_VIEWS_DONE): $(call stamp,bank_views)
 	done
 	sha1sum $(BANK_VIEW_LIBS) > $@
 $(eval $(call recheck_outputs,$(BANK_VIEWS_DONE)))
+
+# Views of the routed bank ahead of its post-route ECO (base 6_final), which
+# the top's flow reads from synthesis through its routing, so that the top
+# starts while the bank's ECO runs. They differ from the ECO database's views
+# only at the ports that the ECO changes: bevt_hit and bevt_merge leave up
+# to 28 ps later at SS and 10 ps later at FF, scan_out[2:0] up to 186 ps
+# earlier, breq_tag's setup and hold differ by up to 7 ps, and every other
+# arc and the clock latency by under 1.5 ps (run bank_view_diff). The top's
+# threshold-voltage, slew and post-route ECO stages, its sign-off and the
+# project's checks read the ECO database's views.
+BANK_ROUTE_VIEWS = $(BANK_WORK)/route_views
+BANK_ROUTE_VIEW_LIBS = $(foreach corner,slow fast,$(BANK_ROUTE_VIEWS)/tfu_bank_$(corner).lib)
+BANK_ROUTE_VIEWS_DONE = $(BANK_ROUTE_VIEWS)/tfu_bank_views.sha1
+STAMP_INPUTS_bank_route_views = $(BANK_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py \
+	constraints/tfu_bank_func.sdc
+STAMP_SETTINGS_bank_route_views = $(call stage_settings,$(BANK_ORFS))
+$(call stamp,bank_route_views): | $(BANK_RESULTS)/6_final.gds
+
+$(BANK_ROUTE_VIEWS_DONE): $(call stamp,bank_route_views)
+	mkdir -p $(BANK_ROUTE_VIEWS)
+	for corner in slow fast; do \
+	  $(STAGE_TIME) bank_route_views $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=route_views_$$corner VIEW_CORNER=$$corner VIEW_ODB=6_final.odb \
+	    VIEW_LIB=$(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib || exit 1; \
+	  $(STAGE_TIME) bank_route_views $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc \
+	    --skip core_clk --skip VDD --skip VSS $(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib || exit 1; \
+	done
+	sha1sum $(BANK_ROUTE_VIEW_LIBS) > $@
+$(eval $(call recheck_outputs,$(BANK_ROUTE_VIEWS_DONE)))
+
+# The routed bank's views against the ECO database's, arc by arc
+tfu_bank-view-diff: $(BANK_ROUTE_VIEWS_DONE) $(BANK_VIEWS_DONE)
+	for corner in slow fast; do \
+	  echo "$$corner:"; \
+	  $(PYTHON_EXE) flow/scripts/lib_diff.py $(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	done
 
 # REPORTS
 BANK_CORNER ?= slow

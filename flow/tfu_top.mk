@@ -8,7 +8,12 @@ TOP_CONFIG := $(CURDIR)/flow/tfu_top/config.mk
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/tfu_top
 TOP_RESULTS = $(TOP_VARIANTS)/base
 TOP_BANK_LEF ?= $(CURDIR)/build/tfu_bank/tfu_bank.lef
+# The bank's views after its post-route ECO, which the stages after routing,
+# sign-off and the project's checks read
 TOP_BANK_LIBS = $(CURDIR)/build/tfu_bank/tfu_bank_slow.lib $(CURDIR)/build/tfu_bank/tfu_bank_fast.lib
+# The routed bank's views, which the stages from synthesis through routing
+# read, so that the top starts while the bank's ECO runs (flow/tfu_bank.mk)
+TOP_EARLY_BANK_LIBS = $(BANK_ROUTE_VIEW_LIBS)
 
 # Revision A's final database, which sign-off, flat timing, stacked IR,
 # scan flush, hand-off and revision B's layout ECO read
@@ -19,18 +24,22 @@ TOP_FINAL_RESULTS = $(TOP_VARIANTS)/$(TOP_FINAL_STAGE)
 # whole list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Thread count is pinned per stage, since detailed routing depends on it.
+# The route stage takes 10, beside the bank's sign-off (4) and scan flush (1).
 TOP_CORES = 4
+TOP_ROUTE_CORES = 10
 TOP_ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) OR_SEED=17
 TOP_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS_EARLY = $(TOP_ORFS) BANK_LIB_DIR=$(BANK_ROUTE_VIEWS)
 
 # From the clock tree on, hold repair may use the HB delay cells, which the
 # platform's *xp* pattern bars. The same list names every other xp cell.
 TOP_DONT_USE_CLOCKED = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
                        N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_CLOCKED = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS="$(TOP_DONT_USE_CLOCKED)"
+TOP_ORFS_CLOCKED_EARLY = $(TOP_ORFS_CLOCKED) BANK_LIB_DIR=$(BANK_ROUTE_VIEWS)
 
 # SLVT share of one stage's database, at most 32% of the cells
-top_vt_share = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_$(1) \
+top_vt_share = $(TOP_ORFS_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_$(1) \
 	  VT_ODB=$(TOP_RESULTS)/$(1).odb SLVT_MAX_PCT=32
 
 .PHONY: tfu_top-floorplan-files tfu_top-synth tfu_top-floorplan tfu_top-place
@@ -72,7 +81,7 @@ $(TOP_FLOORPLAN_DONE): $(call stamp,top_floorplan_files)
 $(eval $(call recheck_outputs,$(TOP_FLOORPLAN_DONE)))
 
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_INPUTS = flow/tfu_top/config.mk flow/tfu_top/flow.sdc flow/scripts/set_rc.tcl $(TOP_BANK_LEF) $(TOP_BANK_LIBS)
+TOP_INPUTS = flow/tfu_top/config.mk flow/tfu_top/flow.sdc flow/scripts/set_rc.tcl $(TOP_BANK_LEF) $(TOP_EARLY_BANK_LIBS)
 
 # $(1) stage, $(2) result, $(3) previous results, $(4) threads, $(5) ORFS
 # command, $(6) ORFS targets, $(7) further inputs, $(8) command after the
@@ -87,20 +96,23 @@ $(2): $$(call stamp,top_$(1))
 	$(if $(8),$$(STAGE_TIME) top_$(1) $(8))
 endef
 
-$(eval $(call top_stage,synth,$(TOP_RESULTS)/1_synth.odb,$(BANK_VIEWS_DONE) $(TOP_FLOORPLAN_DONE),4,TOP_ORFS, \
+$(eval $(call top_stage,synth,$(TOP_RESULTS)/1_synth.odb,$(BANK_ROUTE_VIEWS_DONE) $(TOP_FLOORPLAN_DONE),4,TOP_ORFS_EARLY, \
   do-yosys-canonicalize do-yosys do-1_synth,$(TOP_RTL) flow/scripts/synth.tcl flow/scripts/clock_gates.tcl))
-$(eval $(call top_stage,floorplan,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_DONE),4,TOP_ORFS, \
+$(eval $(call top_stage,floorplan,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_DONE),4,TOP_ORFS_EARLY, \
   do-floorplan,$(TOP_FLOORPLAN_FILES) flow/tfu_top/pdn.tcl flow/scripts/scan_swap.tcl))
-$(eval $(call top_stage,place,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/2_floorplan.odb,4,TOP_ORFS,do-place, \
+$(eval $(call top_stage,place,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/2_floorplan.odb,4,TOP_ORFS_EARLY,do-place, \
   flow/scripts/scan_stitch.tcl flow/tfu_top/post_global_place.tcl flow/scripts/vt_share.tcl,$$(call top_vt_share,3_place)))
-$(eval $(call top_stage,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/3_place.odb,4,TOP_ORFS_CLOCKED,do-cts, \
+$(eval $(call top_stage,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/3_place.odb,4,TOP_ORFS_CLOCKED_EARLY,do-cts, \
   flow/tfu_top/pre_cts.tcl flow/tfu_top/post_cts.tcl))
-$(eval $(call top_stage,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_cts.odb,4,TOP_ORFS_CLOCKED,do-grt, \
+$(eval $(call top_stage,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/4_cts.odb,4,TOP_ORFS_CLOCKED_EARLY,do-grt, \
   flow/tfu_top/pre_grt.tcl flow/tfu_top/clock_balance.tcl $(wildcard flow/tfu_top/post_grt.tcl)))
-$(eval $(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_1_grt.odb,8,TOP_ORFS_CLOCKED, \
+$(eval $(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_CORES),TOP_ORFS_CLOCKED_EARLY, \
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call top_stage,final,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/5_route.odb,4,TOP_ORFS_CLOCKED,do-finish do-gds, \
+$(eval $(call top_stage,final,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/5_route.odb,4,TOP_ORFS_CLOCKED_EARLY,do-finish do-gds, \
   flow/tfu_top/upper_layer_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds flow/scripts/vt_share.tcl,$$(call top_vt_share,6_final)))
+
+# The final stage merges the bank's layout from its post-route ECO.
+$(call stamp,top_final): | $(BANK_ECO_RESULTS)/6_final.gds
 
 tfu_top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 tfu_top-place: $(TOP_RESULTS)/3_place.odb
@@ -115,8 +127,10 @@ tfu_top-final: $(TOP_RESULTS)/6_final.gds
 # footprint, which keeps every route. A session at FF then lists each
 # swapped cell on a path within TOP_VT_HOLD_MARGIN_PS of missing hold, and
 # gives cells on paths under TOP_VT_HOLD_FIX_PS of hold slack their slower
-# twins; the setup session runs again without those cells, until the list
-# of kept cells stays the same. The swaps are made on the routed database,
+# twins; a session at SS does the same on top of those swaps, since hold at
+# SS was missed by 0.48 ps where FF met it (run signoff_top_revb_eco9). The
+# setup session runs again without the kept cells, until the list of kept
+# cells stays the same. The swaps are made on the routed database,
 # which the stock finish and GDS steps then take as a FLOW_VARIANT of its
 # own. Revision A's stage runs on the routed database (base -> vt),
 # revision B's on its ECO (revb -> revb_vt, eco/eco.mk). TOP_VT_START and
@@ -153,6 +167,11 @@ for pass in $$(seq 1 $(TOP_VT_PASSES)); do \
   $(STAGE_TIME) top_$* $(TOP_VT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$*_hold_$$pass VT_SWAP_MODE=hold \
     VT_SWAP_APPLY=$(TOP_STAGE_TO)/vt_swaps.txt VT_SWAP_KEEP=$(TOP_STAGE_TO)/vt_keep.txt \
     VT_SWAP_HOLD_IN=$(TOP_STAGE_TO)/vt_hold.txt \
+    VT_SWAP_HOLD_OUT=$(TOP_STAGE_TO)/vt_hold_fast.txt VT_SWAP_KEEP_OUT=$(TOP_STAGE_TO)/vt_keep_fast.txt || exit 1; \
+  cat $(TOP_STAGE_TO)/vt_swaps.txt $(TOP_STAGE_TO)/vt_hold_fast.txt > $(TOP_STAGE_TO)/vt_apply_slow.txt; \
+  $(STAGE_TIME) top_$* $(TOP_VT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$*_hold_slow_$$pass VT_SWAP_MODE=hold \
+    VT_SWAP_APPLY=$(TOP_STAGE_TO)/vt_apply_slow.txt VT_SWAP_KEEP=$(TOP_STAGE_TO)/vt_keep_fast.txt \
+    VT_SWAP_HOLD_IN=$(TOP_STAGE_TO)/vt_hold_fast.txt \
     VT_SWAP_HOLD_OUT=$(TOP_STAGE_TO)/vt_hold_next.txt VT_SWAP_KEEP_OUT=$(TOP_STAGE_TO)/vt_keep_next.txt || exit 1; \
   mv $(TOP_STAGE_TO)/vt_hold_next.txt $(TOP_STAGE_TO)/vt_hold.txt; \
   if cmp -s $(TOP_STAGE_TO)/vt_keep_next.txt $(TOP_STAGE_TO)/vt_keep.txt; then settled=1; break; fi; \
@@ -172,9 +191,9 @@ define top_vt_stage
 ifndef TOP_START_$(2)
 TOP_START_$(2) = $(1)
 STAMP_INPUTS_$(2)_stage = $(TOP_VARIANTS)/$(1)/6_final.odb $(TOP_VARIANTS)/$(1)/6_final.spef \
-	$(TOP_VARIANTS)/$(1)/5_route.odb flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc
+	$(TOP_VARIANTS)/$(1)/5_route.odb flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc $$(TOP_BANK_LIBS)
 STAMP_SETTINGS_$(2)_stage = $$(call top_vt_args,$(1)) $$(TOP_VT_PASSES)
-$$(call stamp,$(2)_stage): | $(TOP_VARIANTS)/$(1)/6_final.gds
+$$(call stamp,$(2)_stage): | $(TOP_VARIANTS)/$(1)/6_final.gds $$(BANK_VIEWS_DONE)
 $(TOP_VARIANTS)/$(2)/6_final.gds: private TOP_CORES = 2
 $(TOP_VARIANTS)/$(2)/6_final.gds: $(TOP_VARIANTS)/%/6_final.gds: $$(STAMP_DIR)/%_stage.sha1
 	$$(top_vt_recipe)
@@ -226,9 +245,10 @@ define top_slew_stage
 ifndef TOP_START_$(2)
 TOP_START_$(2) = $(1)
 STAMP_INPUTS_$(2)_stage = $(TOP_VARIANTS)/$(1)/6_final.odb $(TOP_VARIANTS)/$(1)/6_final.spef \
-	$(TOP_VARIANTS)/$(1)/5_route.odb flow/scripts/slew_swap.tcl flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc
+	$(TOP_VARIANTS)/$(1)/5_route.odb flow/scripts/slew_swap.tcl flow/scripts/vt_swap.tcl constraints/tfu_top_func.sdc \
+	$$(TOP_BANK_LIBS)
 STAMP_SETTINGS_$(2)_stage = $$(call top_slew_args,$(1)) $$(TOP_SLEW_KEEP_GOING)
-$$(call stamp,$(2)_stage): | $(TOP_VARIANTS)/$(1)/6_final.gds
+$$(call stamp,$(2)_stage): | $(TOP_VARIANTS)/$(1)/6_final.gds $$(BANK_VIEWS_DONE)
 $(TOP_VARIANTS)/$(2)/6_final.gds: private TOP_CORES = 2
 $(TOP_VARIANTS)/$(2)/6_final.gds: $(TOP_VARIANTS)/%/6_final.gds: $$(STAMP_DIR)/%_stage.sha1
 	$$(top_slew_recipe)
@@ -262,11 +282,12 @@ TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TO
 	  ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" ECO_ROUTE_TRIES=3 \
 	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
 STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
-	flow/scripts/eco.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc
+	flow/scripts/eco.tcl flow/scripts/route_retry.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc $(TOP_BANK_LIBS)
 STAMP_SETTINGS_top_eco_stage = $(TOP_ECO_ARGS)
-$(call stamp,top_eco_stage): | $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.gds
+$(call stamp,top_eco_stage): | $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.gds $(BANK_VIEWS_DONE)
 
-$(TOP_ECO_RESULTS)/6_final.gds: private TOP_CORES = 8
+# The stage runs alone on the critical path of make signoff: 12 threads.
+$(TOP_ECO_RESULTS)/6_final.gds: private TOP_CORES = 12
 $(TOP_ECO_RESULTS)/6_final.gds: $(call stamp,top_eco_stage)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(STAGE_TIME) top_eco $(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final $(TOP_ECO_ARGS)

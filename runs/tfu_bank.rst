@@ -468,6 +468,50 @@ Run signoff_bank5 (``signoff run signoff/tfu_bank.toml --record``, same database
 
 On the signed-off top with the new views, the top's own electrical check fails at 877 pins at SS, worst ``u_bank0/bfill_data[189]`` 1.434 ns against 0.25 ns (run top_newviews, ``signoff run signoff/tfu_top.toml --only electrical,slack``), where it had passed with the old views.
 
+Routed views for the top's early stages
+----------------------------------------
+
+The top's synthesis used to wait for the views of the bank's post-route ECO, so the bank's ECO lay on the critical path of ``make signoff``.
+We now write a second pair of views (SS and FF) from the routed bank before its ECO, and the top runs synthesis through routing on them.
+We compared them arc by arc with the ECO database's views on today's bank (run bank_view_diff, ``flow/scripts/lib_diff.py``, same script and settings as the stage, commit 3cd5ebb plus these changes).
+
+.. list-table:: Largest difference, routed views against ECO views
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - scan_out[2:0]
+     - clock to output
+     - 186.5
+     - 71.3
+   * - bevt_hit
+     - clock to output
+     - 28.3
+     - 9.9
+   * - bevt_merge
+     - clock to output
+     - 26.9
+     - 8.5
+   * - breq_tag
+     - setup, hold
+     - 7.4, 5.3
+     - 4.3, 2.0
+   * - every other arc
+     - all
+     - under 1.4
+     - under 0.8
+   * - core_clk
+     - clock tree path
+     - 0.9
+     - 0.9
+
+The ECO database's view has the later scan outputs, since the ECO buffers them, and the earlier bevt_hit and bevt_merge, since it clocks their registers earlier.
+So the top's early stages see bevt_hit and bevt_merge 10 ps late at FF, which is optimistic for hold at their loads.
+The top's threshold-voltage, slew and post-route ECO stages and its sign-off read the ECO database's views, so that difference is judged there.
+``lib_diff.py`` stops on a view with no arcs and on two views with different arcs (seen on a truncated copy of the ECO view and on an empty file).
+
 Open items
 ----------
 

@@ -377,7 +377,9 @@ global_route -end_incremental
 # incremental global route is done, so it keeps its global route and only
 # the detailed router routes it again. Routers that kept the untouched wires
 # stopped with DRT-1231 on SI pins that no edit had touched, a different one
-# each time (u_cmd_fifo.mem[0][1], then u_cmd_fifo.mem[1][1]).
+# each time (u_cmd_fifo.mem[0][1], then u_cmd_fifo.mem[1][1]). Without it,
+# only the touched nets are routed again, and the net of a pin that
+# DRT-1231 names is routed again in a further try (route_retry.tcl).
 if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) ne "" } {
   set rerouted 0
   foreach net [$block getNets] {
@@ -391,8 +393,11 @@ if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) ne "" } {
     }
   }
   puts "ECO: $rerouted routed nets are routed again in detail"
+} else {
+  puts "ECO: [llength [lsort -unique $touched_nets]] touched nets are routed again in detail"
 }
-detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(ECO_OUT)/functional_eco_drc.rpt
+source [file join [file dirname [info script]] route_retry.tcl]
+detailed_route_with_retry $block $::env(ECO_OUT)/functional_eco_drc.rpt
 check_antennas -report_file $::env(ECO_OUT)/functional_eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 965 "ECO: the design has unrouted nets"

@@ -11,12 +11,16 @@ export PROJECT_ROOT
 BANK_VIEWS ?= $(PROJECT_ROOT)/build/tfu_bank
 BANK_RESULTS ?= $(BANK_VIEWS)/results/asap7/tfu_bank/base
 BANK_LEF = $(BANK_VIEWS)/tfu_bank.lef
+# The bank's timing views. The top's stages from synthesis through routing
+# read the routed bank's views (BANK_LIB_DIR set by flow/tfu_top.mk); the
+# later stages read the views of the bank's post-route ECO, here.
+BANK_LIB_DIR ?= $(BANK_VIEWS)
 FAKERAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/tfu_bank_slow.lib $(FAKERAM_LIBS)
+export ADDITIONAL_LIBS = $(BANK_LIB_DIR)/tfu_bank_slow.lib $(FAKERAM_LIBS)
 # The bank's layout is its post-route ECO database's.
 export ADDITIONAL_GDS = $(BANK_VIEWS)/results/asap7/tfu_bank/eco/6_final.gds
 
@@ -48,8 +52,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # CORNERS
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/tfu_bank_slow.lib $(FAKERAM_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/tfu_bank_fast.lib $(FAKERAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_DIR)/tfu_bank_slow.lib $(FAKERAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_DIR)/tfu_bank_fast.lib $(FAKERAM_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
 # FLOORPLAN
