@@ -85,16 +85,19 @@ revb-checks: revb-signoff reva-checks .WAIT check-flat-revb-func-slow check-flat
 	  check-flat-revb-shift-slow check-flat-revb-shift-fast check-ir-revb check-handoff-check-revb
 
 # Sign-off runs are timed here rather than through flow/stage_time.sh, so
-# that the command runs as it is.
+# that the command runs as it is. Each run records its figures in
+# runs/signoff.csv of the checkout, at 4 cores. The lock keeps two runs from
+# writing that file at once.
+SIGNOFF_RUN = flock $(CURDIR)/build/signoff.lock signoff run -j 4 --record
 signoff-bank: $(BANK_ECO_RESULTS)/6_final.gds
-	start=$$(date +%s); signoff run signoff/tfu_bank.toml --out build/signoff/tfu_bank; \
+	start=$$(date +%s); $(SIGNOFF_RUN) signoff/tfu_bank.toml --out build/signoff/tfu_bank; \
 	  $(STAGE_TIME) --record signoff_bank $$start $$?
 
 bank-handoff: $(BANK_ABSTRACT_DONE) $(BANK_VIEWS_DONE)
 
 signoff-top: $(TOP_FINAL_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds bank-handoff build/tfu_top_$(VARIANT)
 	start=$$(date +%s); \
-	  signoff run signoff/tfu_top.toml -D variant=$(VARIANT) -D stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-$(VARIANT); \
+	  $(SIGNOFF_RUN) signoff/tfu_top.toml -D variant=$(VARIANT) -D stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-$(VARIANT); \
 	  $(STAGE_TIME) --record signoff_reva $$start $$?
 
 # Revision B: its patched RTL synthesised alone, and its layout ECO on the
@@ -102,7 +105,7 @@ signoff-top: $(TOP_FINAL_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.gds ba
 signoff-revb: $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2_yosys.v $(BANK_ECO_RESULTS)/6_final.gds \
 	  bank-handoff revb-sources build/tfu_top_$(VARIANT)
 	start=$$(date +%s); \
-	  signoff run signoff/tfu_top_revb.toml -D reva_stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-revb; \
+	  $(SIGNOFF_RUN) signoff/tfu_top_revb.toml -D reva_stage=$(TOP_FINAL_STAGE) --out build/signoff/tfu_top-revb; \
 	  $(STAGE_TIME) --record signoff_revb $$start $$?
 
 # PROJECT CHECKS

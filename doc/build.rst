@@ -122,8 +122,7 @@ The top's stages from synthesis through routing read the routed bank's views (``
 They differ from the ECO database's views only at the ports that the ECO changes (``make -f flow/tfu_bank.mk tfu_bank-view-diff``, run bank_view_diff): bevt_hit and bevt_merge leave up to 28 ps later at SS and 10 ps later at FF, scan_out[2:0] up to 186 ps earlier, breq_tag's setup and hold differ by up to 7 ps, and every other arc and the clock latency by under 1.5 ps.
 The top's threshold-voltage, slew and post-route ECO stages, both revisions' sign-off and the project's checks read the ECO database's views.
 
-A sign-off run is counted as 4 threads, the most that the tool command lines in an earlier run's output folder ask for.
-The command takes no thread count, and whether it runs tools side by side was not measured.
+Each sign-off run is given 4 cores (``signoff run -j 4``) and ``--record``, so it writes its figures to ``runs/signoff.csv`` of the checkout it runs in; a lock file keeps two runs from writing that file at once.
 Detailed routing depends on the thread count, so each route and ECO stage always runs at its own pinned count: the bank's route and ECO at 8, the top's route at 10, the top's post-route ECO at 12, revision B's layout ECO at 8.
 
 .. list-table::
