@@ -71,14 +71,12 @@ REVB_VT_RESULTS = $(TOP_VARIANTS)/revb_vt
 # flop had no faster twin left (run revb_slew_first), so it goes on to sign-off
 # with them (TOP_SLEW_KEEP_GOING).
 REVB_SLEW_RESULTS = $(TOP_VARIANTS)/revb_slew
-# Detailed routing depends on the thread count, so it is pinned. Eight
-# threads leave room for a top run of eight beside it.
-REVB_CORES = 8
-# Only the touched nets are routed again. Routers that kept the untouched
-# wires lost the access point of an untouched SI pin (DRT-1231); the net of
-# such a pin is routed again in a further try, at most four in all
-# (flow/scripts/route_retry.tcl). Routing every net again took 69.5 min
-# (run revb_bytebuf).
+# Detailed routing depends on the thread count, so it is pinned. Ten
+# threads run beside revision A's sign-off (4) and scan flush (1).
+REVB_CORES = 10
+# The first try routes only the touched nets; after DRT-1231 on an untouched
+# pin the second routes every signal net again (flow/scripts/route_retry.tcl).
+# Routing every net took 69.5 min at 8 threads (run revb_bytebuf).
 REVB_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 .PHONY: revb-eco
@@ -88,7 +86,7 @@ revb-eco: $(REVB_SLEW_RESULTS)/6_final.gds
 REVB_ECO_ENV = ECO_ODB=$(REVB_ECO)/start/6_final.odb ECO_OUT=$(REVB_RESULTS) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl OR_SEED=17 \
-	  FILL_CELLS="$(REVB_FILL_CELLS)" ECO_ROUTE_TRIES=4
+	  FILL_CELLS="$(REVB_FILL_CELLS)"
 STAMP_INPUTS_revb_eco = $(REVB_ECO_START) flow/scripts/functional_eco.tcl flow/scripts/route_retry.tcl
 STAMP_SETTINGS_revb_eco = $(REVB_ECO_ENV) $(REVB_CORES)
 $(call stamp,revb_eco): | $(TOP_FINAL_RESULTS)/6_final.gds

@@ -82,15 +82,15 @@ BANK_ECO_EARLIER_CLOCK = bevt_hit* bevt_merge*
 BANK_ECO_CLOCK_TARGET_PS = 335
 BANK_ECO_REROUTE_PINS = tag_store.tag??0????701???_DFF_P_/D
 # From a clean build the router stopped on tag_store.tag[1][509]'s SE pin,
-# which no edit touched (run make_signoff_clean2); the stage routes the net
-# of such a pin again, at most three tries in all.
+# which no edit touched (run make_signoff_clean2); after such a stop the
+# stage routes every signal net again (flow/scripts/route_retry.tcl).
 
 tfu_bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) \
 	  ECO_SPEF_SLOW=$(BANK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(BANK_RESULTS)/6_final.spef \
 	  ECO_EARLIER_CLOCK="$(BANK_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(BANK_ECO_CLOCK_TARGET_PS) \
-	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)' ECO_ROUTE_TRIES=3
+	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)'
 STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/route_retry.tcl
 STAMP_SETTINGS_bank_eco = $(BANK_ECO_ARGS)
 $(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.gds

@@ -271,7 +271,8 @@ tfu_top-slew-stage: $(TOP_SLEW_RESULTS)/6_final.gds
 TOP_ECO_START ?= slew
 # Untouched pins whose access point the router lost in an earlier try of
 # this stage (DRT-1231, runs top_strip_h5_eco2 and top_strip_h5_eco4); their
-# nets are routed again.
+# nets are routed again. After DRT-1231 on another pin the stage routes
+# every signal net again (flow/scripts/route_retry.tcl).
 TOP_ECO_REROUTE_PINS ?= u_east.buffer_wr??1???_SDFFE_PN0P_/SE u_east.pass_data??5???_DFF_P_/D
 TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_FILL_CELLS = $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
@@ -279,7 +280,7 @@ TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TO
 	  ECO_SPEF_SLOW=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef ECO_SPEF_FAST=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	  ECO_EDITS_TCL=$(CURDIR)/flow/tfu_top/eco_final.tcl ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN_PS=5 \
 	  ECO_HOLD_MARGIN_PS=5 ECO_HOLD_SETUP_FLOOR_PS=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-	  ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" ECO_ROUTE_TRIES=3 \
+	  ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" \
 	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
 STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	flow/scripts/eco.tcl flow/scripts/route_retry.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/flow.sdc $(TOP_BANK_LIBS)

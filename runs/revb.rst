@@ -270,3 +270,76 @@ The project's checks on revision B's database (its sign-off outputs):
      - PASS: 5 chains
 
 Flat setup at SS (+1.6 ps) reads 3.6 ps worse than the top's sign-off (+5.2 ps).
+
+Hold at SS in the threshold-voltage stage (runs revb_vt_ss1, signoff_top_revb_eco9b)
+-------------------------------------------------------------------------------------
+
+The threshold-voltage stage now has a hold session at SS after the one at FF, with the same rule: a cell on a path under 2 ps of hold slack takes its slower twin.
+We ran the new stage on revision B's layout ECO of run revb_eco9 (variant ``revb_vt2``), then the slew stage on it (``revb_slew2``), with the stage scripts of commit f716d36 at 2 threads.
+
+::
+
+    VT swap: hold place11694 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_R, fill_data[47]$_DFF_P_/D -0.5 -> 11.6 ps
+    VT swap: 1 cells slowed for hold
+
+The stage settled in 2 passes (setup +5.2 ps, hold +5.7 ps at SS, +4.1 ps at FF); the slew stage made 3 swaps.
+
+Sign-off (run signoff_top_revb_eco9b, ``signoff run signoff/tfu_top_revb.toml -D reva_stage=eco``, 43 min beside other runs):
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... setup_slack_ns=0.005152 hold_slack_ns=0.004081 ... eco_cells_added_or_moved=36
+    SIGNOFF PASS tfu_top-revb: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Revision B is signed off on revision A's signed-off database: setup +5.2 ps, hold +4.1 ps, 36 ECO cells of 300.
+Worst paths: ``runs/reports/tfu_top_revb_eco9b_signoff_paths.txt``.
+
+.. list-table:: Flat timing on run signoff_top_revb_eco9b's files (run flat_revb_eco9b)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - +1.6
+     - +5.7
+   * - shift, SS
+     - +623.2
+     - +5.7
+   * - func, FF
+     - +215.3
+     - +3.3
+   * - shift, FF
+     - +773.2
+     - +3.3
+
+Flat setup at SS reads 3.6 ps worse than the top's sign-off, as on run flat_revb_eco9.
+Stacked IR and scan flush were not run again: the stage changes one cell's threshold voltage and three drivers, and routes nothing.
+
+Routing only the touched nets (run revb_touched1)
+-------------------------------------------------
+
+The layout ECO used to route all 37,746 nets again in detail (69.5 min, run revb_bytebuf), because the routers that kept untouched wires stopped with DRT-1231.
+It now routes only the nets it touches, and the net of a pin that DRT-1231 names is routed again in a further try, at most four in all (``flow/scripts/route_retry.tcl``, shared with the post-route ECO stage).
+We ran it on revision A's ECO try top_strip_h5_eco9 at 8 threads, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Nets routed
+     - End
+   * - 1
+     - 63 touched nets
+     - DRT-1231 on ``u_east.buffer_wr[1]$_SDFFE_PN0P_/SE`` at 70% of the first pass, 12 min in
+   * - 2
+     - the same and that pin's net (net11930)
+     - DRT-1231 on ``breq_addr[35]$_DFF_P_/SI`` in the third pass, 50 min in; 903 violations after the second
+   * - 3
+     - the same and that pin's net
+     - stopped by hand in its first pass
+
+The pins that the router names are on nets the router rips up while it mends violations, so routing the named net again moves the stop to another pin.
+Routing every net again never stopped so (runs revb_eco9, revb_bytebuf).
+The retry now routes every signal net again after the first DRT-1231, so the stage takes one touched-only try and at most one full detailed route (``flow/scripts/route_retry.tcl``, for revision B's layout ECO and for both levels' post-route ECO stages).

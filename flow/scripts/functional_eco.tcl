@@ -375,28 +375,14 @@ global_route -end_incremental
 
 # With ECO_REROUTE_ALL every signal and clock net loses its wires once the
 # incremental global route is done, so it keeps its global route and only
-# the detailed router routes it again. Routers that kept the untouched wires
-# stopped with DRT-1231 on SI pins that no edit had touched, a different one
-# each time (u_cmd_fifo.mem[0][1], then u_cmd_fifo.mem[1][1]). Without it,
-# only the touched nets are routed again, and the net of a pin that
-# DRT-1231 names is routed again in a further try (route_retry.tcl).
+# the detailed router routes it again. Without it, only the touched nets are
+# routed, and every net again after DRT-1231 (route_retry.tcl).
+source [file join [file dirname [info script]] route_retry.tcl]
 if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) ne "" } {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "ECO: $rerouted routed nets are routed again in detail"
+  remove_signal_wires $block
 } else {
   puts "ECO: [llength [lsort -unique $touched_nets]] touched nets are routed again in detail"
 }
-source [file join [file dirname [info script]] route_retry.tcl]
 detailed_route_with_retry $block $::env(ECO_OUT)/functional_eco_drc.rpt
 check_antennas -report_file $::env(ECO_OUT)/functional_eco_antennas.log
 if { ![design_is_routed] } {
