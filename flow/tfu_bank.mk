@@ -87,7 +87,10 @@ BANK_ECO_REROUTE_PINS = tag_store.tag??0????701???_DFF_P_/D
 
 tfu_bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
-BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_RESULTS) \
+# The ECO's routed database is the FLOW_VARIANT eco_route; a threshold-voltage
+# stage on it then writes eco, which sign-off, the views and the top read.
+BANK_ECO_ROUTE_RESULTS = $(BANK_WORK)/results/asap7/tfu_bank/eco_route
+BANK_ECO_ARGS = ECO_ODB=$(BANK_RESULTS)/6_final.odb ECO_OUT=$(BANK_ECO_ROUTE_RESULTS) \
 	  ECO_SPEF_SLOW=$(BANK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(BANK_RESULTS)/6_final.spef \
 	  ECO_EARLIER_CLOCK="$(BANK_ECO_EARLIER_CLOCK)" ECO_CLOCK_TARGET_PS=$(BANK_ECO_CLOCK_TARGET_PS) \
 	  ECO_REROUTE_PINS='$(BANK_ECO_REROUTE_PINS)'
@@ -95,12 +98,67 @@ STAMP_INPUTS_bank_eco = $(BANK_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/sc
 STAMP_SETTINGS_bank_eco = $(BANK_ECO_ARGS)
 $(call stamp,bank_eco): | $(BANK_RESULTS)/6_final.gds
 
-$(BANK_ECO_RESULTS)/6_final.gds: private BANK_CORES = 8
-$(BANK_ECO_RESULTS)/6_final.gds: $(call stamp,bank_eco)
-	mkdir -p $(BANK_ECO_RESULTS)
+$(BANK_ECO_ROUTE_RESULTS)/6_final.gds: private BANK_CORES = 8
+$(BANK_ECO_ROUTE_RESULTS)/6_final.gds: $(call stamp,bank_eco)
+	mkdir -p $(BANK_ECO_ROUTE_RESULTS)
 	$(STAGE_TIME) bank_eco $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(BANK_ECO_ARGS)
-	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
-	$(STAGE_TIME) bank_eco $(BANK_ORFS) $(ORFS_SERIAL) FLOW_VARIANT=eco do-finish do-gds
+	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_ROUTE_RESULTS)/5_route.sdc
+	$(STAGE_TIME) bank_eco $(BANK_ORFS) $(ORFS_SERIAL) FLOW_VARIANT=eco_route do-finish do-gds
+
+# THRESHOLD-VOLTAGE STAGE
+# After a full detailed route the ECO's repairs no longer hold to the
+# picosecond: make_signoff_clean4's bank missed setup by 5.7 ps at 8 endpoints
+# and hold by 1.9 ps at FF at one. The top's swap script
+# (flow/scripts/vt_swap.tcl) gives cells on failing setup paths at SS their
+# faster twins, and cells on paths under BANK_VT_HOLD_FIX_PS of hold slack at
+# FF and then at SS their slower twins, until the cells kept for hold stay the
+# same; the swaps keep every route. The result is the FLOW_VARIANT eco.
+BANK_VT_MARGIN_PS = 3
+BANK_VT_HOLD_FIX_PS = 2
+BANK_VT_PASSES = 8
+bank_vt_swap = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl \
+	  VT_SWAP_ODB=$(BANK_ECO_ROUTE_RESULTS)/6_final.odb VT_SWAP_SPEF=$(BANK_ECO_ROUTE_RESULTS)/6_final.spef \
+	  VT_SWAP_SDC=$(CURDIR)/constraints/tfu_bank_func.sdc VT_SWAP_MARGIN_PS=$(BANK_VT_MARGIN_PS) \
+	  VT_SWAP_HOLD_MARGIN_PS=$(BANK_VT_MARGIN_PS) VT_SWAP_MAX=400 VT_SWAP_HOLD_FIX_PS=$(BANK_VT_HOLD_FIX_PS)
+BANK_VT_LISTS = $(BANK_ECO_RESULTS)/vt
+
+STAMP_INPUTS_bank_vt = $(BANK_ECO_ROUTE_RESULTS)/6_final.odb $(BANK_ECO_ROUTE_RESULTS)/6_final.spef \
+	$(BANK_ECO_ROUTE_RESULTS)/5_route.odb flow/scripts/vt_swap.tcl constraints/tfu_bank_func.sdc
+STAMP_SETTINGS_bank_vt = $(call stage_settings,$(bank_vt_swap)) $(BANK_VT_PASSES)
+$(call stamp,bank_vt): | $(BANK_ECO_ROUTE_RESULTS)/6_final.gds
+
+$(BANK_ECO_RESULTS)/6_final.gds: private BANK_CORES = 2
+$(BANK_ECO_RESULTS)/6_final.gds: $(call stamp,bank_vt)
+	mkdir -p $(BANK_VT_LISTS)
+	: > $(BANK_VT_LISTS)/keep.txt
+	: > $(BANK_VT_LISTS)/hold.txt
+	settled=0; \
+	for pass in $$(seq 1 $(BANK_VT_PASSES)); do \
+	  $(STAGE_TIME) bank_vt $(bank_vt_swap) CORNERS=slow RUN_LOG_NAME_STEM=bank_vt_setup_$$pass VT_SWAP_MODE=setup \
+	    VT_SWAP_APPLY=$(BANK_VT_LISTS)/hold.txt VT_SWAP_KEEP=$(BANK_VT_LISTS)/keep.txt \
+	    VT_SWAP_LIST=$(BANK_VT_LISTS)/swaps.txt || exit 1; \
+	  $(STAGE_TIME) bank_vt $(bank_vt_swap) CORNERS=fast RUN_LOG_NAME_STEM=bank_vt_hold_$$pass VT_SWAP_MODE=hold \
+	    VT_SWAP_APPLY=$(BANK_VT_LISTS)/swaps.txt VT_SWAP_KEEP=$(BANK_VT_LISTS)/keep.txt \
+	    VT_SWAP_HOLD_IN=$(BANK_VT_LISTS)/hold.txt \
+	    VT_SWAP_HOLD_OUT=$(BANK_VT_LISTS)/hold_fast.txt VT_SWAP_KEEP_OUT=$(BANK_VT_LISTS)/keep_fast.txt || exit 1; \
+	  cat $(BANK_VT_LISTS)/swaps.txt $(BANK_VT_LISTS)/hold_fast.txt > $(BANK_VT_LISTS)/apply_slow.txt; \
+	  $(STAGE_TIME) bank_vt $(bank_vt_swap) CORNERS=slow RUN_LOG_NAME_STEM=bank_vt_hold_slow_$$pass VT_SWAP_MODE=hold \
+	    VT_SWAP_APPLY=$(BANK_VT_LISTS)/apply_slow.txt VT_SWAP_KEEP=$(BANK_VT_LISTS)/keep_fast.txt \
+	    VT_SWAP_HOLD_IN=$(BANK_VT_LISTS)/hold_fast.txt \
+	    VT_SWAP_HOLD_OUT=$(BANK_VT_LISTS)/hold_next.txt VT_SWAP_KEEP_OUT=$(BANK_VT_LISTS)/keep_next.txt || exit 1; \
+	  mv $(BANK_VT_LISTS)/hold_next.txt $(BANK_VT_LISTS)/hold.txt; \
+	  if cmp -s $(BANK_VT_LISTS)/keep_next.txt $(BANK_VT_LISTS)/keep.txt; then settled=1; break; fi; \
+	  mv $(BANK_VT_LISTS)/keep_next.txt $(BANK_VT_LISTS)/keep.txt; \
+	done; \
+	if [ $$settled -ne 1 ]; then echo "Bank VT stage: the cells kept for hold still changed after $(BANK_VT_PASSES) passes"; exit 1; fi
+	cat $(BANK_VT_LISTS)/swaps.txt $(BANK_VT_LISTS)/hold.txt > $(BANK_VT_LISTS)/apply.txt
+	$(STAGE_TIME) bank_vt $(bank_vt_swap) CORNERS=slow RUN_LOG_NAME_STEM=bank_vt_apply VT_SWAP_MODE=apply \
+	  VT_SWAP_ODB=$(BANK_ECO_ROUTE_RESULTS)/5_route.odb VT_SWAP_APPLY=$(BANK_VT_LISTS)/apply.txt \
+	  VT_SWAP_OUT=$(BANK_ECO_RESULTS)/5_route.odb
+	cp $(BANK_ECO_ROUTE_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
+	$(STAGE_TIME) bank_vt $(BANK_ORFS) $(ORFS_SERIAL) FLOW_VARIANT=eco do-finish do-gds
+	$(STAGE_TIME) bank_vt $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_eco \
+	  VT_ODB=$(BANK_ECO_RESULTS)/6_final.odb SLVT_MAX_PCT=32
 
 # HAND-OFF VIEWS
 # The abstract needs only the floorplan: outline, pins and supply pins.

@@ -512,6 +512,42 @@ So the top's early stages see bevt_hit and bevt_merge 10 ps late at FF, which is
 The top's threshold-voltage, slew and post-route ECO stages and its sign-off read the ECO database's views, so that difference is judged there.
 ``lib_diff.py`` stops on a view with no arcs and on two views with different arcs (seen on a truncated copy of the ECO view and on an empty file).
 
+The bank in make signoff from a clean checkout (runs make_signoff_clean4, bank_vt1, signoff_bank_vt1)
+--------------------------------------------------------------------------------------------------------
+
+In run make_signoff_clean4 (commit 336d574) the bank was built from synthesis.
+Its post-route ECO stopped in its first try with DRT-1231 on ``tag_store.tag[1][509]$_DFF_P_/SE``, the pin of run make_signoff_clean2, and its second try routed every signal net again (51 min for the stage).
+The ECO's repairs are made on the extraction from before the ECO, and after the full route they no longer held to the picosecond:
+
+::
+
+    FAIL  slack        33 of 36 items passed, 485 s
+            fail setup/func/SS: -0.00569 ns (at least 0), breq_tag[3] to skid.skid_entry[0][170]$_DFF_P_/D; 8 of 11548 endpoints miss, by 0.01375 ns in all
+            fail hold/func/FF: -0.001865 ns (at least 0), bfill_beat to fill_high$_SDFF_PN0_/D; 1 of 11548 endpoints miss, by 0.001865 ns in all
+            fail hold/shift/FF: -0.001865 ns (at least 0), bfill_beat to fill_high$_SDFF_PN0_/D; 1 of 11548 endpoints miss, by 0.001865 ns in all
+    SIGNOFF FAIL tfu_bank (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed.
+Worst paths: ``runs/reports/tfu_bank_clean4_signoff_paths.txt``.
+
+The fix is the top's threshold-voltage stage on the bank, after its ECO: the ECO now writes the FLOW_VARIANT ``eco_route``, and the stage writes ``eco``, which sign-off, the views and the top read (``flow/tfu_bank.mk``).
+Setup sessions at SS take cells on failing paths to faster twins until 3 ps of margin, and hold sessions at FF and then SS take cells on paths under 2 ps of hold slack to slower twins; no route changes.
+We ran the stage on a copy of make_signoff_clean4's bank ECO database (run bank_vt1, 2 threads, 6 min).
+It settled in 2 passes with 21 swaps: 20 to faster twins on the ``breq_tag`` paths into ``skid.skid_entry[0]`` (setup -5.7 to +3.0 ps) and one to a slower twin (``input5`` BUFx2 L to R, hold at FF -1.9 to +1.8 ps).
+SLVT share after the stage is 6.1%.
+
+Sign-off of that database (run signoff_bank_vt1, ``signoff run -j 4 signoff/tfu_bank.toml``, 14 min):
+
+::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... power_mw=25.77 period_ns=0.937 setup_slack_ns=0.003033 hold_slack_ns=0.001847 ...
+    SIGNOFF PASS tfu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The hold margin (+1.8 ps) is below the 4 to 6 ps by which flat timing can read a block's hold worse than the block alone.
+Worst paths: ``runs/reports/tfu_bank_vt1_signoff_paths.txt``.
+The stage is not part of run make_signoff_clean4, whose commit predates it.
+
 Open items
 ----------
 
