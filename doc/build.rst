@@ -102,7 +102,7 @@ Sign-off build
 --------------
 
 ``make -k signoff`` builds every level and revision into ``build/`` and judges each.
-The bank goes from synthesis to its post-route ECO, and its abstract and views come from that database.
+The bank goes from synthesis to its post-route ECO and a threshold-voltage stage after it (``eco_route``, then ``eco``), and its abstract and views come from that database.
 The top goes from synthesis through its threshold-voltage, slew and post-route ECO stages (``base``, ``vt``, ``slew``, ``eco``).
 Revision B is its patched RTL synthesised alone and its layout ECO on revision A's final database, with its own threshold-voltage and slew stages.
 ``signoff run`` then judges the bank, revision A and revision B.
@@ -144,6 +144,10 @@ Detailed routing depends on the thread count, so each route and ECO stage always
      - ``do-finish do-gds``, ``flow/scripts/eco.tcl``
      - 4, ECO 8
      - finish 2.5 min and ECO 12 to 24 min (run make_signoff_clean2; about 80 min from synthesis to the ECO database in all)
+   * - Bank threshold-voltage stage
+     - ``flow/scripts/vt_swap.tcl`` on the ECO database, sessions of one corner, then finish and GDS
+     - 2
+     - 6 min (run bank_vt1)
    * - Bank abstract and views
      - ``flow/scripts/write_abstract.tcl``, ``flow/scripts/write_views.tcl`` at three corners
      - 4
