@@ -12,16 +12,21 @@ The picture is revision A's signed-off top (ECO try `top_strip_h5_eco9`, commit 
 
 ## Sign-off state
 
-**The design is not signed off as a whole.**
-It is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
-That run has not been made: the two tries from clean checkouts stopped in the bank's ECO stage, and its critical path is about 6 to 6.5 h, over the 6 h bound (`runs/tfu_top.rst`, section make signoff from a clean checkout).
+**The design is not signed off, and release 1.0 is not made.**
+The design is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
 
-- Revision A: SIGNOFF PASS, 28 checks, on the rebuilt top after its post-route ECO stage (run `signoff_top_strip_h5_eco9`, commit a7f9019). Its slew-stage database comes from run `top_strip_h5`; the ECO stage ran at commit a7f9019.
-- The bank: SIGNOFF PASS, 27 checks, on the database of run `signoff_bank5` (run `signoff_bank_h9`, commit a7f9019); its fast timing view is written at a 15 ps input slew from that commit on.
-- Revision B: laid out again on revision A's signed-off database, SIGNOFF FAIL with 28 checks passing (frozen, the goal of 36 of 300 cells, equivalence, DRC and LVS among them) on one hold endpoint at SS, -0.48 ps on `l2_fill_data[47]` (run `signoff_top_revb_eco9`, commit a7f9019).
-- Flat timing, stacked IR and scan flush on revision A's database: see the table below.
+The latest such run, `make_signoff_clean4` (commit 336d574, `runs/tfu_top.rst`), ran for 4 h 15 min and was stopped by hand in revision B's layout ECO:
+
+- The bank: SIGNOFF FAIL, 26 checks passing; setup -5.7 ps at 8 endpoints and hold -1.9 ps at FF at one, after its post-route ECO routed every net again following DRT-1231. A threshold-voltage stage after the ECO, added after that commit, takes the same database to SIGNOFF PASS (28 checks, setup +3.0 ps, hold +1.8 ps, run `signoff_bank_vt1`); it has not run inside a whole `make signoff`.
+- Revision A: SIGNOFF FAIL (run's own sign-off, below). Its post-route ECO stage also routed every net again after DRT-1231, and its router ended with 537 violations, 448 of them against the supply rails on M1 and M2 at the edges of the bank column.
+- Revision B: not laid out, since its layout ECO starts from revision A's database.
+
+The signed-off databases of earlier runs stand as they were: revision A on ECO try `top_strip_h5_eco9` (SIGNOFF PASS, 28 checks, commit a7f9019), revision B laid out on it with the hold session at SS in its threshold-voltage stage (SIGNOFF PASS, 30 checks, run `signoff_top_revb_eco9b`), and the bank of run `signoff_bank_h9` (SIGNOFF PASS, 27 checks).
+Those databases were not rebuilt from a clean checkout in one run.
 
 ## Targets and results
+
+Each figure comes from the run and commit named beside it; those of run `make_signoff_clean4` are in `runs/tfu_top.rst` and `runs/tfu_bank.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -32,7 +37,7 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 | Core clock, top (revision A) | 937 ps | setup +3.4 ps (SS), hold +4.2 ps; no slew pin over 320 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew 39.9 ps; clock-pin slew 58.1 ps | `signoff_top_strip_h5_eco9`, a7f9019 |
 | Flat timing (project's own) | no miss | revision A: met in both modes at SS and FF, setup +3.4 ps, hold +3.3 ps; core_clk spread 119.5 ps at SS | `flat_strip_h5_eco9`, a7f9019 |
-| Revision B | signed off on revision A, at most 300 ECO cells | 36 cells; frozen and equivalence pass; setup +5.2 ps, hold -0.48 ps at SS at one endpoint, not closed | `signoff_top_revb_eco9`, a7f9019 |
+| Revision B | signed off on revision A, at most 300 ECO cells | SIGNOFF PASS, 36 cells; setup +5.2 ps, hold +4.1 ps; flat timing met in both modes at SS and FF | `signoff_top_revb_eco9b`, `flat_revb_eco9b`, f716d36 stage scripts |
 | Static IR drop | 3% per rail | bank 0.54%, top 1.98%; stacked 2.520% at the worst bank rail | `signoff_bank5`, `signoff_top_strip_h5_eco9`, `stacked_ir_strip_h5_eco9` |
 | Scan | every chain flushes | 5 chains of revision A | `scan_reva_strip_h5_eco9` |
 | SLVT share | 32% at each level | bank 6.2%, top 13.7% | `vt_eco2`, `vt_eco9` |
@@ -43,11 +48,12 @@ That run has not been made: the two tries from clean checkouts stopped in the ba
 
 ## Open items
 
-- `make signoff` has not completed from a clean checkout, and its critical path (about 6 to 6.5 h) is over the 6 h bound. Revision A's signed-off database starts from the slew stage of run `top_strip_h5`, not from a rebuild at the current commit.
-- Revision B misses hold at SS by 0.48 ps at one L2 fill input: its layout ECO routes every net again, and its stages repair hold only at FF (`runs/revb.rst`). Its flat timing, stacked IR and scan flush on this database are recorded there; `signoff/pending` keeps the two flat rows until revision B meets them.
-- After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction, and the router's estimate shows it the other way (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
-- Revision A's setup margin is +3.4 ps, under the +5.1 ps of the earlier top; setup is closed only by the post-route ECO stage.
-- The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`).
+- No `make signoff` run has completed from a clean checkout. Run `make_signoff_clean4` (commit 336d574) was stopped by hand after 4 h 15 min, with the bank and revision A failing sign-off and revision B not laid out; its stage times put the whole run at about 6 h, at the session bound (`runs/tfu_top.rst`).
+- The post-route ECO stages of both levels fall back to routing every net again after DRT-1231. At the bank that costs a few ps of timing, which the bank's new threshold-voltage stage mends (run `signoff_bank_vt1`). At the top the full route did not converge (537 violations from its 15th to its 64th pass), and the ECO stage does not yet fail on violations that the router leaves.
+- Revision A from that run also fails sign-off on 10 pins over the 320 ps slew limit, setup -2.4 ps at 4 endpoints and a clock-pin slew of 77.7 ps at TT, all after the full route.
+- After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
+- Revision A's setup margin on the signed-off ECO try is +3.4 ps, under the +5.1 ps of the earlier top; setup is closed only by the post-route ECO stage.
+- The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`). The bank's hold margin after its new threshold-voltage stage is +1.8 ps, under the 4 to 6 ps by which flat timing can read a block's hold worse.
 - The wrapper FIFOs are not safe under a core reset in mid-traffic: a formal check at the AHB-Lite port (`make proof-fifo-port`, run `fifo_port1`) finds a read that ends OKAY with a word the core side never wrote for it, when the response FIFO's core side follows the reset before the slave sees it and two synchroniser first stages settle one edge late. The power-up and fabric-reset cases found no counterexample in 120 steps, and their proofs were undecided at 60 min. The FIFO check (`make proof-fifo-reset`) fails as well. Neither is in `make test`, and the RTL is unchanged (`runs/function.rst`).
 - The front end's mutant proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal (`make proof-mutant-equiv`).
 - The top bench judges `breq_hold` in the stall run's split half only in the windows after stalls of 8 cycles or more (48 of 1,084 cycles, run `function_top_stallsplit1`).
