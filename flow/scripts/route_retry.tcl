@@ -39,6 +39,20 @@ proc run_detailed_route {drc_report} {
   detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $drc_report
 }
 
+# The router ends after its last pass even with violations left, so the
+# stage fails on any violation in its report
+proc require_clean_route {drc_report} {
+  if { ![file exists $drc_report] } {
+    utl::error FLW 957 "ECO: no router report at $drc_report"
+  }
+  set f [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $f]]
+  close $f
+  if { $violations > 0 } {
+    utl::error FLW 958 "ECO: the router left $violations violations ($drc_report)"
+  }
+}
+
 # detailed_route, then once more with every signal net after DRT-1231;
 # returns the number of tries
 proc detailed_route_with_retry {block drc_report} {
@@ -46,6 +60,7 @@ proc detailed_route_with_retry {block drc_report} {
   set failed [catch { run_detailed_route $drc_report } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
+    require_clean_route $drc_report
     puts "ECO: detailed route ended in try 1"
     return 1
   }
@@ -56,6 +71,7 @@ proc detailed_route_with_retry {block drc_report} {
   puts "ECO: detailed route try 1 stopped with DRT-1231 on $pin"
   remove_signal_wires $block
   run_detailed_route $drc_report
+  require_clean_route $drc_report
   puts "ECO: detailed route ended in try 2"
   return 2
 }

@@ -49,7 +49,7 @@ Each figure comes from the run and commit named beside it; those of run `make_si
 ## Open items
 
 - No `make signoff` run has completed from a clean checkout. Run `make_signoff_clean4` (commit 336d574) was stopped by hand after 4 h 15 min, with the bank and revision A failing sign-off and revision B not laid out; its stage times put the whole run at about 6 h, at the session bound (`runs/tfu_top.rst`).
-- The post-route ECO stages of both levels fall back to routing every net again after DRT-1231. At the bank that costs a few ps of timing, which the bank's new threshold-voltage stage mends (run `signoff_bank_vt1`). At the top the full route did not converge (537 violations from its 15th to its 64th pass), and the ECO stage does not yet fail on violations that the router leaves.
+- The post-route ECO stages of both levels fall back to routing every net again after DRT-1231. At the bank that costs a few ps of timing, which the bank's new threshold-voltage stage mends (run `signoff_bank_vt1`). At the top the full route did not converge (537 violations from its 15th to its 64th pass). The ECO stages now fail on any violation that the router leaves (after that run).
 - Revision A from that run also fails sign-off on 10 pins over the 320 ps slew limit, setup -2.4 ps at 4 endpoints and a clock-pin slew of 77.7 ps at TT, all after the full route.
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
 - Revision A's setup margin on the signed-off ECO try is +3.4 ps, under the +5.1 ps of the earlier top; setup is closed only by the post-route ECO stage.
