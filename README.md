@@ -18,7 +18,7 @@ The design is signed off only when one `make signoff` run from a clean checkout 
 The latest such run, `make_signoff_clean4` (commit 336d574, `runs/tfu_top.rst`), ran for 4 h 15 min and was stopped by hand in revision B's layout ECO:
 
 - The bank: SIGNOFF FAIL, 26 checks passing; setup -5.7 ps at 8 endpoints and hold -1.9 ps at FF at one, after its post-route ECO routed every net again following DRT-1231. A threshold-voltage stage after the ECO, added after that commit, takes the same database to SIGNOFF PASS (28 checks, setup +3.0 ps, hold +1.8 ps, run `signoff_bank_vt1`); it has not run inside a whole `make signoff`.
-- Revision A: SIGNOFF FAIL (run's own sign-off, below). Its post-route ECO stage also routed every net again after DRT-1231, and its router ended with 537 violations, 448 of them against the supply rails on M1 and M2 at the edges of the bank column.
+- Revision A: SIGNOFF FAIL, 24 checks passing; setup -2.4 ps at 4 endpoints, 10 pins over the 320 ps slew limit, clock-pin slew 77.7 ps at TT, and the bank's failure. Its post-route ECO stage also routed every net again after DRT-1231, and its router ended with 537 violations, 448 of them against the supply rails on M1 and M2 at the edges of the bank column.
 - Revision B: not laid out, since its layout ECO starts from revision A's database.
 
 The signed-off databases of earlier runs stand as they were: revision A on ECO try `top_strip_h5_eco9` (SIGNOFF PASS, 28 checks, commit a7f9019), revision B laid out on it with the hold session at SS in its threshold-voltage stage (SIGNOFF PASS, 30 checks, run `signoff_top_revb_eco9b`), and the bank of run `signoff_bank_h9` (SIGNOFF PASS, 27 checks).
