@@ -15,7 +15,7 @@ The picture is revision A's signed-off top (ECO try `top_strip_h5_eco9`, commit 
 **The design is not signed off, and release 1.0 is not made.**
 The design is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
 
-The latest such run, `make_signoff_clean4` (commit 336d574, `runs/tfu_top.rst`), ran for 4 h 15 min and was stopped by hand in revision B's layout ECO:
+The latest such run, `make_signoff_clean4` (commit 336d574, `runs/tfu_top.rst`), built and judged the bank and revision A; revision B's layout ECO was stopped by hand after 43 s:
 
 - The bank: SIGNOFF FAIL, 26 checks passing; setup -5.7 ps at 8 endpoints and hold -1.9 ps at FF at one, after its post-route ECO routed every net again following DRT-1231. A threshold-voltage stage after the ECO, added after that commit, takes the same database to SIGNOFF PASS (28 checks, setup +3.0 ps, hold +1.8 ps, run `signoff_bank_vt1`); it has not run inside a whole `make signoff`.
 - Revision A: SIGNOFF FAIL, 24 checks passing; setup -2.4 ps at 4 endpoints, 10 pins over the 320 ps slew limit, clock-pin slew 77.7 ps at TT, and the bank's failure. Its post-route ECO stage also routed every net again after DRT-1231, and its router ended with 537 violations, 448 of them against the supply rails on M1 and M2 at the edges of the bank column.
@@ -48,7 +48,7 @@ Each figure comes from the run and commit named beside it; those of run `make_si
 
 ## Open items
 
-- No `make signoff` run has completed from a clean checkout. Run `make_signoff_clean4` (commit 336d574) was stopped by hand after 4 h 15 min, with the bank and revision A failing sign-off and revision B not laid out; its stage times put the whole run at about 6 h, at the session bound (`runs/tfu_top.rst`).
+- No `make signoff` run has completed from a clean checkout. In run `make_signoff_clean4` (commit 336d574) the bank and revision A fail sign-off and revision B was not laid out; the run reached the end of the top's ECO stage in 3 h 48 min (`runs/tfu_top.rst`).
 - The post-route ECO stages of both levels fall back to routing every net again after DRT-1231. At the bank that costs a few ps of timing, which the bank's new threshold-voltage stage mends (run `signoff_bank_vt1`). At the top the full route did not converge (537 violations from its 15th to its 64th pass). The ECO stages now fail on any violation that the router leaves (after that run).
 - Revision A from that run also fails sign-off on 10 pins over the 320 ps slew limit, setup -2.4 ps at 4 endpoints and a clock-pin slew of 77.7 ps at TT, all after the full route.
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
