@@ -324,8 +324,11 @@ if { $::env(VT_SWAP_MODE) eq "setup" } {
         }
       }
       # A path's points begin at the launching flip-flop's output, so the
-      # flip-flop is taken from the path's start point.
-      if { $best eq "" && [env_or_empty VT_SWAP_HOLD_REGISTERS] eq "1" } {
+      # flip-flop is taken from the path's start point. Only a path that
+      # misses hold takes it: the slower twin's setup time at its own D is
+      # not timed here, and u_front.s4_addr[131], slowed for a hold path at
+      # +0.9 ps, missed setup at SS by 13.2 ps (run top_fix3).
+      if { $best eq "" && $slack < 0 && [env_or_empty VT_SWAP_HOLD_REGISTERS] eq "1" } {
         set best [launching_register $path_end $tried]
       }
       if { $best eq "" } {

@@ -20,12 +20,79 @@ proc eco_masters {block} {
   return $masters
 }
 
+# PARASITICS
 # New nets are estimated from placement, every other net keeps its
-# extraction.
+# extraction. A net whose pins the ECO changed (a sink handed to a new
+# clock branch, a load behind a new hold buffer) is estimated again after
+# the extraction is read: the extraction's network of such a net ends at
+# pins it no longer has, and reads the new pin at the driver. So timed, the
+# clock of the gate that eco_clock_branch_015448 took from
+# delaynet_4_core_clk arrived at 386.2 ps at FF, 31 ps before the routed
+# 417.3 ps, and hold into l2_req_addr[7] read +22.9 ps in the ECO and
+# -8.1 ps after the route (runs make_signoff_clean8, branch_estimate1).
+# Estimated again, that clock arrives at 407.2 ps.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc block_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return $pins
+}
+
+# Nets that flow/scripts/eco.tcl changed before this script, then every
+# net's pins as this script starts.
+set ::eco_changed_nets {}
+foreach net $touched_nets {
+  lappend ::eco_changed_nets [$net getName]
+}
+set ::eco_extracted_pins [block_net_pins $block]
+
+proc changed_nets {block} {
+  set names [lsort -unique $::eco_changed_nets]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![dict exists $::eco_extracted_pins $name] } {
+      continue
+    }
+    if { [dict get $::eco_extracted_pins $name] ne [net_pins $net] } {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
 proc eco_parasitics {} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+  }
+  set count 0
+  set unfound {}
+  foreach name [changed_nets [ord::get_db_block]] {
+    set net [get_nets -quiet $name]
+    if { [llength $net] != 1 } {
+      lappend unfound $name
+      continue
+    }
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  # Delays computed from the extraction are stale for those nets.
+  sta::delays_invalid
+  puts "ECO: $count changed nets estimated from placement"
+  if { [llength $unfound] > 0 } {
+    utl::error FLW 959 "ECO: changed nets not found by name: [lrange $unfound 0 9]"
   }
 }
 
@@ -336,6 +403,28 @@ proc far_clock_sinks {sinks split_dbu} {
   return $far
 }
 
+# A branch hangs on the net ahead of the slow net's driver when that
+# driver is a buffer, so that the sinks it takes keep about the arrival
+# they had: the branch stands in for the driver. Hung on the slow net
+# itself, the descriptor SRAM's branch added 50.3 ps to its clock, and its
+# read into u_front.s2_offset missed setup by 8.0 ps at SS (run top_fix1).
+# The slow net loses those sinks and is routed again.
+proc hang_on_parent {branch_inst driver net} {
+  set driver_inst [$driver getInst]
+  if { ![string match BUF* [[$driver_inst getMaster] getName]] } {
+    return
+  }
+  set parent [[$driver_inst findITerm A] getNet]
+  if { $parent eq "NULL" } {
+    return
+  }
+  set input [$branch_inst findITerm A]
+  $input disconnect
+  $input connect $parent
+  lappend ::touched_nets $net
+  puts "ECO: [$branch_inst getName] hangs on [$parent getName], ahead of [$driver_inst getName]"
+}
+
 proc split_clock_net {block net buffer_name dbu index} {
   set driver [$net getFirstOutput]
   lassign [iterm_centre $driver] dx dy
@@ -369,10 +458,13 @@ proc split_clock_net {block net buffer_name dbu index} {
   # the net is found from a load.
   set branch [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
   $branch setSigType CLOCK
-  return [list [llength $pins] [[[$branch getFirstOutput] getInst] getName]]
+  set branch_inst [[$branch getFirstOutput] getInst]
+  hang_on_parent $branch_inst $driver $net
+  return [list [llength $pins] [$branch_inst getName]]
 }
 
 set branches 0
+set branch_buffers {}
 dict for {net_name pins} [slow_clock_nets $block $::env(ECO_CLOCK_SLEW_PS)] {
   set net [$block findNet $net_name]
   set worst [lindex [lsort -real -decreasing -index 1 $pins] 0]
@@ -398,6 +490,7 @@ dict for {net_name pins} [slow_clock_nets $block $::env(ECO_CLOCK_SLEW_PS)] {
   }
   puts [format "ECO: clock net %s at %.1f ps (%s): %d sinks beyond %s um to %s" \
     $net_name [lindex $worst 1] [lindex $worst 0] $moved $::env(ECO_CLOCK_SPLIT_UM) $branch_buffer]
+  lappend branch_buffers $branch_buffer
   incr branches
 }
 puts "ECO: $branches clock branches"
@@ -465,6 +558,49 @@ set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name==tfu_bank" *]
 eco_parasitics
 hold_delay_cells eco_bank_hold 15.0 $::env(ECO_HOLD_SETUP_FLOOR_PS) $::env(ECO_HOLD_CELL) $bank_inputs
 
+# REGISTERS BEHIND NEW CLOCK BRANCHES
+# A new branch's nets are timed from placement, and the route lays them
+# slower than estimated: the clock of l2_req_addr's gate behind
+# eco_clock_branch_015448 read 407.2 ps at FF from placement and 417.3 ps
+# once routed (run branch_estimate1). Registers behind a new branch keep
+# 15 ps of hold at their D pins: the stage's 5 ps and those 10.1 ps.
+proc registers_behind {buffer_name} {
+  set d_pins {}
+  set drivers [get_pins $buffer_name/Y]
+  while { [llength $drivers] > 0 } {
+    set next {}
+    foreach driver $drivers {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if { [string match SDFH* $ref] || [string match DFF* $ref] } {
+          foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+            if { [get_property $pin lib_pin_name] eq "D" } {
+              lappend d_pins $pin
+            }
+          }
+        } elseif { [regexp {^(BUF|INV|ICG)} $ref] } {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+        }
+      }
+    }
+    set drivers $next
+  }
+  return $d_pins
+}
+
+set branch_pins {}
+foreach buffer_name $branch_buffers {
+  set pins [registers_behind $buffer_name]
+  puts "ECO: [llength $pins] registers behind $buffer_name"
+  lappend branch_pins {*}$pins
+}
+if { [llength $branch_pins] > 0 } {
+  eco_parasitics
+  hold_delay_cells eco_branch_hold 15.0 $::env(ECO_HOLD_SETUP_FLOOR_PS) \
+    $::env(ECO_HOLD_CELL) $branch_pins
+}
+
 # The timing repairs drive some nets with smaller cells than the design
 # repair chose; design repair runs once more on the result.
 eco_parasitics
@@ -491,6 +627,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: final repair added $added cells and resized $resized"
+
+# PINS THAT LOST THEIR ACCESS POINT
+# With the branches hung on their parent nets, the first detailed route
+# stopped with DRT-1231 on u_resp_fifo.mem[2][9] SI, a net that no edit
+# touched, and the full route after it left 125 violations beside the
+# spaced crossings (run top_fix2). That net is routed again with the
+# touched ones, as ECO_REROUTE_PINS does for the pins of earlier tries.
+foreach {inst_name pin_name} [list {u_resp_fifo.mem\[2\]\[9\]$_DFF_P_} SI] {
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 955 "ECO: no instance $inst_name"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  lappend touched_nets $net
+  puts "ECO: net [$net getName] of $inst_name/$pin_name routed again"
+}
 
 # PADDING
 # Abutted to a flop, a new cell took the access point of its SE pin, and
