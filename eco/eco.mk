@@ -102,6 +102,6 @@ $(REVB_RESULTS)/6_final.gds: $(call stamp,revb_eco)
 # As after revision A's ECO, a launching flip-flop may take its slower twin
 # for hold: revision B's stage left u_fill.miss_addr into l2_req_addr at
 # -8.1 ps with every gate RVT (run make_signoff_clean8).
-TOP_VT_EXTRA_revb_vt = VT_SWAP_HOLD_REGISTERS=1
+TOP_VT_EXTRA_revb_vt = VT_SWAP_HOLD_REGISTERS=1 $(TOP_VT_BLOCK_HOLD)
 $(eval $(call top_vt_stage,revb,revb_vt))
 $(eval $(call top_slew_stage,revb_vt,revb_slew))

@@ -260,6 +260,22 @@ if { $::env(VT_SWAP_MODE) eq "setup" } {
     }
     return $name
   }
+  # Paths launched inside a hardened block may have a target of their own
+  # (VT_SWAP_BLOCK_HOLD_FIX_PS, blocks named in VT_SWAP_BLOCKS): timed flat
+  # at FF, hold from the banks' return registers into u_east.pass_data read
+  # 6.8 to 7.8 ps worse than the banks' views gave the top (-5.4 ps flat at
+  # u_east.pass_data[116], +2.4 ps in sign-off; run make_signoff_clean9).
+  proc block_hold_target {target} {
+    set block_target [env_or_empty VT_SWAP_BLOCK_HOLD_FIX_PS]
+    return [expr {$block_target eq "" ? $target : $block_target}]
+  }
+  proc launched_by_block {path_end} {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if { $cell eq "" } {
+      return 0
+    }
+    return [expr {[lsearch -exact [env_or_empty VT_SWAP_BLOCKS] [get_property $cell ref_name]] >= 0}]
+  }
   set margin $::env(VT_SWAP_HOLD_MARGIN_PS)
   report_worst_slack -min -digits 1
   set risky {}
@@ -289,12 +305,19 @@ if { $::env(VT_SWAP_MODE) eq "setup" } {
   set fixed {}
   if { [env_or_empty VT_SWAP_HOLD_FIX_PS] ne "" } {
     set target $::env(VT_SWAP_HOLD_FIX_PS)
+    set block_target [block_hold_target $target]
+    set search [expr {max($target, $block_target)}]
+    set path_count [expr {$block_target > $target ? 1000 : 200}]
     set tried [dict create]
     set stuck {}
     for { set count 0 } { $count < $::env(VT_SWAP_MAX) } { } {
       set path_end ""
-      foreach candidate [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
-        if { [lsearch -exact $stuck [get_full_name [get_property $candidate endpoint]]] < 0 } {
+      foreach candidate [find_timing_paths -path_delay min -group_path_count $path_count -endpoint_path_count 1 -slack_max $search] {
+        if { [lsearch -exact $stuck [get_full_name [get_property $candidate endpoint]]] >= 0 } {
+          continue
+        }
+        set own_target [expr {[launched_by_block $candidate] ? $block_target : $target}]
+        if { [get_property $candidate slack] < $own_target } {
           set path_end $candidate
           break
         }
