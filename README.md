@@ -29,7 +29,7 @@ Since that run, commit 480dc03 makes the stage after the ECO aim at 10 ps of hol
 
 ## Targets and results
 
-Each figure comes from the run and commit named beside it; those of run `make_signoff_clean9` are in `runs/tfu_top.rst` and `runs/tfu_bank.rst`.
+Each figure comes from the run and commit named beside it; those of run `make_signoff_clean9` (commit 138653e) are in `runs/tfu_top.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
