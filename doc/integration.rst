@@ -157,6 +157,11 @@ The hand-off views carry that model as limits:
   Every output has a ``max_capacitance`` equal to the largest load of its own delay tables (92.16 to 737.28 fF).
 
 The input checks of a view from ``write_timing_model`` are single values, taken at the slew that each pin had when the view was written.
+``write_timing_model`` gives each clocked output the latest arrival of max analysis, at every corner.
+The kit's input pins carry a capacitance range, and min analysis takes its low end, so an output's earliest arrival lies 4 to 15 ps before its latest at FF.
+The fast views (``tfu_bank_fast.lib``, ``tfu_top_fast.lib``) are the hold views: their clock-to-output arcs hold the earliest arrival, under no derate and no external load (``flow/scripts/view_early_outputs.tcl``, ``flow/scripts/lib_early_outputs.py``).
+The bank's arcs move 7.5 to 12.3 ps earlier, the top's 4.1 to 14.7 ps (make_signoff_clean9's databases, run view_probe1).
+Setup read from a fast view is optimistic by as much; setup is signed off at SS, from the slow views, which keep the latest arrival.
 A slower input edge than the stated ``max_transition`` is outside what the view describes.
 The limits on ``tfu_top`` are tight because sign-off puts the driver right at the pin.
 A chip-level wire between the driver and the pin adds load, so the driver must be placed at the pin or be stronger than BUFx2_ASAP7_75t_R.

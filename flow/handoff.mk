@@ -125,6 +125,8 @@ handoff-revision:
 	  VIEW_SDC=$(HANDOFF_OUT)/tfu_top_func_$(corner).sdc VIEW_SLEWS=$(HANDOFF_OUT)/views/tfu_top_input_slews_$(corner).txt \
 	  VIEW_LIB=$(HANDOFF_OUT)/tfu_top_$(HANDOFF_VIEW_$(corner)).lib VIEW_DESIGN=tfu_top VIEW_CORNER=$(HANDOFF_VIEW_$(corner)) \
 	  $(OPENROAD_EXE) -no_splash -threads 1 -exit flow/scripts/write_top_views.tcl || exit 1; \
+	  $(if $(filter FF,$(corner)),$(PYTHON_EXE) flow/scripts/lib_early_outputs.py \
+	    --shifts $(HANDOFF_OUT)/tfu_top_fast.lib.early $(HANDOFF_OUT)/tfu_top_fast.lib || exit 1;) \
 	  $(PYTHON_EXE) flow/scripts/lib_limits.py --pin-slews $(HANDOFF_OUT)/views/tfu_top_input_slews_$(corner).txt \
 	    --max-capacitance $(HANDOFF_OUTPUT_LOAD_FF) --skip core_clk --skip hclk --skip VDD --skip VSS \
 	    $(HANDOFF_OUT)/tfu_top_$(HANDOFF_VIEW_$(corner)).lib || exit 1;)

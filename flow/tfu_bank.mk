@@ -179,6 +179,10 @@ tfu_bank-views:
 	for corner in slow fast typ; do \
 	  $(BANK_ORFS) FLOW_VARIANT=$(BANK_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(BANK_STAGE).odb VIEW_LIB=$(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  if [ $$corner = fast ]; then \
+	    $(PYTHON_EXE) flow/scripts/lib_early_outputs.py --shifts $(BANK_WORK)/tfu_bank_$$corner.lib.early \
+	      $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  fi; \
 	  $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc --skip core_clk --skip VDD --skip VSS \
 	    $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
 	done
@@ -200,7 +204,8 @@ $(eval $(call recheck_outputs,$(BANK_ABSTRACT_DONE)))
 
 BANK_VIEW_LIBS = $(foreach corner,slow fast typ,$(BANK_WORK)/tfu_bank_$(corner).lib)
 BANK_VIEWS_DONE = $(BANK_WORK)/tfu_bank_views.sha1
-STAMP_INPUTS_bank_views = $(BANK_ECO_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py \
+STAMP_INPUTS_bank_views = $(BANK_ECO_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py flow/scripts/view_early_outputs.tcl \
+	flow/scripts/lib_early_outputs.py \
 	constraints/tfu_bank_func.sdc
 STAMP_SETTINGS_bank_views = $(call stage_settings,$(BANK_ORFS))
 $(call stamp,bank_views): | $(BANK_ECO_RESULTS)/6_final.gds
@@ -209,6 +214,10 @@ $(BANK_VIEWS_DONE): $(call stamp,bank_views)
 	for corner in slow fast typ; do \
 	  $(STAGE_TIME) bank_views $(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_LIB=$(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  if [ $$corner = fast ]; then \
+	    $(STAGE_TIME) bank_views $(PYTHON_EXE) flow/scripts/lib_early_outputs.py --shifts $(BANK_WORK)/tfu_bank_$$corner.lib.early \
+	      $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
+	  fi; \
 	  $(STAGE_TIME) bank_views $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc \
 	    --skip core_clk --skip VDD --skip VSS $(BANK_WORK)/tfu_bank_$$corner.lib || exit 1; \
 	done
@@ -227,7 +236,8 @@ $(eval $(call recheck_outputs,$(BANK_VIEWS_DONE)))
 BANK_ROUTE_VIEWS = $(BANK_WORK)/route_views
 BANK_ROUTE_VIEW_LIBS = $(foreach corner,slow fast,$(BANK_ROUTE_VIEWS)/tfu_bank_$(corner).lib)
 BANK_ROUTE_VIEWS_DONE = $(BANK_ROUTE_VIEWS)/tfu_bank_views.sha1
-STAMP_INPUTS_bank_route_views = $(BANK_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py \
+STAMP_INPUTS_bank_route_views = $(BANK_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/lib_limits.py flow/scripts/view_early_outputs.tcl \
+	flow/scripts/lib_early_outputs.py \
 	constraints/tfu_bank_func.sdc
 STAMP_SETTINGS_bank_route_views = $(call stage_settings,$(BANK_ORFS))
 $(call stamp,bank_route_views): | $(BANK_RESULTS)/6_final.gds
@@ -238,6 +248,10 @@ $(BANK_ROUTE_VIEWS_DONE): $(call stamp,bank_route_views)
 	  $(STAGE_TIME) bank_route_views $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=route_views_$$corner VIEW_CORNER=$$corner VIEW_ODB=6_final.odb \
 	    VIEW_LIB=$(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib || exit 1; \
+	  if [ $$corner = fast ]; then \
+	    $(STAGE_TIME) bank_route_views $(PYTHON_EXE) flow/scripts/lib_early_outputs.py \
+	      --shifts $(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib.early $(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib || exit 1; \
+	  fi; \
 	  $(STAGE_TIME) bank_route_views $(PYTHON_EXE) flow/scripts/lib_limits.py --sdc constraints/tfu_bank_func.sdc \
 	    --skip core_clk --skip VDD --skip VSS $(BANK_ROUTE_VIEWS)/tfu_bank_$$corner.lib || exit 1; \
 	done

@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] view_early_outputs.tcl]
+
 # The kit's views time a few arcs from output pins, which the timer skips
 suppress_msg 1212
 foreach lib $::env(VIEW_LIBS) {
@@ -51,3 +53,9 @@ read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_DESIGN)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 puts "View: $::env(VIEW_LIB) from $::env(VIEW_ODB) at $::env(VIEW_CORNER), $count input slews"
+
+# The fast view is the hold view: its clock-to-output arcs get the earliest
+# arrivals (lib_early_outputs.py applies the shifts written here).
+if { $::env(VIEW_CORNER) eq "fast" } {
+  write_early_output_shifts $::env(VIEW_LIB).early
+}

@@ -2,6 +2,7 @@
 # no other corner's delays leak into it. Ports have ideal drivers, because the
 # top counts its own drivers.
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [file normalize [info script]]] view_early_outputs.tcl]
 source_env_var_if_exists PLATFORM_TCL
 
 set corner $::env(VIEW_CORNER)
@@ -32,3 +33,9 @@ if { $stage >= 4 } {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
 puts "View: $::env(VIEW_LIB) from $::env(VIEW_ODB) at $corner"
+
+# The fast view is the hold view: its clock-to-output arcs get the earliest
+# arrivals (lib_early_outputs.py applies the shifts written here).
+if { $corner eq "fast" } {
+  write_early_output_shifts $::env(VIEW_LIB).early
+}
