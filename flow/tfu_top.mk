@@ -323,10 +323,14 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(call stamp,top_eco_stage)
 # After the ECO route the threshold-voltage stage found hold paths of
 # u_fill.miss_addr into l2_req_addr at -8.0 ps with no gate left to slow
 # (run top_ndr3vt): there the launching flip-flop may take its slower twin.
-# Paths launched by a bank aim at 10 ps of hold: timed flat at FF, the
-# banks' return data into u_east.pass_data read 6.8 to 7.8 ps worse than the
-# banks' views gave the top (run make_signoff_clean9).
-TOP_VT_BLOCK_HOLD = VT_SWAP_BLOCKS=tfu_bank VT_SWAP_BLOCK_HOLD_FIX_PS=10
+# Paths launched by a bank aim at 4 ps of hold. Timed flat at FF, the banks'
+# return data into u_east.pass_data read 6.8 to 7.8 ps worse than the views
+# of make_signoff_clean9 gave the top, whose clock-to-output arcs held the
+# latest arrival. The fast views now hold the earliest; with them sign-off
+# reads those paths 1.2 ps worse than flat timing (run view_probe1). The
+# 2 ps above the stage's own target cover the banks' clock pin, whose slew
+# the views do not see.
+TOP_VT_BLOCK_HOLD = VT_SWAP_BLOCKS=tfu_bank VT_SWAP_BLOCK_HOLD_FIX_PS=4
 TOP_VT_EXTRA_eco = VT_SWAP_HOLD_REGISTERS=1 $(TOP_VT_BLOCK_HOLD)
 $(eval $(call top_vt_stage,eco_route,eco))
 
