@@ -312,3 +312,18 @@ On make_signoff_clean4's views of revision A and the bank (``make handoff-check-
 The script stopped with exit 1 on a Liberty file without such an arc (the kit's INVBUF library) and on a missing file.
 
 Not checked: the Liberty views of the top are read and their pins and limits compared, but their arcs are not timed against the netlist. The GDS files are compared with sign-off's by hash, and no DRC or LVS runs on them here.
+
+Earliest clock-to-output arcs of the fast views
+-----------------------------------------------
+
+``flow/scripts/view_early_outputs.tcl`` writes, after ``write_timing_model`` at the fast corner, each clocked output's latest minus earliest arrival with no derate and no external load; ``flow/scripts/lib_early_outputs.py`` subtracts those shifts from the view's ``cell_rise`` and ``cell_fall`` tables (run view_probe1, on make_signoff_clean9's bank ECO database and revision A's sign-off database).
+The bank's 311 clocked outputs moved 7.5 to 12.3 ps earlier; the top's 342 moved 4.1 to 14.7 ps.
+On the placed bank (``make tfu_bank-views BANK_STAGE=3_place``, the view that CI writes) they moved up to 6.3 ps.
+The script stopped with exit 1 on each bad input of run view_probe1:
+
+* a shifts file naming a pin that the view lacks (``1 shifted pins not in the view, first no_such_pin``);
+* a shifts file without ``bret_data[116]`` (``clocked output bret_data[116] has no shift``);
+* a shifts file with a line of one field (``expected 'port rise fall'``);
+* a view whose ``bret_data[116]`` table had a second row of values (``cell_rise: 0 values groups``).
+
+The Tcl procedure stops when an output's worst path starts at an input port, when an output has no arrival in min or in max analysis, or when min analysis arrives later than max; none of those was provoked.
