@@ -324,6 +324,35 @@ foreach name $crossing_names {
   puts [format "ECO: %s spaced, far pin at %.1f ps" $name $slew]
 }
 puts "ECO: $spaced nets across the bank column spaced"
+
+# CLOCK NETS ACROSS THE COLUMN
+# The east strip's trunk (core_clk_trunk_0) crosses the column on M4 with no
+# spacing rule of its own. In run make_signoff_clean10 crossing_net_513955
+# ran on the next track for 173 um; spaced above, it left the trunk with
+# 12.6 fF less coupling, and after the route the east strip's clock came
+# 34 ps earlier than the ECO had timed it (u_east.next_data[248] setup
+# -52.5 ps). Each clock net across the column takes the spacing as well, is
+# routed again, and is timed from placement like a changed net. On a copy
+# of that run's slew-stage database the trunk then routed to 16.8 fF and
+# setup after the route read -30.6 ps, against -1.2 ps in the ECO's own
+# timing (run c10_trunk1): the ECO still does not see the router lengthen
+# kept crossing nets such as net10969 (25.3 to 30.5 fF).
+if {$spaced == 0} {
+  create_ndr -name crossing_spaced -spacing [triple_spacing]
+}
+set clock_spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [crossing_loads $net $column]] == 0} {
+    continue
+  }
+  assign_ndr -ndr crossing_spaced -net [$net getName]
+  lappend touched_nets $net
+  lappend ::eco_changed_nets [$net getName]
+  incr clock_spaced
+  puts "ECO: clock net [$net getName] across the bank column spaced"
+}
+puts "ECO: $clock_spaced clock nets across the bank column spaced"
+eco_parasitics
 set before [eco_masters $block]
 
 # CLOCK BRANCHES
