@@ -4,9 +4,9 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan shift holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift holds the test mode high.
+# Scan shift holds the test mode high. scan_en is left free and timed with
+# its port budget, so that the tree from scan_en to every scan flop's SE pin
+# and every clock gate's test enable is checked at both corners.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS

@@ -90,23 +90,29 @@ set_input_delay {*}$fabric_outside -max $fabric_test_budget -add_delay $test_con
 set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
 
 # RESETS
-# Each reset is asynchronous to both clocks and reaches only the first stage
-# of its two reset synchronisers. It keeps its edge's budget as input delay,
-# and a bound of one period of its own clock replaces the setup check, since
-# one of its two synchronisers is on the other clock.
-# Their input delays stay on the ideal clock. Counted from a register's
-# clock pin, as the data ports are, the built tree's latency (670 ps on
-# core_clk) would fall inside a bound that ignores clock latency.
+# core_rst_n is asynchronous to both clocks and reaches only the first
+# stage of its two reset synchronisers. It keeps its edge's budget as input
+# delay, and a bound of one core period replaces the setup check, since one
+# of its two synchronisers is on the other clock. Its input delays stay on
+# the ideal clock: counted from a register's clock pin, as the data ports
+# are, the built tree's latency (670 ps on core_clk) would fall inside a
+# bound that ignores clock latency.
 set_input_delay -clock core_clk -max 420 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
-set_input_delay -clock hclk -max 1250 [get_ports hresetn]
-set_input_delay -clock hclk -min 0 [get_ports hresetn]
 # Core reset: asynchronous input, bounded to one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# Fabric reset: asynchronous input, bounded to one fabric period.
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
-# Asynchronous reset inputs: the synchronisers resolve them, no hold check.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# Core reset: the synchronisers resolve it, no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# hresetn is released synchronously to hclk (ARM AMBA 3 AHB-Lite Protocol
+# Specification, section 7.1.2). The AHB-Lite slave takes it from the port
+# as a synchronous reset, so it is timed on hclk as the other AHB-Lite
+# inputs are. Only its synchroniser into core_clk is asynchronous to it.
+set_input_delay {*}$fabric_outside -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
+# Fabric reset into core_clk: asynchronous, bounded to one fabric period.
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn] -to [get_clocks core_clk]
+# Fabric reset into core_clk: the synchroniser resolves it, no hold check.
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # CROSSINGS
 # Both wrapper FIFOs cross between core_clk and hclk. Each Gray pointer is
@@ -128,10 +134,12 @@ if {[info exists ::test_ports_free]} {
     # Pointers and words, core_clk to hclk: no hold check.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-    # Sign-off holds scan_en and test_mode constant in each mode, so no setup
-    # path through them is judged there. Here their port budgets (375 ps on
-    # core_clk, 1,000 ps on hclk under the bound above) failed every scan
-    # enable by up to 930 ps. Only their hold paths are kept.
+    # Functional mode holds scan_en and test_mode constant, so no setup path
+    # through them exists in it; the setup of scan_en is judged in shift mode
+    # against the shift period (tfu_top_shift.sdc). Against the functional
+    # budgets here (375 ps on core_clk, 1,000 ps on hclk under the bound
+    # above) every scan enable failed by up to 930 ps. Only their hold paths
+    # are kept.
     set_false_path -setup -through $test_controls
 } else {
     # Command FIFO write pointer, hclk to core_clk.

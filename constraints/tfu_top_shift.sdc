@@ -10,9 +10,9 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk hclk}]
 
 # MODE
-# Scan shift: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: test mode on.
+# Scan shift: test mode on. scan_en is left free and timed with its port
+# budget, so that the tree from scan_en to every scan flop's SE pin and
+# every clock gate's test enable is checked at both corners.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -57,18 +57,24 @@ set_input_delay {*}$fabric_outside -max $shift_budget -add_delay [get_ports {sca
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # RESETS
-# Each reset is asynchronous to both clocks and reaches only the first stage
-# of its two reset synchronisers. It keeps the shift budget as input delay,
-# and a bound of one shift period replaces the setup check, since one of its
-# two synchronisers is on the other clock.
+# core_rst_n is asynchronous to both clocks and reaches only the first
+# stage of its two reset synchronisers. It keeps the shift budget as input
+# delay, and a bound of one shift period replaces the setup check, since
+# one of its two synchronisers is on the other clock.
 set_input_delay {*}$core_outside -max $shift_budget [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# Core reset: asynchronous input, bounded to one shift period.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports core_rst_n]
+# Core reset: the synchronisers resolve it, no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# hresetn is released synchronously to hclk and timed on hclk; only its
+# synchroniser into core_clk is asynchronous to it.
 set_input_delay {*}$fabric_outside -max $shift_budget [get_ports hresetn]
 set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
-# Both resets: asynchronous inputs, bounded to one shift period.
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports {core_rst_n hresetn}]
-# Asynchronous reset inputs: the synchronisers resolve them, no hold check.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# Fabric reset into core_clk: asynchronous, bounded to one shift period.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports hresetn] -to [get_clocks core_clk]
+# Fabric reset into core_clk: the synchroniser resolves it, no hold check.
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # CROSSINGS
 # Both wrapper FIFOs cross between core_clk and hclk. Each Gray pointer is

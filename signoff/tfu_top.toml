@@ -61,14 +61,20 @@ reason = "scan flops are swapped in after floorplan and chains stitched after gl
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "each reset is synchronised into both clock domains by two flops"
+reason = "the core reset is synchronised into both clock domains by two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.rd_binary[2]", "u_cmd_fifo.rd_gray", "u_cmd_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_binary[2]", "u_resp_fifo.rd_gray", "u_resp_fifo.u_wr_gray_sync.d"]
-reason = "Gray read and write pointers of the command and response FIFOs, each into a two-flop synchroniser; the top bit of a Gray count equals the binary count's, and synthesis keeps one register for both"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the fabric reset is released synchronously to hclk and timed on hclk; into core_clk it passes two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.wr_stop", "u_cmd_fifo.wr_in_reset", "u_cmd_fifo.u_wr_gray_sync.d", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_drain", "u_cmd_fifo.u_rd_gray_sync.d", "u_resp_fifo.wr_gray", "u_resp_fifo.wr_stop", "u_resp_fifo.wr_in_reset", "u_resp_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_gray", "u_resp_fifo.rd_drain", "u_resp_fifo.u_rd_gray_sync.d"]
+reason = "Gray read and write pointers of the command and response FIFOs and the reset handshake flags that ride with them, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"

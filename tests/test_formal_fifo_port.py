@@ -15,6 +15,7 @@ WORK = ROOT / "build" / "fifo_port"
 PREFIX = WORK / "port"
 SLAVE = ROOT / "rtl" / "top" / "tfu_ahb_slave.sv"
 MUTANT = WORK / "tfu_ahb_slave_mutant.sv"
+LATE = WORK / "tfu_ahb_slave_late.sv"
 
 # Bounded runs of 120 steps took 1 s to 49 min on a loaded machine. A run
 # still going after its limit is undecided and fails.
@@ -23,8 +24,6 @@ PROOF_SECONDS = 3600
 
 # Each of these must be proven on abc pdr. A bounded run of the same set-up
 # goes first, since a counterexample ends the test sooner than the proof.
-# All three fail today (runs/function.rst): core_strict has a counterexample,
-# and the proofs of powerup and fabric_strict do not finish.
 PROOFS = ["powerup", "fabric_strict", "core_strict"]
 
 # Instances that the probe copies from tfu_top. Ports that it leaves open are
@@ -120,8 +119,11 @@ def test_mutant_slave_fails():
     assert_failed("mutant", result, {"okay_answered_by_core", "read_data_from_core"})
 
 
-# Without the master's wait after hresetn rises, a transfer reaches the slave
-# while its reset still holds and ends OKAY without crossing.
-def test_early_master_fails():
-    result = run_task("early", TRACE_SECONDS)
-    assert_failed("early", result, {"okay_answered_by_core", "read_data_from_core", "core_reset_error"})
+# A slave whose reset is released two hclk edges after the port takes no
+# transfer in the first cycle after hresetn rises and ends it OKAY without
+# crossing.
+def test_late_reset_slave_fails():
+    subprocess.run([sys.executable, str(FORMAL / "tfu_fifo_port_mutant.py"), str(SLAVE), str(LATE),
+                    "--mutation", "late_reset"], check=True, timeout=60)
+    result = run_task("late_reset", TRACE_SECONDS)
+    assert_failed("late_reset", result, {"okay_answered_by_core", "read_data_from_core", "core_reset_error"})

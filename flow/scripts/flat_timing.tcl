@@ -95,9 +95,9 @@ foreach sram {fakeram7_256x32 fakeram7_64x256} {
 suppress_msg 1212
 
 # The kit's clock gate gives its falling arc a condition that is true once
-# scan_en is held high. The timer then disables the default arc, so no rising
-# edge reaches a gated register in shift mode. The condition is removed in a
-# copy under the output folder.
+# its SE pin is held high. Where a mode holds it high, the timer disables the
+# default arc, so no rising edge reaches a gated register. The condition is
+# removed in a copy under the output folder.
 file mkdir $out/liberty
 foreach lib $libs {
   if { ![file isfile $lib] } {

@@ -78,3 +78,16 @@ proc crossing_net_names {block column} {
     }
     return $names
 }
+
+# Three times each routing layer's spacing, M2 to M7, as create_ndr takes it.
+proc triple_spacing {} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set rule {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+      lappend rule [$layer getName] [format %.3f [expr {3.0 * [$layer getSpacing] / $dbu}]]
+    }
+  }
+  return $rule
+}

@@ -295,18 +295,6 @@ proc far_slew_ps {net} {
   return $worst
 }
 
-proc triple_spacing {} {
-  set tech [ord::get_db_tech]
-  set dbu [$tech getDbUnitsPerMicron]
-  set rule {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
-      lappend rule [$layer getName] [format %.3f [expr {3.0 * [$layer getSpacing] / $dbu}]]
-    }
-  }
-  return $rule
-}
-
 set spaced 0
 foreach name $crossing_names {
   set net [get_nets $name]

@@ -30,6 +30,13 @@ set spaced [env_var_exists_and_non_empty CROSSING_NDR_SPACING]
 if {$spaced} {
     create_ndr -name crossing_spaced -spacing $::env(CROSSING_NDR_SPACING)
 }
+# A clock net across the column takes triple spacing of its own. Without
+# it, make_signoff_clean10's east trunk (core_clk_trunk_0) ran beside a
+# signal net for 173 um; the ECO spaced that net, the trunk lost 12.6 fF of
+# coupling and the east strip's clock came 34 ps earlier than the ECO had
+# timed it. With the rule from here on, the trunk's coupling is set before
+# the clock tree is balanced and timed.
+create_ndr -name clock_crossing_spaced -spacing [triple_spacing]
 
 # Nets are picked first and edited after, by name, since a buffer insertion
 # can replace the net objects of the design.
@@ -54,8 +61,8 @@ foreach entry $picked {
     lassign $entry net_name type driver_name location load_names
     # A clock net keeps the tree's buffers and takes the spacing alone.
     if {$type eq "CLOCK"} {
-        if {$spaced && [[$block findNet $net_name] getNonDefaultRule] eq "NULL"} {
-            assign_ndr -ndr crossing_spaced -net $net_name
+        if {[[$block findNet $net_name] getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr clock_crossing_spaced -net $net_name
             puts "Crossing: clock net $net_name spaced, [llength $load_names] loads across the banks"
         }
         continue

@@ -1,7 +1,7 @@
 // AHB-Lite slave on hclk: each transfer crosses to the core as one command.
 module tfu_ahb_slave (
   input  logic        hclk,
-  input  logic        hrst_n,      // fabric reset, synchronised to hclk
+  input  logic        hrst_n,      // hresetn port, released synchronously to hclk
   input  logic        core_rst_n,  // core reset, synchronised to hclk
 
   // AHB-LITE

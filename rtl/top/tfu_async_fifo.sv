@@ -1,14 +1,13 @@
-// Four-entry asynchronous FIFO with Gray-coded pointers.
+// Four-entry asynchronous FIFO with Gray-coded pointers and a reset handshake.
 module tfu_async_fifo #(
-  parameter int WIDTH         = 32,
-  parameter bit WRITE_FOLLOWS = 1'b0 // 1: the write side is on the faster clock
+  parameter int WIDTH = 32
 ) (
   // WRITE SIDE
   input  logic             wr_clk,
   input  logic             wr_rst_n, // AND of both resets synchronised to wr_clk
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_full,
+  output logic             wr_full,  // also high while the FIFO comes out of reset
 
   // READ SIDE
   input  logic             rd_clk,
@@ -18,16 +17,20 @@ module tfu_async_fifo #(
   output logic             rd_valid
 );
 
-  // Either reset reaches both sides, each through its own synchroniser, so
-  // the two pointers are cleared at different times. The side on the slower
-  // clock clears its pointer to zero. The side on the faster clock enters
-  // reset first and, instead of clearing, copies the other side's
-  // synchronised pointer, for the length of its reset and three cycles
-  // after. Neither side then sees the other's pointer jump while it runs: a
-  // jump of several Gray bits could be sampled as any value and read as a
-  // spurious entry. The three cycles cover the slower side's clear arriving
-  // after the faster side has left reset (metastable first stages).
-  localparam int FOLLOW_CYCLES = 3;
+  // RESET HANDSHAKE
+  // Each reset reaches both sides. The read side drains from its reset on:
+  // it gives no word and copies the write pointer, which drops every word in
+  // the FIFO. The write side stops while it is in reset and while it sees
+  // the drain. The read side leaves the drain once it is out of reset, has
+  // seen the write side in reset since its own reset began, and sees the
+  // write side out of reset and stopped; the write pointer then holds, and
+  // a word written before the write side stopped has been dropped. The write
+  // side runs again once it sees the drain end. Neither pointer is ever
+  // cleared: the write pointer moves one step at a time, and the read
+  // pointer moves several steps only in the drain, while the write side
+  // stops. So the FIFO starts from any pointer values, and neither side sees
+  // a pointer jump that it uses. Every flag is used only after it has held
+  // at two edges, by which time a pointer that changed with it has arrived.
 
   function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
     gray_to_binary[2] = gray[2];
@@ -35,75 +38,67 @@ module tfu_async_fifo #(
     gray_to_binary[0] = gray[2] ^ gray[1] ^ gray[0];
   endfunction
 
+  function automatic logic [2:0] gray_increment(input logic [2:0] gray);
+    logic [2:0] binary;
+    binary = gray_to_binary(gray) + 3'd1;
+    gray_increment = binary ^ (binary >> 1);
+  endfunction
+
   logic [WIDTH-1:0] mem [4];
 
-  logic [2:0] wr_binary;
   logic [2:0] wr_gray;
-  logic [2:0] rd_binary;
   logic [2:0] rd_gray;
+  logic       wr_in_reset;
+  logic       wr_stop;
+  logic       rd_drain;
   logic [2:0] wr_gray_at_rd;
   logic [2:0] rd_gray_at_wr;
-  logic       wr_follow;
-  logic       rd_follow;
+  logic       wr_in_reset_at_rd;
+  logic       wr_stop_at_rd;
+  logic       rd_drain_at_wr;
 
   // CROSSINGS
-  tfu_sync #(.WIDTH(3)) u_wr_gray_sync (
+  // The handshake flags of each side ride with its Gray pointer.
+  tfu_sync #(.WIDTH(5)) u_wr_gray_sync (
     .clk (rd_clk),
-    .d   (wr_gray),
-    .q   (wr_gray_at_rd)
+    .d   ({wr_in_reset, wr_stop, wr_gray}),
+    .q   ({wr_in_reset_at_rd, wr_stop_at_rd, wr_gray_at_rd})
   );
 
-  tfu_sync #(.WIDTH(3)) u_rd_gray_sync (
+  tfu_sync #(.WIDTH(4)) u_rd_gray_sync (
     .clk (wr_clk),
-    .d   (rd_gray),
-    .q   (rd_gray_at_wr)
+    .d   ({rd_drain, rd_gray}),
+    .q   ({rd_drain_at_wr, rd_gray_at_wr})
   );
 
-  // FOLLOW WINDOW
-  if (WRITE_FOLLOWS) begin : g_write_follows
-    logic [1:0] follow_count;
+  // WRITE SIDE HANDSHAKE
+  logic wr_drain_past;
+  logic wr_drain_over;
+  logic wr_run;
 
-    always_ff @(posedge wr_clk) begin
-      if (!wr_rst_n) begin
-        follow_count <= 2'(FOLLOW_CYCLES);
-      end else if (follow_count != 2'd0) begin
-        follow_count <= follow_count - 2'd1;
-      end
-    end
+  always_ff @(posedge wr_clk) begin
+    wr_drain_past <= rd_drain_at_wr;
+  end
 
-    assign wr_follow = !wr_rst_n || follow_count != 2'd0;
-    assign rd_follow = 1'b0;
-  end else begin : g_read_follows
-    logic [1:0] follow_count;
+  assign wr_drain_over = !rd_drain_at_wr && !wr_drain_past;
+  assign wr_run        = wr_rst_n && !wr_stop && wr_drain_over;
 
-    always_ff @(posedge rd_clk) begin
-      if (!rd_rst_n) begin
-        follow_count <= 2'(FOLLOW_CYCLES);
-      end else if (follow_count != 2'd0) begin
-        follow_count <= follow_count - 2'd1;
-      end
-    end
-
-    assign wr_follow = 1'b0;
-    assign rd_follow = !rd_rst_n || follow_count != 2'd0;
+  always_ff @(posedge wr_clk) begin
+    wr_in_reset <= !wr_rst_n;
+    wr_stop     <= !wr_rst_n || !wr_drain_over;
   end
 
   // WRITE SIDE
-  logic wr_push;
+  logic       wr_push;
+  logic [2:0] wr_binary;
 
-  assign wr_full = wr_follow || wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]};
+  assign wr_full = !wr_run || wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]};
   assign wr_push = wr_en && !wr_full;
+  assign wr_binary = gray_to_binary(wr_gray);
 
   always_ff @(posedge wr_clk) begin
-    if (wr_follow) begin
-      wr_binary <= gray_to_binary(rd_gray_at_wr);
-      wr_gray   <= rd_gray_at_wr;
-    end else if (!wr_rst_n) begin
-      wr_binary <= 3'd0;
-      wr_gray   <= 3'd0;
-    end else if (wr_push) begin
-      wr_binary <= wr_binary + 3'd1;
-      wr_gray   <= (wr_binary + 3'd1) ^ ((wr_binary + 3'd1) >> 1);
+    if (wr_push) begin
+      wr_gray <= gray_increment(wr_gray);
     end
   end
 
@@ -113,23 +108,48 @@ module tfu_async_fifo #(
     end
   end
 
-  // READ SIDE
-  logic rd_pop;
+  // READ SIDE HANDSHAKE
+  logic rd_rst_n_past;
+  logic rd_in_reset_past;
+  logic rd_stop_past;
+  logic rd_other_reset_held;
+  logic rd_other_out_held;
+  logic rd_other_stop_held;
+  logic rd_reset_starts;
+  logic rd_other_reset_seen;
+  logic rd_drain_ends;
 
-  assign rd_valid = !rd_follow && rd_gray != wr_gray_at_rd;
+  always_ff @(posedge rd_clk) begin
+    rd_rst_n_past    <= rd_rst_n;
+    rd_in_reset_past <= wr_in_reset_at_rd;
+    rd_stop_past     <= wr_stop_at_rd;
+  end
+
+  assign rd_other_reset_held = wr_in_reset_at_rd && rd_in_reset_past;
+  assign rd_other_out_held   = !wr_in_reset_at_rd && !rd_in_reset_past;
+  assign rd_other_stop_held  = wr_stop_at_rd && rd_stop_past;
+  assign rd_reset_starts     = !rd_rst_n && rd_rst_n_past;
+  assign rd_drain_ends       = rd_rst_n && rd_other_reset_seen && rd_other_out_held && rd_other_stop_held;
+
+  always_ff @(posedge rd_clk) begin
+    rd_other_reset_seen <= rd_other_reset_held || (rd_other_reset_seen && !rd_reset_starts);
+    rd_drain            <= !rd_rst_n || (rd_drain && !rd_drain_ends);
+  end
+
+  // READ SIDE
+  logic       rd_pop;
+  logic [2:0] rd_binary;
+
+  assign rd_valid = rd_rst_n && !rd_drain && rd_gray != wr_gray_at_rd;
   assign rd_pop   = rd_en && rd_valid;
+  assign rd_binary = gray_to_binary(rd_gray);
   assign rd_data  = mem[rd_binary[1:0]];
 
   always_ff @(posedge rd_clk) begin
-    if (rd_follow) begin
-      rd_binary <= gray_to_binary(wr_gray_at_rd);
-      rd_gray   <= wr_gray_at_rd;
-    end else if (!rd_rst_n) begin
-      rd_binary <= 3'd0;
-      rd_gray   <= 3'd0;
+    if (rd_drain) begin
+      rd_gray <= wr_gray_at_rd;
     end else if (rd_pop) begin
-      rd_binary <= rd_binary + 3'd1;
-      rd_gray   <= (rd_binary + 3'd1) ^ ((rd_binary + 3'd1) >> 1);
+      rd_gray <= gray_increment(rd_gray);
     end
   end
 

@@ -437,8 +437,11 @@ module tfu_top (
   );
 
   // AHB-LITE SLAVE AND CLOCK CROSSING
-  // Either reset clears both pointers of both FIFOs, so each side takes the
-  // AND of the two resets synchronised into its own clock.
+  // Either reset empties both FIFOs, so each side takes the AND of the two
+  // resets synchronised into its own clock. The slave takes hresetn from the
+  // port, which AHB-Lite releases synchronously to hclk, so it samples the
+  // address phase at the first edge after the release. It waits while the
+  // command FIFO comes out of reset.
   logic         fabric_side_rst_n;
   logic         core_side_rst_n;
   logic         cmd_push;
@@ -449,19 +452,18 @@ module tfu_top (
   logic         cmd_pop;
   logic         resp_push;
   logic [31:0]  resp_write_data;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic         resp_full;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic         resp_valid;
   logic [31:0]  resp_read_data;
   logic         resp_pop;
+  logic         cmd_offered;
 
   assign fabric_side_rst_n = fabric_rst_fabric_n & core_rst_fabric_n;
   assign core_side_rst_n = core_rst_core_n & fabric_rst_core_n;
 
   tfu_ahb_slave u_ahb_slave (
     .hclk       (hclk),
-    .hrst_n     (fabric_rst_fabric_n),
+    .hrst_n     (hresetn),
     .core_rst_n (core_rst_fabric_n),
     .hsel       (hsel),
     .haddr      (haddr),
@@ -482,8 +484,7 @@ module tfu_top (
   );
 
   tfu_async_fifo #(
-    .WIDTH         (43),
-    .WRITE_FOLLOWS (1'b0)
+    .WIDTH (43)
   ) u_cmd_fifo (
     .wr_clk   (hclk),
     .wr_rst_n (fabric_side_rst_n),
@@ -497,10 +498,13 @@ module tfu_top (
     .rd_valid (cmd_valid)
   );
 
-  // One transfer is in flight at a time, so the response FIFO never fills.
+  // One transfer is in flight at a time, so the response FIFO is full only
+  // while it comes out of reset. A command is taken only while its response
+  // can be written.
+  assign cmd_offered = cmd_valid && !resp_full;
+
   tfu_async_fifo #(
-    .WIDTH         (32),
-    .WRITE_FOLLOWS (1'b1)
+    .WIDTH (32)
   ) u_resp_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_side_rst_n),
@@ -519,7 +523,7 @@ module tfu_top (
     .core_clk          (core_clk),
     .rst_n             (core_rst_core_n),
     .hrst_n            (fabric_rst_core_n),
-    .cmd_valid         (cmd_valid),
+    .cmd_valid         (cmd_offered),
     .cmd_data          (cmd_read_data),
     .cmd_pop           (cmd_pop),
     .resp_push         (resp_push),

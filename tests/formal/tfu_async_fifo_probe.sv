@@ -1,7 +1,5 @@
-// The FIFO with the pointers and follow windows that the proof watches.
-module tfu_async_fifo_probe #(
-  parameter bit WRITE_FOLLOWS = 1'b0
-) (
+// The FIFO with the pointers and handshake states that the proof watches.
+module tfu_async_fifo_probe (
   input  logic       wr_clk,
   input  logic       wr_rst_n,
   input  logic       wr_en,
@@ -14,15 +12,14 @@ module tfu_async_fifo_probe #(
   output logic [1:0] rd_slot,
   output logic [2:0] wr_gray_at_rd,
   output logic [2:0] rd_gray_at_wr,
-  output logic       wr_follow,
-  output logic       rd_follow
+  output logic       wr_running,
+  output logic       rd_running
 );
 
   logic [1:0] rd_data;
 
   tfu_async_fifo #(
-    .WIDTH         (2),
-    .WRITE_FOLLOWS (WRITE_FOLLOWS)
+    .WIDTH (2)
   ) u_fifo (
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
@@ -36,11 +33,17 @@ module tfu_async_fifo_probe #(
     .rd_valid (rd_valid)
   );
 
-  assign wr_slot       = u_fifo.wr_binary[1:0];
-  assign rd_slot       = u_fifo.rd_binary[1:0];
+  function automatic logic [1:0] slot_of(input logic [2:0] gray);
+    slot_of[1] = gray[2] ^ gray[1];
+    slot_of[0] = gray[2] ^ gray[1] ^ gray[0];
+  endfunction
+
+  assign wr_slot       = slot_of(u_fifo.wr_gray);
+  assign rd_slot       = slot_of(u_fifo.rd_gray);
   assign wr_gray_at_rd = u_fifo.wr_gray_at_rd;
   assign rd_gray_at_wr = u_fifo.rd_gray_at_wr;
-  assign wr_follow     = u_fifo.wr_follow;
-  assign rd_follow     = u_fifo.rd_follow;
+  // A side runs while it uses the other side's pointer.
+  assign wr_running    = u_fifo.wr_run;
+  assign rd_running    = rd_rst_n && !u_fifo.rd_drain;
 
 endmodule

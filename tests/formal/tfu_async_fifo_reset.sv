@@ -1,6 +1,6 @@
 // Check of the wrapper FIFO under two resets that reach its sides at different times.
 module tfu_async_fifo_reset #(
-  parameter WRITE_FOLLOWS    = 0,
+  parameter WRITE_FAST       = 0,  // 1: the write side is on the faster clock
   parameter LONG_FIRST_RESET = 0  // 1: the first core reset holds for 7 hclk edges
 ) (
   input core_rst_port_n,
@@ -92,14 +92,14 @@ module tfu_async_fifo_reset #(
   wire fast_side_rst_n = core_in_fast && fabric_in_fast;
   wire slow_side_rst_n = core_in_slow && fabric_in_slow;
 
-  // The faster side follows: the command FIFO is written on hclk and read
-  // on core_clk, the response FIFO the other way round.
-  wire wr_clk   = WRITE_FOLLOWS ? fast_clk : slow_clk;
-  wire rd_clk   = WRITE_FOLLOWS ? slow_clk : fast_clk;
-  wire wr_rise  = WRITE_FOLLOWS ? fast_rise : slow_rise;
-  wire rd_rise  = WRITE_FOLLOWS ? slow_rise : fast_rise;
-  wire wr_rst_n = WRITE_FOLLOWS ? fast_side_rst_n : slow_side_rst_n;
-  wire rd_rst_n = WRITE_FOLLOWS ? slow_side_rst_n : fast_side_rst_n;
+  // The command FIFO is written on hclk and read on core_clk, the response
+  // FIFO the other way round.
+  wire wr_clk   = WRITE_FAST ? fast_clk : slow_clk;
+  wire rd_clk   = WRITE_FAST ? slow_clk : fast_clk;
+  wire wr_rise  = WRITE_FAST ? fast_rise : slow_rise;
+  wire rd_rise  = WRITE_FAST ? slow_rise : fast_rise;
+  wire wr_rst_n = WRITE_FAST ? fast_side_rst_n : slow_side_rst_n;
+  wire rd_rst_n = WRITE_FAST ? slow_side_rst_n : fast_side_rst_n;
 
   // UNIT UNDER PROOF
   wire       wr_full;
@@ -108,8 +108,8 @@ module tfu_async_fifo_reset #(
   wire [1:0] rd_slot;
   wire [2:0] wr_gray_at_rd;
   wire [2:0] rd_gray_at_wr;
-  wire       wr_follow;
-  wire       rd_follow;
+  wire       wr_running;
+  wire       rd_running;
 
   tfu_async_fifo_probe u_probe (
     .wr_clk        (wr_clk),
@@ -124,8 +124,8 @@ module tfu_async_fifo_reset #(
     .rd_slot       (rd_slot),
     .wr_gray_at_rd (wr_gray_at_rd),
     .rd_gray_at_wr (rd_gray_at_wr),
-    .wr_follow     (wr_follow),
-    .rd_follow     (rd_follow)
+    .wr_running    (wr_running),
+    .rd_running    (rd_running)
   );
 
   // ARMED
@@ -182,8 +182,8 @@ module tfu_async_fifo_reset #(
   reg [2:0] rd_gray_at_wr_past = 3'd0;
 
   always @($global_clock) begin
-    wr_running_past <= wr_rst_n && !wr_follow;
-    rd_running_past <= rd_rst_n && !rd_follow;
+    wr_running_past <= wr_running;
+    rd_running_past <= rd_running;
     push_past <= wr_en && !wr_full;
     pop_past <= rd_en && rd_valid;
     wr_slot_past <= wr_slot;

@@ -3,7 +3,7 @@ module tfu_fifo_port_check #(
   parameter RESETS           = 0, // 0: both ports fall again at any time, 1: power-up only,
                                   // 2: only core_rst_n falls again, 3: only hresetn
   parameter LONG_FIRST_RESET = 0, // 1: the first core reset holds for 7 hclk edges
-  parameter MASTER_SETTLE    = 3, // hclk edges the master waits after hresetn rises
+  parameter MASTER_SETTLE    = 0, // hclk edges the master waits after hresetn rises
   parameter STRICT           = 0  // 1: hclk period 2.5 to 3 core cycles, and each
                                   //    reset seen low at 4 edges of each clock
 ) (
@@ -302,10 +302,10 @@ module tfu_fifo_port_check #(
     end
   end
 
-  // The master is in reset while hresetn is low and drives IDLE, and it
-  // waits MASTER_SETTLE hclk edges after hresetn rises: the interface
-  // releases the reset two to three hclk cycles after the port rises and
-  // ignores transfers until then.
+  // The master is in reset while hresetn is low and drives IDLE. It may
+  // start a transfer in the first cycle after hresetn rises (ARM AMBA 3
+  // AHB-Lite Protocol Specification, section 7.1.2), or MASTER_SETTLE hclk
+  // edges later.
   always @* begin
     if (!fabric_rst_port_n || fabric_high_sampled < MASTER_SETTLE) begin
       assume (!(hsel && htrans[1]));

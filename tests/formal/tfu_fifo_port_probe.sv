@@ -86,13 +86,14 @@ module tfu_fifo_port_probe (
   logic         resp_valid;
   logic [31:0]  resp_read_data;
   logic         resp_pop;
+  logic         cmd_offered;
 
   assign fabric_side_rst_n = fabric_rst_fabric_n & core_rst_fabric_n;
   assign core_side_rst_n = core_rst_core_n & fabric_rst_core_n;
 
   tfu_ahb_slave u_ahb_slave (
     .hclk       (hclk),
-    .hrst_n     (fabric_rst_fabric_n),
+    .hrst_n     (hresetn),
     .core_rst_n (core_rst_fabric_n),
     .hsel       (hsel),
     .haddr      (haddr),
@@ -113,8 +114,7 @@ module tfu_fifo_port_probe (
   );
 
   tfu_async_fifo #(
-    .WIDTH         (43),
-    .WRITE_FOLLOWS (1'b0)
+    .WIDTH (43)
   ) u_cmd_fifo (
     .wr_clk   (hclk),
     .wr_rst_n (fabric_side_rst_n),
@@ -128,9 +128,10 @@ module tfu_fifo_port_probe (
     .rd_valid (cmd_valid)
   );
 
+  assign cmd_offered = cmd_valid && !resp_full;
+
   tfu_async_fifo #(
-    .WIDTH         (32),
-    .WRITE_FOLLOWS (1'b1)
+    .WIDTH (32)
   ) u_resp_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_side_rst_n),
@@ -152,7 +153,7 @@ module tfu_fifo_port_probe (
     .core_clk          (core_clk),
     .rst_n             (core_rst_core_n),
     .hrst_n            (fabric_rst_core_n),
-    .cmd_valid         (cmd_valid),
+    .cmd_valid         (cmd_offered),
     .cmd_data          (cmd_read_data),
     .cmd_pop           (cmd_pop),
     .resp_push         (resp_push),
@@ -184,14 +185,19 @@ module tfu_fifo_port_probe (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // WATCHED INSIDE
+  function automatic logic [1:0] slot_of(input logic [2:0] gray);
+    slot_of[1] = gray[2] ^ gray[1];
+    slot_of[0] = gray[2] ^ gray[1] ^ gray[0];
+  endfunction
+
   assign cmd_write       = cmd_push && !cmd_full;
-  assign cmd_write_slot  = u_cmd_fifo.wr_binary[1:0];
-  assign cmd_read        = cmd_pop && cmd_valid;
-  assign cmd_read_slot   = u_cmd_fifo.rd_binary[1:0];
+  assign cmd_write_slot  = slot_of(u_cmd_fifo.wr_gray);
+  assign cmd_read        = cmd_pop && cmd_offered;
+  assign cmd_read_slot   = slot_of(u_cmd_fifo.rd_gray);
   assign resp_write      = resp_push && !resp_full;
-  assign resp_write_slot = u_resp_fifo.wr_binary[1:0];
+  assign resp_write_slot = slot_of(u_resp_fifo.wr_gray);
   assign resp_write_word = resp_write_data;
   assign resp_read       = resp_pop && resp_valid;
-  assign resp_read_slot  = u_resp_fifo.rd_binary[1:0];
+  assign resp_read_slot  = slot_of(u_resp_fifo.rd_gray);
 
 endmodule
