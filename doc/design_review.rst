@@ -47,7 +47,7 @@ A row stays open until that run passes on the RTL. The states below are from the
    * - DR-6
      - ``hresetn`` alone restarts the command FIFO's write pointer while the core read pointer stays at 3, and old commands run again.
      - high
-     - Each reset is synchronised into both domains and clears both pointers of both FIFOs. The slave answers ERROR while the core side is in reset.
+     - Each reset is synchronised into both domains and empties both FIFOs through a handshake between their sides. The slave answers ERROR while the core side is in reset.
      - ``+test=fabric_reset``, ``+test=core_reset``
      - fixed; passes
    * - DR-7

@@ -26,23 +26,30 @@ Clocks
 
 The block's clock tree is balanced inside the block. Port budgets count from the mean clock arrival at the port registers.
 
+Each clock may run slower than its ``func`` period, up to 10 ns, in any ratio to the other: the wrapper FIFOs' reset handshake does not depend on the ratio.
+Timing is signed off at the ``func`` and ``shift`` periods above.
+
 Resets and sequencing
 ---------------------
 
-``core_rst_n`` and ``hresetn`` are active low and asynchronous.
+``core_rst_n`` and ``hresetn`` are active low.
+``core_rst_n`` is asynchronous to both clocks.
+``hresetn`` may fall at any time and rises synchronously to ``hclk``, as AHB-Lite has it; the AHB-Lite slave takes it from the port, and the block times it on ``hclk`` with the AHB-Lite input budget.
 Each is synchronised into both domains inside the block.
 
 * Hold each reset low for at least 4 cycles of both clocks (10 ns at the nominal clocks).
 * A reset acts two to three cycles after it falls and is released two to three cycles after it rises.
 * Either reset may be asserted alone or together with the other.
 * ``req_ready`` is low during a core reset and for 4 cycles after its release.
-* During a fabric reset ``hreadyout`` is high and transfers are ignored. During a core reset the slave answers every transfer with a two-cycle ERROR response.
+* During a fabric reset ``hreadyout`` is high and transfers are ignored. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken; the slave waits until the wrapper FIFOs are out of reset.
+* During a core reset, and for the first two to three ``hclk`` edges after ``core_rst_n`` rises, the slave answers every transfer with a two-cycle ERROR response.
 
 Core reset and the L2.
 The block can send an L2 request in the cycles between ``core_rst_n`` falling and the reset acting.
 
 * A short core reset (4 cycles or more) is allowed only when the block is idle: ``req_valid`` held low, STATUS idle read as 1 after that, no L2 request outstanding and every credit returned.
 * Otherwise hold ``core_rst_n`` low for at least 512 ``core_clk`` cycles. The L2 must answer every request, including one sent in the first three cycles of the reset, and return every credit before ``core_rst_n`` rises.
+* At power-up the block is not idle, because its random state can drive ``l2_req_valid`` before the reset acts. Hold ``core_rst_n`` low for at least 512 ``core_clk`` cycles with the L2 answering, unless the L2 takes no request until the block's reset has acted.
 * Fills and credits that arrive while the core side is in reset are ignored.
 * After a core reset CREDITS is 8. The L2 must accept 8 outstanding requests from the block, or software must lower CREDITS before the shader core sends work.
 
@@ -75,6 +82,10 @@ Scan
 * Five chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` on ``core_clk``, ``scan_in[4]`` and ``scan_out[4]`` on ``hclk``.
 * Shift runs both clocks at 100 MHz. Scan ports have 40% of the clock period outside the block in both modes.
 * Clock gates are forced open by ``scan_en``.
+* Scan-enable budget: in ``shift``, ``scan_en`` arrives at most 4,000 ps (40% of the 10 ns shift period) after either clock's edge outside the block, and at the earliest at the edge.
+  The tree from ``scan_en`` to every scan flop's SE pin and every clock gate's test enable has the rest of the period, less setup and uncertainty.
+  Both levels time it in ``shift`` at SS and FF (``constraints/tfu_top_shift.sdc``, ``constraints/tfu_bank_shift.sdc``).
+* In ``func``, ``scan_en`` is held low and is not timed.
 
 Port budgets
 ------------

@@ -20,7 +20,7 @@ Clocks, resets and modes
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 937 ps (1.067 GHz). Rising edge.
+     - Core clock, 937 ps (1.067 GHz). Rising edge. Any period from 937 ps to 10 ns.
    * - ``core_rst_n``
      - in
      - 1
@@ -28,11 +28,11 @@ Clocks, resets and modes
    * - ``hclk``
      - in
      - 1
-     - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``core_clk``.
+     - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``core_clk``. Any period from 2.5 ns to 10 ns, in any ratio to ``core_clk``.
    * - ``hresetn``
      - in
      - 1
-     - Fabric reset, active low, asynchronous to both clocks.
+     - Fabric reset, active low. Asserted at any time, released synchronously to ``hclk`` (ARM AMBA 3 AHB-Lite Protocol Specification, section 7.1.2).
    * - ``scan_en``
      - in
      - 1
@@ -51,7 +51,7 @@ Clocks, resets and modes
      - Scan chain outputs.
 
 Each reset is synchronised into both clock domains by two flops.
-Logic uses the synchronised copies as synchronous resets.
+Logic uses the synchronised copies as synchronous resets, except the AHB-Lite slave, which takes ``hresetn`` from the port.
 A reset takes effect in a domain two to three cycles of that domain's clock after the port falls.
 It is released in a domain two to three cycles after the port rises.
 
@@ -62,15 +62,21 @@ Minimum reset lengths:
 * ``core_rst_n`` may be short only while the unit is idle: ``req_valid`` held low, STATUS idle read as 1, no L2 request outstanding and every L2 credit returned.
   Otherwise it is held low for at least 512 ``core_clk`` cycles.
   The L2 must answer every request it has taken, including one sent in the first three cycles of the reset, and return every credit within that time.
+* At power-up the unit counts as not idle, because its random state can drive ``l2_req_valid`` before the reset acts.
+  ``core_rst_n`` is held low for at least 512 ``core_clk`` cycles with the L2 answering, unless the L2 takes no request until the unit's reset has acted.
 
 A core reset clears every core-domain register of the pipeline, the banks, the fill arbiter and the configuration registers.
-It clears both pointers of both wrapper FIFOs.
-While the core side is in reset, ``req_ready`` is low, ``l2_fill_valid`` and ``l2_req_credit`` are ignored, and the AHB-Lite slave answers every transfer with a two-cycle ERROR response.
+It empties both wrapper FIFOs.
+While the core side is in reset, ``req_ready`` is low and ``l2_fill_valid`` and ``l2_req_credit`` are ignored.
+The AHB-Lite slave answers a transfer with a two-cycle ERROR response when its address phase is sampled while the core reset holds in ``hclk``: from two to three ``hclk`` edges after ``core_rst_n`` falls until two to three ``hclk`` edges after it rises.
+A transfer sampled later is taken.
 
-A fabric reset clears the AHB-Lite slave and both pointers of both wrapper FIFOs.
+A fabric reset clears the AHB-Lite slave and empties both wrapper FIFOs.
 Its core-domain copy cancels a configuration action that has not yet acted, and no response is sent for it.
 It does not disturb the texel pipeline.
-While the fabric side is in reset, ``hreadyout`` is high and transfers are ignored.
+While ``hresetn`` is low, ``hreadyout`` is high and transfers are ignored.
+A transfer whose address phase is sampled at the first ``hclk`` edge after ``hresetn`` rises, or later, is taken.
+The slave holds ``hreadyout`` low until the wrapper FIFOs are out of reset and then completes the transfer.
 
 Sample requests (west edge, ``core_clk``)
 -----------------------------------------
@@ -293,13 +299,17 @@ A response FIFO carries read data and the error flag back.
 Both FIFOs have four entries, Gray-coded pointers and two-flop synchronisers.
 ``hreadyout`` is low from the first data-phase cycle until the response is taken.
 A transfer with ``hsize`` other than 2 gets a two-cycle ERROR response and does not cross.
-While the core side is in reset, every transfer gets a two-cycle ERROR response and does not cross.
+A transfer whose address phase is sampled while the core reset holds in ``hclk`` gets a two-cycle ERROR response and does not cross.
+A transfer that is waiting when the core reset reaches ``hclk`` ends with a two-cycle ERROR response; its command may or may not have acted.
+After either reset, the two sides of each FIFO agree through a handshake that both pointers are valid before either side uses the other's pointer, and the slave waits (``hreadyout`` low) until then.
+No transfer ends OKAY without its response from the core side.
 An address outside the register map reads 0 and ignores writes, with an OKAY response.
 
 Registers
 ---------
 
 Offsets are byte offsets in the window. Every register is 32 bits.
+Bits outside a register's fields read 0 and are ignored on write (for example CREDITS [31:4], WEIGHTS [31:16], RATE_ADDR [31:8] and DESC_COMMIT [31:6]).
 Reset values hold after a core reset.
 A write to a register marked "action" starts a configuration action (below); its response is sent when the action has acted.
 
@@ -315,12 +325,12 @@ A write to a register marked "action" starts a configuration action (below); its
      - CTRL
      - RW
      - 0x1
-     - [0] coalescing enable. [1] reserved, reads 0 (revision B: 1x2 and 2x1 coalescing enable). Other bits reserved, read 0.
+     - [0] coalescing enable. [1] reserved, reads 0 (revision B: 1x2 and 2x1 coalescing enable).
    * - 0x004
      - STATUS
      - RO
      - 0x1
-     - [0] idle: nothing in flight and no action pending. [1] action pending.
+     - [0] idle: nothing in flight and no action pending. An L2 credit still owed does not count, so idle can read 1 with a credit out. [1] action pending. It always reads 0 at the port, because the action's own write holds the bus until the action has acted.
    * - 0x008
      - CREDITS
      - RW, action
@@ -360,7 +370,7 @@ A write to a register marked "action" starts a configuration action (below); its
      - HITS_b
      - RO
      - 0
-     - Lookups in bank b that found their tag. b = 0 to 3.
+     - Lookups in bank b that found their tag. Merged entries are not counted. b = 0 to 3.
    * - 0x084 + 16b
      - MISSES_b
      - RO
@@ -407,7 +417,9 @@ While one is pending, ``req_ready`` is low.
 It acts once S0 to S4, the release buffer, every B1 skid, reference FIFO, miss queue and return queue are empty, no fill is outstanding, and every L2 credit has returned.
 Then its response is sent and ``req_ready`` may rise.
 A descriptor commit and an invalidate clear the coalescer's previous tags.
-The AHB-Lite wait is at most one drain: the requests in flight plus the longest L2 latency.
+The AHB-Lite wait lasts until the drain ends.
+Every miss in flight needs a credit, so M misses take about ceil(M / CREDITS) L2 round trips to drain.
+While ``tex_stall`` holds the beats the drain cannot end, so the wait has no bound.
 
 Descriptor
 ----------

@@ -171,7 +171,7 @@ A request without the flag never splits (the proof is in the interface descripti
 Samples one to three texels apart without a bank conflict do not split, so the hit rate is not halved.
 
 ``req_ready`` is a registered output.
-It is low in the cycle after a flagged request is in S1 and while a flagged request is in S2.
+It is low in a cycle if a flagged request was in S1 or S2 in the previous cycle.
 The S1 flag feeds the ``req_ready`` register directly, which is the longest path of the front end:
 
 .. list-table::
@@ -206,6 +206,7 @@ Flow control
 * A lookup holds when its set has no unlocked way.
 * The fill arbiter registers each bank's ``bmiss_*`` at its input, so the wire from each bank has a full cycle. It reads a bank's next head two cycles after popping it, so it waits two cycles before that bank is eligible again, and ``bmiss_pop`` is never high in two consecutive cycles for one bank.
 * That register costs each miss one cycle; the latency rule excuses it, since only requests behind a miss are delayed.
+* Each round of the fill arbiter gives bank b up to its WEIGHTS field in grants. Each grant goes to the first bank after the last one granted that has a miss and grants left, so a round also starts at the bank after the last one granted. A round ends when no bank with a miss has grants left, and a reset or a CREDITS or WEIGHTS load starts a new round at bank 0.
 * A fill beat goes from the port registers in the north strip to two pair registers, ``u_fill_pair0`` for ``u_bank0`` and ``u_bank1`` and ``u_fill_pair1`` for ``u_bank2`` and ``u_bank3``, and from each pair register to its two banks in the next cycle. The pair register costs each miss one more cycle, which the latency rule excuses in the same way.
 * ``bret_count`` and ``bret_pop`` are registered. The top pops all four banks when every count, less the pop in flight, is above zero and the release buffer has room.
 * A fill beat writes its SRAM in the cycle after it arrives and takes both SRAMs for that cycle, so a head read waits one cycle. A null entry needs no SRAM and does not wait.
@@ -222,17 +223,19 @@ A write to CREDITS, WEIGHTS, RATE_DATA, DESC_COMMIT or INVALIDATE is an action.
 * Credits and weights load only when every credit has returned, because a count loaded while a credit is owed lets the unit exceed the L2's capacity.
 * A descriptor commit and an invalidate clear the coalescer's previous tags and each bank's previous entry.
 * The core copy of ``hresetn`` cancels a pending action and its response.
-* An action that acts in the same cycle as the cancel keeps its effect, and its response is lost with the FIFO pointers. Software rewrites the configuration after a fabric reset.
+* An action that acts in the same cycle as the cancel keeps its effect, and its response is dropped with the FIFO's words. Software rewrites the configuration after a fabric reset.
 
-The AHB-Lite wait is at most one drain: the requests in flight (at most 31) plus the longest L2 latency.
+The AHB-Lite wait lasts until the drain ends. The misses in flight pass through the credits in turn, and a beat held by ``tex_stall`` keeps its entry in flight, so the wait grows with both (the interface description, section Registers, gives the rule).
 
 Resets
 ------
 
-Each reset is synchronised into both clock domains by two flops, and logic uses synchronous resets.
+Each reset is synchronised into both clock domains by two flops, and logic uses synchronous resets. The AHB-Lite slave takes ``hresetn`` from the port, which AHB-Lite releases synchronously to ``hclk``, so that it takes a transfer in the first cycle after the release.
 The rules at the ports are in the interface description (section Clocks, resets and modes). We add the following.
 
-* ``core_rst_n`` and ``hresetn`` are each held low for at least 4 cycles of both clocks (10 ns at the nominal clocks), so that both synchronisers and both FIFO pointer pairs see the reset.
+* ``core_rst_n`` and ``hresetn`` are each held low for at least 4 cycles of both clocks (10 ns at the nominal clocks), so that both synchronisers and both sides of each wrapper FIFO see the reset.
+* Each wrapper FIFO empties on either reset through a handshake between its sides. The read side drains from its reset on: it gives no word and copies the write pointer. The write side stops while it is in reset and while it sees the drain. The read side ends the drain once it is out of reset, has seen the write side in reset since its own reset began, and sees the write side out of reset and stopped. The write side runs again once it sees the drain end. Neither pointer is cleared, so neither side sees a pointer jump that it uses, whichever clock is faster. Each handshake flag is used only after it has held at two edges.
+* The AHB-Lite slave pushes a command only while the command FIFO runs, and the configuration registers take a command only while the response FIFO runs.
 * A core reset takes effect two to three core cycles after ``core_rst_n`` falls. In those cycles the unit still runs, and the fill arbiter can send an L2 request.
 * A short core reset is therefore allowed only when the unit is idle (STATUS idle read as 1 with ``req_valid`` held low since), no L2 request is outstanding and every credit has returned.
 * Otherwise ``core_rst_n`` is held low for at least 512 core cycles. The L2 must answer every request, including one sent in the first three cycles of the reset, and return every credit before ``core_rst_n`` rises.

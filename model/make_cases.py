@@ -32,6 +32,10 @@ END = 0x16
 SPAN = 0x17             # a = {last[15:0], first[15:0]}, b = acceptance cycles from first to last (all ones: not checked)
 L2_MARK = 0x18          # marks the L2 request count
 L2_SINCE = 0x19         # a = L2 requests expected since the mark
+CLOCKS = 0x1A           # a = core_clk period in ps, b = hclk period in ps
+FIRST_WRITE = 0x1B      # a = ps from an hclk edge to the rise of hresetn
+RESET_PAIR = 0x1C       # a = {kind[31:30], ps from the start to the fall of core_rst_n [23:0]}, b = value written
+RESET_EDGE = 0x1D       # a = {core_rst_n[31], read[30], k[7:0]}, b = {idle hclk cycles[23:16], ps from an hclk edge to the rise[15:0]}
 
 CORE = 1
 FABRIC = 2
@@ -903,8 +907,66 @@ def fabric_reset(case):
     case.finish()
 
 
+# AHB-LITE TRANSFERS AROUND THE RESETS
+# Clock periods in ps, (core_clk, hclk)
+NOMINAL_CLOCKS = (937, 2500)
+# The four ends of the clock range, and core_clk at twice the hclk period.
+# Each minimum reset length here is a whole number of hclk cycles.
+RANGE_CLOCKS = [(937, 2500), (937, 10000), (10000, 2500), (10000, 10000), (5000, 2500)]
+RESET_EDGES = range(1, 7)
+EDGE_PHASES = 4            # reset rises for each clock pair, port, k and direction
+# An undisturbed pair takes about 12 hclk and 7 core_clk cycles. The fall
+# of core_rst_n is swept a little past its end, in steps of a quarter hclk
+# cycle and a random part of one.
+PAIR_CLOCKS = [(937, 2500), (10000, 2500), (937, 10000)]
+PAIR_SPAN = (13, 8)        # hclk cycles, core_clk cycles
+PAIR_KINDS = (0, 1, 2)     # write then read, read then write, read then read
+
+
+def first_write(case):
+    """A write in the first hclk cycle after hresetn rises, read back."""
+    case.op(CLOCKS, *NOMINAL_CLOCKS)
+    for phase_ps in (1250, 300, 2200):
+        case.op(FIRST_WRITE, phase_ps)
+
+
+def reset_pair(case):
+    """Two transfers back to back across the start of a core reset."""
+    for core_ps, hclk_ps in PAIR_CLOCKS:
+        case.op(CLOCKS, core_ps, hclk_ps)
+        span_ps = PAIR_SPAN[0] * hclk_ps + PAIR_SPAN[1] * core_ps
+        step_ps = hclk_ps // 4
+        for kind in PAIR_KINDS:
+            for offset_ps in range(0, span_ps, step_ps):
+                value = case.rng.randrange(1, 1 << 32)
+                offset_ps += case.rng.randrange(step_ps)
+                case.op(RESET_PAIR, (kind << 30) | offset_ps, value)
+
+
+def reset_edges(case):
+    """At the ends of the clock range, a transfer in each of the first hclk cycles after either reset."""
+    for core_ps, hclk_ps in RANGE_CLOCKS:
+        case.op(CLOCKS, core_ps, hclk_ps)
+        for core in (0, 1):
+            for k in RESET_EDGES:
+                for read in (0, 1):
+                    for _ in range(EDGE_PHASES):
+                        phase_ps = case.rng.randrange(1, hclk_ps)
+                        idle = case.rng.randrange(0, 4)
+                        case.op(RESET_EDGE, (core << 31) | (read << 30) | k, (idle << 16) | phase_ps)
+
+
+def ahb_reset_windows(case):
+    """The three runs above, then the nominal clocks and a core reset, so the model and the unit agree again."""
+    first_write(case)
+    reset_pair(case)
+    reset_edges(case)
+    case.op(CLOCKS, *NOMINAL_CLOCKS)
+    case.core_reset()
+
+
 def resets(case):
-    """Both resets at their minimum length, alone and together, in each cycle of a transfer."""
+    """Both resets at their minimum length, alone and together, in each cycle of a transfer, and AHB-Lite transfers around each reset."""
     case.setup(slots=[0, 1])
     case.op(L2_LATENCY, 8, 40)
     case.op(CREDIT_DELAY, 1, 20)
@@ -939,6 +1001,7 @@ def resets(case):
         case.play(hot)
     case.op(DRAIN)
     case.op(WAIT_L2_IDLE)
+    ahb_reset_windows(case)
     case.play(case.walk(80, slots=[0, 1], jump=0.1))
     case.finish()
 

@@ -22,6 +22,14 @@ module tfu_top_ahb (
 
   int unsigned reset_cycles;
 
+  // Record of the last transfer: the edge that sampled its address phase,
+  // the edge that ended its data phase, and whether an ERROR had its two
+  // cycles. `transfer_pair` fills index 0 and 1 for its two transfers.
+  realtime sampled_at [2];
+  realtime ended_at [2];
+  logic    error_shape_ok [2];
+  string   case_name;               // the test and case, for the failure messages
+
   initial begin
     hsel = 1'b0;
     haddr = '0;
@@ -31,6 +39,12 @@ module tfu_top_ahb (
     hwdata = '0;
     busy = 1'b0;
     reset_cycles = 0;
+    case_name = "";
+    for (int i = 0; i < 2; i++) begin
+      sampled_at[i] = 0;
+      ended_at[i] = 0;
+      error_shape_ok[i] = 1'b1;
+    end
   end
 
   // FABRIC RESET
@@ -48,6 +62,13 @@ module tfu_top_ahb (
     end
   end
 
+  function automatic string prefix();
+    if (case_name.len() == 0) begin
+      return "";
+    end
+    return {case_name, ": "};
+  endfunction
+
   // TRANSFER
   // Inputs are sampled at the clock edge and outputs change DRIVE_NS after
   // it, since a task's assignments are not deferred like an always block's.
@@ -57,6 +78,7 @@ module tfu_top_ahb (
                           input int unsigned bound, output logic [31:0] read_data,
                           output logic error, output logic aborted);
     int unsigned waited;
+    logic held;
     logic previous_resp;
     logic previous_ready;
 
@@ -79,13 +101,25 @@ module tfu_top_ahb (
     haddr = address;
     hwrite = write;
     hsize = 3'd2;
+    waited = 0;
     do begin
       @(posedge hclk);
-    end while (hresetn && hreadyout !== 1'b1);
+      waited++;
+    end while (hresetn && hreadyout !== 1'b1 && waited <= bound);
+    sampled_at[0] = $realtime;
+    held = hresetn && hreadyout !== 1'b1;
     #(DRIVE_NS);
     hsel = 1'b0;
     htrans = IDLE;
     hwdata = write ? data : 32'($urandom);
+    if (held) begin
+      $display("BENCH FAIL: %sAHB transfer at 0x%03h held in its address phase for more than %0d hclk cycles", prefix(), address, bound);
+      $error("AHB: %stransfer at 0x%03h held in its address phase for more than %0d hclk cycles", prefix(), address, bound);
+      aborted = 1'b1;
+      ended_at[0] = $realtime;
+      busy = 1'b0;
+      return;
+    end
 
     // Data phase
     waited = 0;
@@ -106,18 +140,128 @@ module tfu_top_ahb (
       previous_ready = hreadyout;
       waited++;
       if (waited > bound) begin
-        $display("BENCH FAIL: AHB transfer at 0x%03h waited more than %0d hclk cycles", address, bound);
-        $error("AHB: transfer at 0x%03h waited more than %0d hclk cycles", address, bound);
+        $display("BENCH FAIL: %sAHB transfer at 0x%03h waited more than %0d hclk cycles", prefix(), address, bound);
+        $error("AHB: %stransfer at 0x%03h waited more than %0d hclk cycles", prefix(), address, bound);
         aborted = 1'b1;
         break;
       end
     end
 
-    if (!aborted && error && !(previous_resp === 1'b1 && previous_ready === 1'b0)) begin
-      $display("BENCH FAIL: ERROR response at 0x%03h is not two cycles long", address);
-      $error("AHB: ERROR response at 0x%03h is not two cycles long", address);
+    ended_at[0] = $realtime;
+    error_shape_ok[0] = !error || previous_resp === 1'b1 && previous_ready === 1'b0;
+    if (!aborted && !error_shape_ok[0]) begin
+      $display("BENCH FAIL: %sERROR response at 0x%03h is not two cycles long", prefix(), address);
+      $error("AHB: %sERROR response at 0x%03h is not two cycles long", prefix(), address);
     end
     #(DRIVE_NS);
+    hwdata = 32'($urandom);
+    haddr = 12'($urandom);
+    busy = 1'b0;
+  endtask
+
+  // TRANSFER PAIR
+  // Two transfers back to back: the second address phase is driven in the
+  // first data phase and is sampled at the edge that ends it. Each phase
+  // waits at most `bound` hclk cycles; a transfer that waits longer, or is
+  // cut by hresetn, returns with its `hung` bit set, and so does the second
+  // when the first hangs.
+  task automatic transfer_pair(input logic [1:0] write, input logic [11:0] first_address,
+                               input logic [11:0] second_address, input logic [31:0] first_data,
+                               input logic [31:0] second_data, input int unsigned bound,
+                               output logic [31:0] first_read, output logic [31:0] second_read,
+                               output logic [1:0] error, output logic [1:0] hung);
+    int unsigned waited;
+    logic previous_resp;
+    logic previous_ready;
+
+    first_read = '0;
+    second_read = '0;
+    error = 2'b00;
+    hung = 2'b11;
+    while (busy) begin
+      @(posedge hclk);
+    end
+    busy = 1'b1;
+
+    // First address phase
+    @(posedge hclk);
+    #(DRIVE_NS);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = first_address;
+    hwrite = write[0];
+    hsize = 3'd2;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (hresetn === 1'b1 && hreadyout !== 1'b1 && waited <= bound);
+    sampled_at[0] = $realtime;
+    if (hresetn !== 1'b1 || hreadyout !== 1'b1) begin
+      ended_at[0] = $realtime;
+      end_pair();
+      return;
+    end
+
+    // First data phase, second address phase
+    #(DRIVE_NS);
+    haddr = second_address;
+    hwrite = write[1];
+    hwdata = write[0] ? first_data : 32'($urandom);
+    waited = 0;
+    previous_resp = 1'b0;
+    previous_ready = 1'b1;
+    forever begin
+      @(posedge hclk);
+      if (hresetn !== 1'b1 || hreadyout === 1'b1 || waited >= bound) begin
+        break;
+      end
+      previous_resp = hresp;
+      previous_ready = hreadyout;
+      waited++;
+    end
+    ended_at[0] = $realtime;
+    sampled_at[1] = $realtime;
+    if (hresetn !== 1'b1 || hreadyout !== 1'b1) begin
+      end_pair();
+      return;
+    end
+    hung[0] = 1'b0;
+    error[0] = hresp;
+    first_read = hrdata;
+    error_shape_ok[0] = !hresp || previous_resp === 1'b1 && previous_ready === 1'b0;
+
+    // Second data phase
+    #(DRIVE_NS);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwdata = write[1] ? second_data : 32'($urandom);
+    waited = 0;
+    previous_resp = 1'b0;
+    previous_ready = 1'b1;
+    forever begin
+      @(posedge hclk);
+      if (hresetn !== 1'b1 || hreadyout === 1'b1 || waited >= bound) begin
+        break;
+      end
+      previous_resp = hresp;
+      previous_ready = hreadyout;
+      waited++;
+    end
+    ended_at[1] = $realtime;
+    if (hresetn === 1'b1 && hreadyout === 1'b1) begin
+      hung[1] = 1'b0;
+      error[1] = hresp;
+      second_read = hrdata;
+      error_shape_ok[1] = !hresp || previous_resp === 1'b1 && previous_ready === 1'b0;
+    end
+    end_pair();
+  endtask
+
+  task automatic end_pair();
+    #(DRIVE_NS);
+    hsel = 1'b0;
+    htrans = IDLE;
     hwdata = 32'($urandom);
     haddr = 12'($urandom);
     busy = 1'b0;

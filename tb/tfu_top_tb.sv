@@ -26,6 +26,11 @@ module tfu_top_tb;
   localparam logic [7:0] SPAN = 8'h17;
   localparam logic [7:0] L2_MARK = 8'h18;
   localparam logic [7:0] L2_SINCE = 8'h19;
+  // model/make_cases.py writes these (AHB-Lite transfers around the resets)
+  localparam logic [7:0] CLOCKS = 8'h1A;
+  localparam logic [7:0] FIRST_WRITE = 8'h1B;
+  localparam logic [7:0] RESET_PAIR = 8'h1C;
+  localparam logic [7:0] RESET_EDGE = 8'h1D;
 
   // Registers
   localparam logic [11:0] CTRL = 12'h000;
@@ -33,6 +38,7 @@ module tfu_top_tb;
   localparam logic [11:0] WEIGHTS = 12'h00C;
   localparam logic [11:0] RATE_ADDR = 12'h010;
   localparam logic [11:0] RATE_DATA = 12'h014;
+  localparam logic [11:0] DESC_STAGE0 = 12'h020;
   localparam logic [11:0] DESC_COMMIT = 12'h040;
   localparam logic [11:0] INVALIDATE = 12'h044;
   localparam logic [11:0] HITS = 12'h080;
@@ -658,6 +664,450 @@ module tfu_top_tb;
     end
   endtask
 
+  // AHB TRANSFERS AROUND A RESET
+  // These tests drive the bus themselves, so that a transfer starts in a
+  // chosen hclk cycle after a reset edge, and judge each response against
+  // the register's value. Each reset is held for its minimum length with
+  // the unit idle. A transfer under test that waits more than EDGE_BOUND
+  // hclk cycles in one phase has hung; a transfer that sets up or checks a
+  // case, an action included, may wait SETUP_BOUND.
+  localparam int EDGE_BOUND = 64;
+  localparam int SETUP_BOUND = 256;
+  localparam int ERROR_EDGES = 3;      // edges after core_rst_n rises at which the slave may still see it low
+  localparam int SETTLE_EDGES = 8;     // edges of each clock after a reset before a checking transfer
+  localparam logic [31:0] WEIGHTS_RESET = 32'h0000_1111;
+  localparam logic [11:0] MARK = 12'h03C;                // DESC_STAGE7
+  localparam logic [31:0] MARK_VALUE = 32'hA5C3_3C5A;
+  int unsigned edge_transfers;
+  int unsigned edge_errors;
+  int unsigned edge_failures;
+
+  initial begin
+    edge_transfers = 0;
+    edge_errors = 0;
+    edge_failures = 0;
+  end
+
+  function automatic string choose(input bit first, input string if_set, input string if_clear);
+    if (first) begin
+      return if_set;
+    end
+    return if_clear;
+  endfunction
+
+  function automatic string response_name(input logic error);
+    return choose(error, "ERROR", "OKAY");
+  endfunction
+
+  function automatic string clocks_name();
+    return $sformatf("core_clk %0d ps, hclk %0d ps", core_period_ps, hclk_period_ps);
+  endfunction
+
+  // The hclk edge at `edge_time` counted from `rise`: 1 is the first edge after it.
+  function automatic int edge_after(input realtime edge_time, input realtime rise);
+    return int'($ceil((edge_time - rise) * 1000.0 / real'(hclk_period_ps) - 0.0001));
+  endfunction
+
+  function automatic void edge_fail(input string message);
+    edge_failures++;
+    fail(message);
+  endfunction
+
+  // New periods take effect from the next half cycle of each clock. The bus
+  // and the L2 are idle.
+  task automatic set_clocks(input int core_ps, input int hclk_ps);
+    core_period_ps = core_ps;
+    hclk_period_ps = hclk_ps;
+    minimum_reset_ps = 4 * ((core_ps > hclk_ps) ? core_ps : hclk_ps);
+    repeat (2) @(posedge core_clk);
+    repeat (2) @(posedge hclk);
+  endtask
+
+  // Each case starts, and each checking transfer is driven, once both
+  // synchronisers of both resets have settled.
+  task automatic settle();
+    repeat (SETTLE_EDGES) @(posedge hclk);
+    repeat (SETTLE_EDGES) @(posedge core_clk);
+  endtask
+
+  // One reset port low for the minimum length, from `phase_ps` after an
+  // hclk edge. It also rises `phase_ps` after an edge when that length is
+  // a whole number of hclk cycles.
+  task automatic pulse_port(input bit core, input int unsigned phase_ps, output realtime rise);
+    @(posedge hclk);
+    #(real'(phase_ps) / 1000.0);
+    if (core) begin
+      core_rst_n = 1'b0;
+    end else begin
+      hresetn = 1'b0;
+      fabric_fall_cycle = u_checker.cycle;
+    end
+    #(real'(minimum_reset_ps) / 1000.0);
+    if (core) begin
+      after_core_reset();
+      core_rst_n = 1'b1;
+    end else begin
+      hresetn = 1'b1;
+    end
+    rise = $realtime;
+  endtask
+
+  // After a hang both resets, long enough for a busy unit, clear the slave
+  // so that the next case starts clean.
+  task automatic recover();
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    fabric_fall_cycle = u_checker.cycle;
+    core_cycles(512);
+    after_core_reset();
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    settle();
+  endtask
+
+  // A transfer that sets up or checks a case; it ends OKAY.
+  task automatic case_transfer(input string where, input logic write, input logic [11:0] address,
+                               input logic [31:0] data, output logic [31:0] value, output bit ok);
+    logic error;
+    logic aborted;
+    u_ahb.case_name = where;
+    u_ahb.transfer(write, address, data, SETUP_BOUND, value, error, aborted);
+    u_ahb.case_name = "";
+    ok = !aborted && !error;
+    if (aborted) begin
+      edge_fail($sformatf("%s: %s at 0x%03h had no response within %0d hclk cycles",
+                          where, choose(write, "write", "read"), address, SETUP_BOUND));
+      recover();
+    end else if (error) begin
+      edge_fail($sformatf("%s: %s at 0x%03h answered ERROR", where, choose(write, "write", "read"), address));
+    end
+  endtask
+
+  // `address` set to `value` and read back, and then MARK_VALUE written to
+  // DESC_STAGE7 and read, so that a slave that answers without a transfer
+  // shows MARK_VALUE from hrdata and no value under test.
+  task automatic preset(input string where, input logic [11:0] address, input logic [31:0] value, output bit ok);
+    logic [31:0] data;
+    case_transfer(where, 1'b1, address, value, data, ok);
+    if (ok) begin
+      case_transfer(where, 1'b0, address, 32'h0, data, ok);
+    end
+    if (ok && data != value) begin
+      edge_fail($sformatf("%s: register 0x%03h reads %08h after a write of %08h, before the reset", where, address, data, value));
+      ok = 0;
+    end
+    if (ok) begin
+      case_transfer(where, 1'b1, MARK, MARK_VALUE, data, ok);
+    end
+    if (ok) begin
+      case_transfer(where, 1'b0, MARK, 32'h0, data, ok);
+    end
+    if (ok && data != MARK_VALUE) begin
+      edge_fail($sformatf("%s: DESC_STAGE7 reads %08h after a write of %08h, before the reset", where, data, MARK_VALUE));
+      ok = 0;
+    end
+  endtask
+
+  // TEST first_write
+  // CTRL holds 0. hresetn rises `phase_ps` after an hclk edge, and at the
+  // first edge after the rise the master drives a write of 1 to CTRL. The
+  // write ends OKAY and acts.
+  task automatic first_write(input int unsigned phase_ps);
+    realtime rise;
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    bit ok;
+    string where;
+
+    settle();
+    where = $sformatf("first_write (%s, hresetn rising %0d ps after an hclk edge, k 1)", clocks_name(), phase_ps);
+    preset(where, CTRL, 32'h0, ok);
+    if (!ok) begin
+      return;
+    end
+    pulse_port(1'b0, phase_ps, rise);
+    u_ahb.case_name = where;
+    u_ahb.transfer(1'b1, CTRL, 32'h1, EDGE_BOUND, unused, error, aborted);
+    u_ahb.case_name = "";
+    where = $sformatf("%s: hresetn rose at %0.3f ns; write of 1 to CTRL sampled at edge %0d (%0.3f ns), ended at edge %0d (%0.3f ns)",
+                      where, rise, edge_after(u_ahb.sampled_at[0], rise), u_ahb.sampled_at[0],
+                      edge_after(u_ahb.ended_at[0], rise), u_ahb.ended_at[0]);
+    edge_transfers++;
+    if (aborted) begin
+      edge_fail($sformatf("%s: no response within %0d hclk cycles", where, EDGE_BOUND));
+      recover();
+      return;
+    end
+    if (error) begin
+      edge_errors++;
+      edge_fail({where, ": ERROR response"});
+    end
+    settle();
+    case_transfer(where, 1'b0, CTRL, 32'h0, value, ok);
+    if (ok && value != 32'h1) begin
+      edge_fail($sformatf("%s: %s response, and CTRL then reads %0d, so the write was lost", where, response_name(error), value));
+    end else if (ok) begin
+      $display("%s: %s, CTRL reads 1", where, response_name(error));
+    end
+  endtask
+
+  // TEST reset_pair
+  // Two transfers go back to back, and core_rst_n falls `offset_ps` after
+  // the hclk edge before the first address phase is driven; it is held for
+  // its minimum length. The pair is one of:
+  //   kind 0: a write of `value` to DESC_STAGE0, then a read of it
+  //   kind 1: the read, then the write
+  //   kind 2: a read of WEIGHTS, then a read of CTRL
+  // DESC_STAGE0 holds ~value before the pair, WEIGHTS a value other than
+  // its reset value, and CTRL 0, so that every read shows from which time
+  // its word came.
+  //
+  // A transfer ends within EDGE_BOUND hclk cycles. It may end with a
+  // two-cycle ERROR only if it was in flight when core_rst_n fell or later,
+  // and its address phase was sampled before the fourth edge after the rise.
+  // An OKAY read sampled before the rise returns the value that the earlier
+  // transfers left: `value` after an OKAY write, the old value or `value`
+  // after an ERROR write, which may have acted before the reset. An OKAY
+  // read sampled after the rise, and a checking read of each register after
+  // the pair, returns the reset value, or `value` if an OKAY write was
+  // sampled after the rise.
+  task automatic reset_pair(input int kind, input int unsigned offset_ps, input logic [31:0] value);
+    logic [11:0] address [2];       // of each register, which transfer i reaches as register[i]
+    logic [31:0] old_value [2];
+    logic [31:0] reset_value [2];
+    bit          before_old [2];    // values an OKAY read sampled before the rise may return
+    bit          before_new [2];
+    bit          after_new [2];     // a write sampled after the rise has acted
+    int          register [2];
+    logic [1:0]  write;
+    logic [31:0] read_data [2];
+    logic [1:0]  error;
+    logic [1:0]  hung;
+    realtime     sampled_at [2];
+    realtime     ended_at [2];
+    realtime     fall;
+    realtime     rise;
+    logic [31:0] check;
+    logic [31:0] expected;
+    bit          early;
+    bit          ok;
+    string       where;
+    string       what;
+
+    settle();
+    where = $sformatf("reset_pair (%s, %s, core_rst_n falling %0d ps after the start)", clocks_name(),
+                      choose(kind == 2, "read of WEIGHTS then read of CTRL",
+                             choose(kind == 1, "read then write of DESC_STAGE0", "write then read of DESC_STAGE0")),
+                      offset_ps);
+    if (kind == 2) begin
+      address[0] = WEIGHTS;
+      address[1] = CTRL;
+      old_value[0] = 32'h0000_0000;
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        old_value[0][4 * nibble +: 4] = 4'(2 + value[4 * nibble +: 4] % 14);
+      end
+      old_value[1] = 32'h0;
+      reset_value[0] = WEIGHTS_RESET;
+      reset_value[1] = 32'h1;
+      register[0] = 0;
+      register[1] = 1;
+      write = 2'b00;
+    end else begin
+      address[0] = DESC_STAGE0;
+      address[1] = DESC_STAGE0;
+      old_value[0] = ~value;
+      old_value[1] = ~value;
+      reset_value[0] = 32'h0;
+      reset_value[1] = 32'h0;
+      register[0] = 0;
+      register[1] = 0;
+      write = kind == 1 ? 2'b10 : 2'b01;
+    end
+    for (int r = 0; r < 2; r++) begin
+      before_old[r] = 1'b1;
+      before_new[r] = 1'b0;
+      after_new[r] = 1'b0;
+    end
+    preset(where, address[0], old_value[0], ok);
+    if (ok && kind == 2) begin
+      preset(where, address[1], old_value[1], ok);
+    end
+    if (!ok) begin
+      return;
+    end
+
+    @(posedge hclk);
+    fork
+      begin
+        #(real'(offset_ps) / 1000.0);
+        core_rst_n = 1'b0;
+        fall = $realtime;
+        #(real'(minimum_reset_ps) / 1000.0);
+        after_core_reset();
+        core_rst_n = 1'b1;
+        rise = $realtime;
+      end
+      begin
+        u_ahb.transfer_pair(write, address[register[0]], address[register[1]], value, value, EDGE_BOUND,
+                            read_data[0], read_data[1], error, hung);
+      end
+    join
+    for (int i = 0; i < 2; i++) begin
+      sampled_at[i] = u_ahb.sampled_at[i];
+      ended_at[i] = u_ahb.ended_at[i];
+    end
+
+    where = $sformatf("%s: core_rst_n low from %0.3f to %0.3f ns", where, fall, rise);
+    for (int i = 0; i < 2; i++) begin
+      int r;
+      r = register[i];
+      edge_transfers++;
+      early = sampled_at[i] < rise;
+      what = $sformatf("%s; %s %0d of the pair, at 0x%03h, sampled at %0.3f ns (edge %0d after the rise), ended at %0.3f ns",
+                       where, choose(write[i], "write", "read"), i + 1, address[r], sampled_at[i],
+                       edge_after(sampled_at[i], rise), ended_at[i]);
+      if (hung[i]) begin
+        edge_fail($sformatf("%s: no response within %0d hclk cycles (hreadyout %b, hresp %b at %0.3f ns)",
+                            what, EDGE_BOUND, hreadyout, hresp, $realtime));
+        recover();
+        return;
+      end
+      if (error[i]) begin
+        edge_errors++;
+        if (ended_at[i] < fall || edge_after(sampled_at[i], rise) > ERROR_EDGES) begin
+          edge_fail({what, ": ERROR response outside the reset"});
+        end
+        if (!u_ahb.error_shape_ok[i]) begin
+          edge_fail({what, ": ERROR response not two cycles long"});
+        end
+      end
+      if (!write[i] && !error[i]) begin
+        if (early && !(before_old[r] && read_data[i] == old_value[r] || before_new[r] && read_data[i] == value)) begin
+          edge_fail($sformatf("%s: OKAY with %08h, expected %s", what, read_data[i],
+                              choose(before_new[r],
+                                     choose(before_old[r], $sformatf("%08h or %08h", old_value[r], value), $sformatf("%08h", value)),
+                                     $sformatf("%08h", old_value[r]))));
+        end
+        expected = after_new[r] ? value : reset_value[r];
+        if (!early && read_data[i] != expected) begin
+          edge_fail($sformatf("%s: OKAY with %08h, expected %08h", what, read_data[i], expected));
+        end
+      end
+      if (write[i] && early) begin
+        before_old[r] = error[i];
+        before_new[r] = 1'b1;
+      end
+      if (write[i] && !early && !error[i]) begin
+        after_new[r] = 1'b1;
+      end
+    end
+
+    settle();
+    for (int r = 0; r < (kind == 2 ? 2 : 1); r++) begin
+      case_transfer(where, 1'b0, address[r], 32'h0, check, ok);
+      expected = after_new[r] ? value : reset_value[r];
+      if (ok && check != expected) begin
+        edge_fail($sformatf("%s: register 0x%03h reads %08h after the reset, expected %08h (responses %s, %s)",
+                            where, address[r], check, expected, response_name(error[0]), response_name(error[1])));
+      end
+    end
+    if ($test$plusargs("trace")) begin
+      $display("%s; sampled at %0.3f and %0.3f ns, ended at %0.3f and %0.3f ns: %s, %s", where,
+               sampled_at[0], sampled_at[1], ended_at[0], ended_at[1], response_name(error[0]), response_name(error[1]));
+    end
+  endtask
+
+  // TEST reset_edges
+  // One reset port rises `phase_ps` after an hclk edge, after `idle`
+  // further hclk cycles of idle bus, and the master drives one transfer at
+  // the k-th edge after the rise: a read of WEIGHTS, or a write to
+  // DESC_STAGE0 checked by a read after the reset. After hresetn each
+  // transfer ends OKAY and acts. After core_rst_n a transfer sampled at one
+  // of the first ERROR_EDGES edges may end with a two-cycle ERROR and no
+  // effect; a later one ends OKAY and acts.
+  task automatic reset_edge(input bit core, input bit read, input int k, input int unsigned phase_ps,
+                            input int unsigned idle);
+    realtime rise;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic error;
+    logic aborted;
+    int sampled;
+    bit ok;
+    string where;
+
+    settle();
+    phase_ps = phase_ps % hclk_period_ps;
+    where = $sformatf("reset_edges (%s, %s rising %0d ps after an hclk edge, k %0d, %s)",
+                      clocks_name(), choose(core, "core_rst_n", "hresetn"), phase_ps, k,
+                      choose(read, "read of WEIGHTS", "write to DESC_STAGE0"));
+    if (read) begin
+      old_value = 32'h0;
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        old_value[4 * nibble +: 4] = 4'(2 + $urandom % 14);
+      end
+      preset(where, WEIGHTS, old_value, ok);
+    end else begin
+      old_value = $urandom;
+      preset(where, DESC_STAGE0, old_value, ok);
+    end
+    if (!ok) begin
+      return;
+    end
+    data = $urandom;
+    if (data == old_value || data == 32'h0) begin
+      data = old_value ^ 32'h8000_0001;
+    end
+
+    repeat (idle) @(posedge hclk);
+    pulse_port(core, phase_ps, rise);
+    repeat (k - 1) @(posedge hclk);
+    u_ahb.case_name = where;
+    u_ahb.transfer(!read, read ? WEIGHTS : DESC_STAGE0, data, EDGE_BOUND, value, error, aborted);
+    u_ahb.case_name = "";
+    edge_transfers++;
+    sampled = edge_after(u_ahb.sampled_at[0], rise);
+    where = $sformatf("%s: rose at %0.3f ns; sampled at edge %0d, ended at edge %0d",
+                      where, rise, sampled, edge_after(u_ahb.ended_at[0], rise));
+    if (aborted) begin
+      edge_fail($sformatf("%s: no response within %0d hclk cycles (hreadyout %b, hresp %b at %0.3f ns)",
+                          where, EDGE_BOUND, hreadyout, hresp, $realtime));
+      recover();
+      return;
+    end
+    if (error) begin
+      edge_errors++;
+      if (!core || sampled > ERROR_EDGES) begin
+        edge_fail({where, ": ERROR response"});
+      end
+      if (!u_ahb.error_shape_ok[0]) begin
+        edge_fail({where, ": ERROR response not two cycles long"});
+      end
+    end
+    if (read && !error) begin
+      expected = core ? WEIGHTS_RESET : old_value;
+      if (value != expected) begin
+        edge_fail($sformatf("%s: OKAY with %08h, expected %08h", where, value, expected));
+      end
+    end
+    if (!read) begin
+      expected = error ? (core ? 32'h0 : old_value) : data;
+      settle();
+      case_transfer(where, 1'b0, DESC_STAGE0, 32'h0, value, ok);
+      if (ok && value != expected) begin
+        edge_fail($sformatf("%s: %s response, and DESC_STAGE0 then reads %08h, expected %08h",
+                            where, response_name(error), value, expected));
+      end
+    end
+    if ($test$plusargs("trace")) begin
+      $display("%s: %s", where, response_name(error));
+    end
+  endtask
+
   // PROGRAM
   logic [71:0] program_words [PROGRAM_WORDS];
   longint      l2_mark;
@@ -766,6 +1216,10 @@ module tfu_top_tb;
       SPAN: start_span(a, b);
       L2_MARK: l2_mark = u_checker.l2_requests;
       L2_SINCE: check_l2_since(a);
+      CLOCKS: set_clocks(int'(a), int'(b));
+      FIRST_WRITE: first_write(a);
+      RESET_PAIR: reset_pair(int'(a[31:30]), int'(a[23:0]), b);
+      RESET_EDGE: reset_edge(a[31], a[30], int'(a[7:0]), b[15:0], b[23:16]);
       END: done = 1;
       default: fail($sformatf("unknown program operation %02h", code));
     endcase
@@ -834,6 +1288,10 @@ module tfu_top_tb;
     end
     $display("test %s: %0d requests, %0d beats on time, %0d late, %0d L2 requests",
              name, u_checker.accepted_total, u_checker.on_time_beats, u_checker.late_beats, l2_seen);
+    if (edge_transfers > 0) begin
+      $display("test %s: %0d AHB transfers around a reset, %0d ERROR responses, %0d failed",
+               name, edge_transfers, edge_errors, edge_failures);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -2,10 +2,12 @@
 module tfu_fifo_port_check #(
   parameter RESETS           = 0, // 0: both ports fall again at any time, 1: power-up only,
                                   // 2: only core_rst_n falls again, 3: only hresetn
-  parameter LONG_FIRST_RESET = 0, // 1: the first core reset holds for 7 hclk edges
+  parameter LONG_FIRST_RESET = 0, // 1: the first core reset holds for 7 slow-clock edges
   parameter MASTER_SETTLE    = 0, // hclk edges the master waits after hresetn rises
-  parameter STRICT           = 0  // 1: hclk period 2.5 to 3 core cycles, and each
-                                  //    reset seen low at 4 edges of each clock
+  parameter STRICT           = 0, // 1: the slow clock's period is 2.5 to 3 cycles of
+                                  //    the fast one, and each reset is seen low at 4
+                                  //    edges of each clock
+  parameter CORE_SLOW        = 0  // 1: core_clk is the slow clock and hclk the fast one
 ) (
   input        core_rst_port_n,
   input        fabric_rst_port_n,
@@ -34,10 +36,11 @@ module tfu_fifo_port_check #(
 );
 
   // CLOCKS
-  // One formal step is half a core cycle, and hclk takes 2 or 3 steps for
-  // each half period, chosen afresh each time, so one hclk cycle spans 2 to
-  // 3 core cycles (the nominal ratio is 2.67). With STRICT two short half
-  // periods never follow each other, which keeps the cycle within 2.5 to 3.
+  // One formal step is half a cycle of the fast clock, and the slow clock
+  // takes 2 or 3 steps for each half period, chosen afresh each time, so one
+  // slow cycle spans 2 to 3 fast cycles. With STRICT two short half periods
+  // never follow each other, which keeps the cycle within 2.5 to 3. hclk is
+  // the slow clock (the nominal ratio is 2.67), or core_clk with CORE_SLOW.
   reg       fast_clk = 1'b0;
   reg       slow_clk = 1'b0;
   reg [1:0] slow_steps = 2'd0;
@@ -64,6 +67,12 @@ module tfu_fifo_port_check #(
     fast_clk_past <= fast_clk;
     slow_clk_past <= slow_clk;
   end
+
+  // hclk is the slow clock unless CORE_SLOW swaps them.
+  wire core_clk  = CORE_SLOW ? slow_clk : fast_clk;
+  wire hclk      = CORE_SLOW ? fast_clk : slow_clk;
+  wire core_rise = CORE_SLOW ? slow_rise : fast_rise;
+  wire hclk_rise = CORE_SLOW ? fast_rise : slow_rise;
 
   // RESET PORTS
   // Each port falls at any step and stays low for at least 4 rising edges
@@ -103,11 +112,11 @@ module tfu_fifo_port_check #(
   reg [2:0] fabric_high_sampled = 3'd0;
 
   always @($global_clock) begin
-    core_low_sampled <= count_low(core_port_past, slow_rise, core_low_sampled);
-    core_low_sampled_fast <= count_low(core_port_past, fast_rise, core_low_sampled_fast);
-    fabric_low_sampled <= count_low(fabric_port_past, slow_rise, fabric_low_sampled);
-    fabric_low_sampled_fast <= count_low(fabric_port_past, fast_rise, fabric_low_sampled_fast);
-    fabric_high_sampled <= count_low(!fabric_port_past, slow_rise, fabric_high_sampled);
+    core_low_sampled <= count_low(core_port_past, hclk_rise, core_low_sampled);
+    core_low_sampled_fast <= count_low(core_port_past, core_rise, core_low_sampled_fast);
+    fabric_low_sampled <= count_low(fabric_port_past, hclk_rise, fabric_low_sampled);
+    fabric_low_sampled_fast <= count_low(fabric_port_past, core_rise, fabric_low_sampled_fast);
+    fabric_high_sampled <= count_low(!fabric_port_past, hclk_rise, fabric_high_sampled);
   end
 
   // Minimum lengths. Without STRICT an edge in the step at which the port
@@ -164,9 +173,9 @@ module tfu_fifo_port_check #(
   wire [1:0]  resp_read_slot;
 
   tfu_fifo_port_probe u_probe (
-    .core_clk          (fast_clk),
+    .core_clk          (core_clk),
     .core_rst_n        (core_rst_port_n),
-    .hclk              (slow_clk),
+    .hclk              (hclk),
     .hresetn           (fabric_rst_port_n),
     .hsel              (hsel),
     .haddr             (haddr),
@@ -276,13 +285,13 @@ module tfu_fifo_port_check #(
   reg phase_error_first = 1'b0;    // the last cycle was the first of an ERROR
   reg watch_used = 1'b0;
 
-  wire phase_start = slow_rise && fabric_port_past && hready_past;
+  wire phase_start = hclk_rise && fabric_port_past && hready_past;
   wire watch_start = phase_start && transfer_past && watch_pick_past && !watch_used;
 
   assign hready = phase_open ? hreadyout : hready_other;
 
   always @($global_clock) begin
-    if (slow_rise && !fabric_port_past) begin
+    if (hclk_rise && !fabric_port_past) begin
       phase_open <= 1'b0;
       phase_transfer <= 1'b0;
       phase_watched <= 1'b0;
@@ -294,7 +303,7 @@ module tfu_fifo_port_check #(
       phase_watched <= watch_start;
       phase_core_reset <= core_low_sampled >= 3'd3;
       phase_error_first <= 1'b0;
-    end else if (slow_rise) begin
+    end else if (hclk_rise) begin
       phase_error_first <= hresp_past && !hreadyout_past;
     end
     if (watch_start) begin
@@ -329,13 +338,13 @@ module tfu_fifo_port_check #(
   reg        answer_bit = 1'b0;
 
   always @($global_clock) begin
-    if (slow_rise && cmd_write_past) begin
+    if (hclk_rise && cmd_write_past) begin
       command_mark[cmd_write_slot_past] <= phase_watched;
     end
-    if (fast_rise && cmd_read_past) begin
+    if (core_rise && cmd_read_past) begin
       core_mark <= command_mark[cmd_read_slot_past];
     end
-    if (fast_rise && resp_write_past) begin
+    if (core_rise && resp_write_past) begin
       response_mark[resp_write_slot_past] <= core_mark;
       if (core_mark) begin
         answer_bit <= resp_write_word_past;
@@ -345,14 +354,14 @@ module tfu_fifo_port_check #(
     // phase before it.
     if (watch_start) begin
       read_mark <= 1'b0;
-    end else if (slow_rise && resp_read_past) begin
+    end else if (hclk_rise && resp_read_past) begin
       read_mark <= response_mark[resp_read_slot_past];
     end
   end
 
   // PROPERTIES
   // Judged at each hclk edge on the bus values that the master samples.
-  wire judge = slow_rise && armed_past && fabric_port_past;
+  wire judge = hclk_rise && armed_past && fabric_port_past;
   wire phase_ends = phase_open && hreadyout_past;
 
   always @* if (judge) begin
@@ -389,7 +398,7 @@ module tfu_fifo_port_check #(
   // While the fabric reset holds the slave, hreadyout is high with OKAY.
   // The slave's flops see the reset at the fourth hclk edge at the latest.
   always @* begin
-    if (slow_rise && armed_past && fabric_low_sampled >= 3'd4) begin
+    if (hclk_rise && armed_past && fabric_low_sampled >= 3'd4) begin
       fabric_reset_ready: assert (hreadyout_past && !hresp_past);
     end
   end
