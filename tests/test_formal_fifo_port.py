@@ -24,7 +24,7 @@ PROOF_SECONDS = 3600
 
 # Each of these must be proven on abc pdr. A bounded run of the same set-up
 # goes first, since a counterexample ends the test sooner than the proof.
-PROOFS = ["powerup", "fabric_strict", "core_strict"]
+PROOFS = ["powerup", "fabric_strict", "core_strict", "fabric_slow_strict", "core_slow_strict"]
 
 # Instances that the probe copies from tfu_top. Ports that it leaves open are
 # not compared.

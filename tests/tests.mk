@@ -40,8 +40,8 @@ proof-desc-write:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_desc_hold.py
 
 # The wrapper FIFO under two resets that reach its sides at different
-# times, on abc pdr. It fails today (runs/function.rst), so make test does
-# not run it yet.
+# times, on abc pdr. Its four tasks take about an hour on one thread
+# (runs/function.rst), so make test does not run it.
 .PHONY: proof-fifo-reset
 
 proof-fifo-reset:
@@ -57,8 +57,8 @@ proof-mutant-equiv:
 
 # The AHB-Lite port across the wrapper FIFOs under both resets, on abc pdr
 # after a bounded run of each set-up, and two bad inputs that must fail. It
-# fails today and takes about three hours on one thread (runs/function.rst),
-# so make test does not run it.
+# takes hours on one thread (runs/function.rst), so make test does not run
+# it.
 .PHONY: proof-fifo-port
 
 proof-fifo-port:
