@@ -96,7 +96,7 @@ Where no run measured it, the time is marked as an estimate.
    * - ``make proof-fifo-reset``
      - The wrapper FIFO under independently timed resets on abc pdr, four tasks. Not part of ``make test`` (Function runs).
      - 1
-     - 13 to 15 min a task
+     - 13 min to 1 h a task
    * - ``make proof-fifo-port``
      - The AHB-Lite port across the wrapper FIFOs under both resets: a bounded run and an abc pdr proof for each of five set-ups, the wiring test and two bad inputs. Not part of ``make test`` (Function runs).
      - 1

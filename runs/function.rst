@@ -459,6 +459,152 @@ What fifo_port1 leaves out:
 * The hclk model spans 2 to 3 core cycles per hclk cycle (2.5 to 3 with ``strict``), not the fixed ratio of 2.67.
 * ``make test`` does not run the target, since it takes about three hours on one thread and fails today.
 
+Reset handshake of the wrapper FIFOs
+------------------------------------
+
+The mend of the two findings above and of the slave's late reset (commit 7aee08c, described in the specification, section Resets):
+
+* ``tfu_ahb_slave`` takes ``hresetn`` from the port, which AHB-Lite releases synchronously to hclk. Before, it took the two-flop synchronised copy, so an address phase sampled in the two to three hclk edges after the release met a slave in reset and ended OKAY.
+* ``tfu_async_fifo`` no longer has a following side. The read side drains from its reset on: it gives no word and copies the write pointer. The write side stops while it is in reset and while it sees the drain. The read side ends the drain once it is out of reset, has seen the write side in reset since its own reset began, and sees it out of reset and stopped. Neither pointer is ever cleared. The flags ride in the pointers' synchronisers.
+* ``tfu_regs`` takes a command only while the response FIFO runs.
+
+Forms tried on the FIFO check first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these failed ``make proof-fifo-reset`` in under a minute on abc pdr, and was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+     - Cause in the trace
+   * - Drain; the write side clears its pointer once it sees the drain and raises a cleared flag; the drain ends on that flag
+     - ``cmd``: FAIL, ``read_side_gray_step`` at step 25
+     - The cleared flag's power-up value was 1, so the read side ended its drain before the write side had cleared.
+   * - The same, and the drain ends only once the write pointer reads 0
+     - ``cmd``: FAIL, ``write_side_gray_step`` at step 54
+     - Between two resets the write side ran for three cycles, wrote a word and cleared again; the read side ended its drain on the flag of the earlier reset, with the old pointer at 0.
+   * - Both sides clear their pointers once the other side echoes their not-ready flag; each runs once both are ready
+     - ``resp``: FAIL, ``read_side_gray_step`` at step 50
+     - The echo answered the write side's earlier not-ready period; the write side cleared on it while the read side started to run on the write side's short ready period.
+   * - Drain with copy; the write side clears its pointer in its reset while it sees the drain
+     - ``cmd``: FAIL, ``pop_takes_unread_word`` at step 41
+     - The write side cleared in a second reset after the read side had seen it out of reset and ended its drain.
+
+A clear is a jump of several Gray bits, and a flag raised with it is read at the far side only after a delay, so every form that clears a pointer left a window. The kept form never clears one.
+
+Proofs on the kept form (run fifo_reset2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/tfu_async_fifo_reset.sby`` on abc pdr, RTL of commit 7aee08c, one thread per task with the machine loaded by a layout run. The check's ``WRITE_FOLLOWS`` parameter is now ``WRITE_FAST``: it still puts the command FIFO's write side on the slow clock and the response FIFO's on the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - ``cmd``
+     - PASS (a first run of the same task stopped undecided at its 60 min limit, at frame 75)
+     - 57 min 27 s
+   * - ``resp``
+     - PASS
+     - 14 min 0 s
+   * - ``cmd_long``
+     - PASS
+     - 14 min 21 s
+   * - ``resp_long``
+     - PASS
+     - 13 min 30 s
+
+The test's limit is now 7,200 s per task (it was 300 s, set when each task ended in about 10 s).
+With the four proofs, the FIFO check passes on the RTL for the first time.
+The check's hclk still runs at exactly 2 core cycles, locked in phase (section above); with ``WRITE_FAST`` both orders of the two sides' speeds are covered.
+
+The four-state reset check (``make xprop-top``) passes: no watched output is unknown in 200 cycles after the resets.
+The FIFO pointers have no reset and stay unknown in four-state simulation; with the bus idle no watched output depends on them. The FIFO proof starts them at any value.
+
+AHB-Lite port (run fifo_port2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/tfu_fifo_port_check.sby`` on the same RTL. The master may now start a transfer in the first hclk cycle after ``hresetn`` rises (``MASTER_SETTLE`` 0), as AHB-Lite allows. ``CORE_SLOW`` swaps the clocks, so that core_clk spans 2.5 to 3 hclk cycles (``*_slow_strict`` tasks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``core_strict_trace``
+     - abc bmc3, 120 steps
+     - no counterexample (fifo_port1: FAIL at step 93)
+     - 26 min
+   * - ``fabric_strict_trace``
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 7 min
+   * - ``core_slow_strict_trace``
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 8 min
+   * - ``fabric_slow_strict_trace``
+     - abc bmc3, 120 steps
+     - no counterexample
+     - 7 min
+   * - ``powerup_trace``
+     - abc bmc3, 120 steps
+     - no counterexample in 87 steps; stopped at step 88 by its 50 min limit (fifo_port1 took 48 min 31 s for 120 steps on the old RTL)
+     - 50 min
+   * - ``core_strict``
+     - abc pdr
+     - undecided: five of seven assertions proved by frame 46 (``idle_zero_wait_okay``, both ERROR assertions, ``core_reset_error``, ``fabric_reset_ready``); ``okay_answered_by_core`` and ``read_data_from_core`` open at frame 43 when the 3 h limit stopped it
+     - 3 h
+   * - ``core_slow_strict``
+     - abc pdr
+     - undecided: three of seven assertions proved by frame 31, stopped by hand after 56 min to free the machine for the layout run
+     - 56 min
+   * - ``fabric_strict``
+     - abc pdr
+     - undecided: three assertions proved by frame 34, stopped by hand after 16 min for the same reason
+     - 16 min
+   * - ``late_reset`` (bad input: a slave whose reset is released two hclk edges after the port)
+     - abc bmc3
+     - FAIL as required, ``core_reset_error`` at step 22
+     - 1 s
+   * - ``mutant`` (bad input: PUSH goes to ERROR_LAST)
+     - abc bmc3
+     - FAIL as required, ``okay_answered_by_core`` at step 47
+     - 2 s
+
+``test_probe_matches_top`` passes on the new wiring. The ``early`` task is gone: with the slave on the port's reset the master's early start is legal, and ``late_reset`` puts the old slave reset in as the bad input.
+The bounded runs of every set-up find no counterexample, where fifo_port1 found one in ``core_strict_trace`` at step 93.
+No port proof is decided: ``test_port_proven`` still fails for every set-up, as in fifo_port1, and stays in as a listed miss.
+The two assertions left open are the ones that follow a transfer's mark through both FIFOs and the registers.
+
+Bench (run function_top_ahbresets1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bench's ``+test=resets`` run now ends with three sets of AHB-Lite transfers around the resets (``model/make_cases.py``, ``ahb_reset_windows``): ``first_write``, ``reset_pair`` and ``reset_edges`` (commit a312794).
+Each transfer is bounded to 64 hclk cycles per phase; ERROR is allowed only for an address phase in the first three hclk edges after ``core_rst_n`` rises, or for a transfer cut by a core reset; every OKAY read is compared with the register's value, and every OKAY write is read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result (``signoff run signoff/tfu_top.toml --only bench``)
+   * - commit fef7dd6 (before the mend), bench of a312794
+     - FAIL, ``run/test=resets``: ``BENCH FAIL cycle 6903: first_write (core_clk 937 ps, hclk 2500 ps, hresetn rising 1250 ps after an hclk edge, k 1): ... write of 1 to CTRL sampled at edge 2 (6421.831 ns), ended at edge 3 (6424.331 ns): OKAY``
+   * - commit 7aee08c
+     - PASS, 16 of 16 runs
+
+Run singly on the old RTL, ``first_write`` failed at all three rise phases, ``reset_edges`` failed 160 of 480 transfers (40 writes and reads lost at k = 1 after ``hresetn``, at every clock pair; 80 hangs at core_clk 10 ns against hclk 2.5 ns, at k = 2 to 6 after either reset; 40 at core_clk 5 ns), and ``reset_pair`` passed.
+``reset_pair`` was seen failing on two slave mutants in scratch copies (the core reset ignored in WAIT, or answered OKAY): 376 failures each.
+The bench has no metastability: each synchroniser releases after two edges, so the spread of two to three edges is covered by the formal checks only.
+
+With the new bench and RTL (commit a312794), ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants`` passes: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (608 s); the one control survivor is ``u_front.count_ge16``'s reset value, as before.
+
 Mutant survivors
 ----------------
 

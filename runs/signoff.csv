@@ -4,13 +4,13 @@ tfu_bank,cell_area_um2,4383.42
 tfu_bank,core_area_um2,13652.1
 tfu_bank,die_area_um2,14375.3
 tfu_bank,excepted_endpoints,0
-tfu_bank,exceptions,4
+tfu_bank,exceptions,3
 tfu_bank,hold_slack_ns,0.002148
 tfu_bank,period_ns,0.937
 tfu_bank,power_mw,25.7536
 tfu_bank,setup_slack_ns,0.003049
 tfu_bank,synth_cells,25716
-tfu_bank,timed_endpoints,23718
+tfu_bank,timed_endpoints,29273
 tfu_bank,wire_length_um,209475
 tfu_top-reva,bench_cycles,20060
 tfu_top-reva,bench_hit_latency_cycles,16

@@ -9,9 +9,10 @@ CHECK = "tfu_async_fifo_reset.sby"
 WORK = ROOT / "build" / "formal"
 PREFIX = WORK / "fifo_reset"
 
-# Each task ended in 13 to 15 min on one thread, beside a layout run (run
-# fifo_reset2). A run still going after 3,600 s is undecided and fails.
-TIMEOUT_SECONDS = 3600
+# On one thread beside a layout run, three tasks ended in 13 to 15 min and
+# cmd in 57 min (run fifo_reset2). A run still going after 7,200 s is
+# undecided and fails.
+TIMEOUT_SECONDS = 7200
 
 # cmd and resp start from power-up values with a first reset of the
 # minimum length; the _long tasks hold the first reset for 7 hclk edges, so

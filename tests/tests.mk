@@ -40,7 +40,7 @@ proof-desc-write:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_desc_hold.py
 
 # The wrapper FIFO under two resets that reach its sides at different
-# times, on abc pdr. Its four tasks take about an hour on one thread
+# times, on abc pdr. Its four tasks take about 1 h 40 min on one thread
 # (runs/function.rst), so make test does not run it.
 .PHONY: proof-fifo-reset
 

@@ -15,26 +15,33 @@ The picture is revision A of run `make_signoff_clean9` (commit 138653e), the las
 **The design is not signed off, and release 1.0 is not made.**
 The design is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
 
-The latest run is `make_signoff_clean10`: `make -k signoff` from a clean clone of commit e9f2c85 on an empty build folder, 4 h 23 min (`runs/tfu_top.rst`).
+Commit 7aee08c changed the RTL of the AHB-Lite slave and the wrapper FIFOs (the slave takes `hresetn` from the port; the FIFOs empty on either reset through a drain handshake), the constraints of both levels (`hresetn` timed on hclk; `scan_en` timed in shift) and the top's global route.
+No run has laid this RTL out and signed it off at every level yet.
 
-- The bank: SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps.
-- Revision A: SIGNOFF FAIL, 26 checks passing. Setup at SS misses by 34.3 ps at 95 endpoints (`u_bank3/bret_pass` into `u_east.next_data`), hold at SS by 11.8 ps at 4 endpoints (`l2_fill_data` into `fill_data`), and the port skew of `fill_data[85]` is 48.2 ps against 46.85 ps.
-- Revision B: SIGNOFF FAIL, 27 checks passing, with the same three misses (setup -34.4 ps, hold -11.8 ps), 36 ECO cells.
-- Flat timing (the project's own) meets hold at FF on both revisions (+1.8 ps). The fast views now hold the earliest clock-to-output arcs, which cured the 5.4 ps miss of make_signoff_clean9 at its cause. Flat timing misses setup at SS by 38.8 ps and hold at SS by 11.8 ps.
-- Stacked IR, the scan flush and the hand-off check pass on both revisions.
+Run `make_signoff_clean11`, `make -k signoff` from a clean clone of 7aee08c on an empty build folder, started at 19:03 UTC (`runs/tfu_top.rst`):
 
-The previous run, `make_signoff_clean9` (two invocations in one build folder, at 3ff5fc6 and 138653e), signed off the bank and both revisions in sign-off, and missed flat hold at FF by 5.4 ps.
+- The bank: SIGNOFF PASS, 28 checks, setup +3.0 ps, hold +2.1 ps. In shift it now times `scan_en`: setup +5,444 ps at SS, hold +18.3 ps at FF, at 5,555 endpoints.
+- The top: global route with no overflow, setup +0.1 ps after the stage's repair; detailed route with 0 violations in 5,717 s. The run was stopped in the post-route ECO stage's detailed route, before either revision's sign-off.
+- Its stages ran 1.6 to 2.8 times longer than those of `make_signoff_clean10` on this machine, so the run did not reach revision A's or revision B's sign-off.
+
+The last complete run, `make_signoff_clean10` (commit e9f2c85), is of the RTL and constraints before 7aee08c: the bank SIGNOFF PASS; revision A SIGNOFF FAIL, 26 checks passing (setup at SS -34.3 ps at 95 endpoints, hold at SS -11.8 ps, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses; stacked IR, the scan flush and the hand-off check passed on both revisions.
 
 ## Targets and results
 
-Each figure comes from the run and commit named beside it; those of runs `make_signoff_clean9` (commit 138653e) and `make_signoff_clean10` (commit e9f2c85) are in `runs/tfu_top.rst`.
+Each figure comes from the run and commit named beside it; those of runs `make_signoff_clean9` (commit 138653e), `make_signoff_clean10` (commit e9f2c85) and `make_signoff_clean11` (commit 7aee08c) are in `runs/tfu_top.rst`.
+Figures of runs before 7aee08c are of the RTL and constraints before the reset mend.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Hit throughput | 2 samples per cycle | 2.0 | `function_top_fill3`, 08af496 |
 | Hit latency | constant, at most 16 cycles | 16 in every run | `function_top_fill3`, 08af496 |
 | Miss latency | 20 + L2 latency (specification) | 29 cycles at the bench's shortest L2 setting, 28 before the pair registers | design review 3-1, db1bc5e |
-| Core clock, bank | 937 ps | setup +3.0 ps (SS), hold +2.1 ps (FF); SIGNOFF PASS inside `make signoff` from a clean checkout | `make_signoff_clean10`, e9f2c85 |
+| Core clock, bank | 937 ps | setup +3.0 ps (SS), hold +2.1 ps (FF); SIGNOFF PASS inside `make signoff` from a clean checkout | `make_signoff_clean11`, 7aee08c |
+| Scan enable, bank | 40% of the 10 ns shift period outside | setup +5,444 ps (SS), hold +18.3 ps (FF) in sign-off | `make_signoff_clean11`, 7aee08c |
+| Scan enable, top | 40% of the 10 ns shift period outside | not timed: the top's sign-off did not run on 7aee08c | (none) |
+| AHB-Lite port after each reset | a transfer in the first cycle after a reset works; no hang; OKAY only with the core side's answer | bench passes (first write after `hresetn`, pairs across a core reset, the first six hclk cycles after either reset at the ends of the clock range); it fails on the RTL before the mend | `function_top_ahbresets1`, a312794 |
+| Wrapper FIFO reset (formal) | proven | all four tasks proven on abc pdr | `fifo_reset2`, 7aee08c |
+| AHB-Lite port (formal) | proven | no counterexample in 120 steps in four set-ups; the proofs undecided (miss) | `fifo_port2`, 7aee08c |
 | Core clock, top (revision A) | 937 ps | setup -34.3 ps (SS), hold -11.8 ps (SS); SIGNOFF FAIL (miss) | `make_signoff_clean10`, e9f2c85 |
 | Core clock, top (revision A), last pass | 937 ps | setup +5.3 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS, two invocations in one build folder | `make_signoff_clean9`, 138653e |
 | Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew 48.2 ps at `fill_data[85]` (miss) | `make_signoff_clean10`, e9f2c85 |
@@ -45,11 +52,13 @@ Each figure comes from the run and commit named beside it; those of runs `make_s
 | SLVT share | 32% at each level | bank 6.1%, top 13.5% (revision A) | `make_signoff_clean9`, 138653e |
 | Cells | about 120,000 | 122,286 in all (sign-off count, revision A) | `make_signoff_clean9`, 138653e |
 | Die area | bank 13,950 to 14,800 um2, top at most 107,000 um2 | bank 14,375 um2, top 103,912 um2 | `make_signoff_clean9`, 138653e |
-| Bench coverage | 90% lines and branches | top 99.5% / 99.3%, bank 100% / 100% | `function_top_stallsplit1`, bank run in `runs/function.rst` |
-| Mutants | 85% of 30, 70% of 20 control | top 30 of 30, 19 of 20; bank 29 of 30 (1 set aside by rule), 20 of 20; both survivors proved equivalent | `function_top_stallsplit1`, `mutant_equiv1` |
+| Bench coverage | 90% lines and branches | top and bank pass sign-off's coverage check | `function_top_ahbresets1` (top, a312794), `make_signoff_clean11` (bank) |
+| Mutants | 85% of 30, 70% of 20 control | top passes with one control survivor (`u_front.count_ge16`'s reset value), bank passes; both earlier survivors proved equivalent | `function_top_ahbresets1` (top, a312794), `make_signoff_clean11` (bank), `mutant_equiv1` |
 
 ## Open items
 
+- The layout of 7aee08c is not signed off: run make_signoff_clean11 had not reached revision A's sign-off when this README was written (above).
+- The east strip's clock trunk `core_clk_trunk_0` takes triple spacing from the global route on (`clock_crossing_spaced`, `flow/tfu_top/pre_grt.tcl`); in make_signoff_clean11 the global route then ended with no overflow. Whether this cures the setup miss below is not known until that run's post-route ECO and sign-off.
 - Setup at SS misses by 34.3 ps on revision A of make_signoff_clean10 (95 endpoints, `u_bank3/bret_pass` into `u_east.next_data`). The east strip's clock trunk `core_clk_trunk_0` crosses the bank column on M4 with no spacing rule, and a crossing net ran on the next track for 173 um. The post-route ECO spaced that net, the trunk lost 12.6 fF of coupling, and the east strip's clock came 34.5 ps earlier than the ECO had timed it. The ECO now spaces the trunk too and times it from placement; on a copy that left -30.6 ps, since the router also lengthened the kept net from `place10975` by 5.2 fF (run c10_trunk1). The cure left is a spacing rule on the trunk from the clock-tree stage on, so that its coupling is fixed before the ECO. Not run.
 - Hold at SS misses by 11.8 ps on `l2_fill_data` into `fill_data`, and the port skew of `fill_data[85]` is 48.2 ps against 46.85 ps (make_signoff_clean10). Not followed up.
 - In make_signoff_clean9, revision A's hold margin at sign-off was +0.9 ps, at two `breq_addr` paths launched by `u_front.s4_addr[131]` and `[107]`; the flip-flops keep their faster flavour, which their own D needs for setup (run top_fix3).
@@ -57,7 +66,9 @@ Each figure comes from the run and commit named beside it; those of runs `make_s
 - Setup at the top is closed only by the post-route ECO stage and the threshold-voltage stage after it (+5.3 ps in make_signoff_clean9).
 - The fast views are hold views: their clock-to-output arcs hold the earliest arrival, so setup read from them at FF is optimistic by up to 12.3 ps (bank) and 14.7 ps (top). Setup is signed off at SS from the slow views (`doc/integration.rst`).
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`). The bank's hold margin in run make_signoff_clean9 is +2.1 ps, under the 4 to 6 ps by which flat timing can read a block's hold worse.
-- The wrapper FIFOs are not safe under a core reset in mid-traffic: a formal check at the AHB-Lite port (`make proof-fifo-port`, run `fifo_port1`) finds a read that ends OKAY with a word the core side never wrote for it, when the response FIFO's core side follows the reset before the slave sees it and two synchroniser first stages settle one edge late. The power-up and fabric-reset cases found no counterexample in 120 steps, and their proofs were undecided at 60 min. The FIFO check (`make proof-fifo-reset`) fails as well. Neither is in `make test`, and the RTL is unchanged (`runs/function.rst`).
+- The port proof (`make proof-fifo-port`) is undecided on the mended RTL: `core_strict` proved five of seven assertions in 3 h, and `okay_answered_by_core` and `read_data_from_core` stayed open; the other proofs were stopped undecided. The bounded runs of four set-ups find no counterexample in 120 steps, and `powerup_trace` none in the steps it reached (run `fifo_port2`, `runs/function.rst`). The FIFO check (`make proof-fifo-reset`) is proven. Neither is in `make test`.
+- The bench runs the synchronisers without metastability, so it covers the release after exactly two edges; the spread of two to three edges is covered by the formal checks only.
+- The FIFO pointers have no reset: they work from any value (proven), and stay unknown in four-state simulation, where no watched output depends on them with the bus idle.
 - The front end's mutant proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal (`make proof-mutant-equiv`).
 - The top bench judges `breq_hold` in the stall run's split half only in the windows after stalls of 8 cycles or more (48 of 1,084 cycles, run `function_top_stallsplit1`).
 - The RTL assertion in `tfu_fill` (configuration load with misses in flight) fires before reset in a Verilator build with random initial values (`+verilator+rand+reset+2`); sign-off's runs do not use that setting.
