@@ -73,7 +73,7 @@ reason = "the fabric reset is released synchronously to hclk and timed on hclk; 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.wr_stop", "u_cmd_fifo.wr_in_reset", "u_cmd_fifo.u_wr_gray_sync.d", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_drain", "u_cmd_fifo.u_rd_gray_sync.d", "u_resp_fifo.wr_gray", "u_resp_fifo.wr_stop", "u_resp_fifo.wr_in_reset", "u_resp_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_gray", "u_resp_fifo.rd_drain", "u_resp_fifo.u_rd_gray_sync.d"]
+from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.wr_stop", "u_cmd_fifo.wr_in_reset", "u_cmd_fifo.u_wr_gray_sync.d", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_drain", "u_cmd_fifo.rd_in_reset", "u_cmd_fifo.u_rd_gray_sync.d", "u_resp_fifo.wr_gray", "u_resp_fifo.wr_stop", "u_resp_fifo.wr_in_reset", "u_resp_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_gray", "u_resp_fifo.rd_drain", "u_resp_fifo.rd_in_reset", "u_resp_fifo.u_rd_gray_sync.d"]
 reason = "Gray read and write pointers of the command and response FIFOs and the reset handshake flags that ride with them, each into a two-flop synchroniser"
 
 [[crossing]]

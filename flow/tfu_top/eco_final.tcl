@@ -314,17 +314,10 @@ foreach name $crossing_names {
 puts "ECO: $spaced nets across the bank column spaced"
 
 # CLOCK NETS ACROSS THE COLUMN
-# The east strip's trunk (core_clk_trunk_0) crosses the column on M4 with no
-# spacing rule of its own. In run make_signoff_clean10 crossing_net_513955
-# ran on the next track for 173 um; spaced above, it left the trunk with
-# 12.6 fF less coupling, and after the route the east strip's clock came
-# 34 ps earlier than the ECO had timed it (u_east.next_data[248] setup
-# -52.5 ps). Each clock net across the column takes the spacing as well, is
-# routed again, and is timed from placement like a changed net. On a copy
-# of that run's slew-stage database the trunk then routed to 16.8 fF and
-# setup after the route read -30.6 ps, against -1.2 ps in the ECO's own
-# timing (run c10_trunk1): the ECO still does not see the router lengthen
-# kept crossing nets such as net10969 (25.3 to 30.5 fF).
+# Each clock net across the column takes the spacing as well, is routed
+# again, and is timed from placement like a changed net, since a signal net
+# spaced above changes its coupling. The ECO does not see the router
+# lengthen kept crossing nets.
 if {$spaced == 0} {
   create_ndr -name crossing_spaced -spacing [triple_spacing]
 }

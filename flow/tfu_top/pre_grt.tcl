@@ -30,12 +30,9 @@ set spaced [env_var_exists_and_non_empty CROSSING_NDR_SPACING]
 if {$spaced} {
     create_ndr -name crossing_spaced -spacing $::env(CROSSING_NDR_SPACING)
 }
-# A clock net across the column takes triple spacing of its own. Without
-# it, make_signoff_clean10's east trunk (core_clk_trunk_0) ran beside a
-# signal net for 173 um; the ECO spaced that net, the trunk lost 12.6 fF of
-# coupling and the east strip's clock came 34 ps earlier than the ECO had
-# timed it. With the rule from here on, the trunk's coupling is set before
-# the clock tree is balanced and timed.
+# A clock net across the column takes triple spacing of its own, so that
+# its coupling is set here, before the clock tree is balanced and timed,
+# and no later spacing of a signal net beside it moves the clock.
 create_ndr -name clock_crossing_spaced -spacing [triple_spacing]
 
 # Nets are picked first and edited after, by name, since a buffer insertion

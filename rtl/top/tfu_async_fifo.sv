@@ -21,16 +21,18 @@ module tfu_async_fifo #(
   // Each reset reaches both sides. The read side drains from its reset on:
   // it gives no word and copies the write pointer, which drops every word in
   // the FIFO. The write side stops while it is in reset and while it sees
-  // the drain. The read side leaves the drain once it is out of reset, has
-  // seen the write side in reset since its own reset began, and sees the
-  // write side out of reset and stopped; the write pointer then holds, and
-  // a word written before the write side stopped has been dropped. The write
-  // side runs again once it sees the drain end. Neither pointer is ever
-  // cleared: the write pointer moves one step at a time, and the read
-  // pointer moves several steps only in the drain, while the write side
-  // stops. So the FIFO starts from any pointer values, and neither side sees
-  // a pointer jump that it uses. Every flag is used only after it has held
-  // at two edges, by which time a pointer that changed with it has arrived.
+  // the drain, and clears its pointer while it sees the read side in reset.
+  // The read side leaves the drain once it is out of reset, has seen the
+  // write side in reset since its own reset began, sees the write side out
+  // of reset and stopped, and sees the write pointer cleared. The write side
+  // runs again once it sees the drain end. So the read pointer moves several
+  // steps only in the drain, while the write side stops, and the write
+  // pointer jumps only while the read side drains: neither side sees a
+  // pointer jump that it uses. A clear that comes after the read side has
+  // seen the pointer cleared finds it cleared, since the write side has
+  // stopped. Both pointers are known after the first reset, from any start.
+  // Every flag is used only after it has held at two edges, by which time a
+  // pointer that changed with it or before it has arrived.
 
   function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
     gray_to_binary[2] = gray[2];
@@ -50,11 +52,13 @@ module tfu_async_fifo #(
   logic [2:0] rd_gray;
   logic       wr_in_reset;
   logic       wr_stop;
+  logic       rd_in_reset;
   logic       rd_drain;
   logic [2:0] wr_gray_at_rd;
   logic [2:0] rd_gray_at_wr;
   logic       wr_in_reset_at_rd;
   logic       wr_stop_at_rd;
+  logic       rd_in_reset_at_wr;
   logic       rd_drain_at_wr;
 
   // CROSSINGS
@@ -65,23 +69,27 @@ module tfu_async_fifo #(
     .q   ({wr_in_reset_at_rd, wr_stop_at_rd, wr_gray_at_rd})
   );
 
-  tfu_sync #(.WIDTH(4)) u_rd_gray_sync (
+  tfu_sync #(.WIDTH(5)) u_rd_gray_sync (
     .clk (wr_clk),
-    .d   ({rd_drain, rd_gray}),
-    .q   ({rd_drain_at_wr, rd_gray_at_wr})
+    .d   ({rd_in_reset, rd_drain, rd_gray}),
+    .q   ({rd_in_reset_at_wr, rd_drain_at_wr, rd_gray_at_wr})
   );
 
   // WRITE SIDE HANDSHAKE
   logic wr_drain_past;
+  logic wr_other_reset_past;
   logic wr_drain_over;
+  logic wr_other_reset_held;
   logic wr_run;
 
   always_ff @(posedge wr_clk) begin
-    wr_drain_past <= rd_drain_at_wr;
+    wr_drain_past       <= rd_drain_at_wr;
+    wr_other_reset_past <= rd_in_reset_at_wr;
   end
 
-  assign wr_drain_over = !rd_drain_at_wr && !wr_drain_past;
-  assign wr_run        = wr_rst_n && !wr_stop && wr_drain_over;
+  assign wr_drain_over       = !rd_drain_at_wr && !wr_drain_past;
+  assign wr_other_reset_held = rd_in_reset_at_wr && wr_other_reset_past;
+  assign wr_run              = wr_rst_n && !wr_stop && wr_drain_over && !wr_other_reset_held;
 
   always_ff @(posedge wr_clk) begin
     wr_in_reset <= !wr_rst_n;
@@ -96,8 +104,12 @@ module tfu_async_fifo #(
   assign wr_push = wr_en && !wr_full;
   assign wr_binary = gray_to_binary(wr_gray);
 
+  // The read side is in reset or drains while the write side sees it in
+  // reset, and no push comes then, since the drain is seen as well.
   always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
+    if (wr_other_reset_held) begin
+      wr_gray <= 3'd0;
+    end else if (wr_push) begin
       wr_gray <= gray_increment(wr_gray);
     end
   end
@@ -112,9 +124,11 @@ module tfu_async_fifo #(
   logic rd_rst_n_past;
   logic rd_in_reset_past;
   logic rd_stop_past;
+  logic rd_zero_past;
   logic rd_other_reset_held;
   logic rd_other_out_held;
   logic rd_other_stop_held;
+  logic rd_zero_held;
   logic rd_reset_starts;
   logic rd_other_reset_seen;
   logic rd_drain_ends;
@@ -123,15 +137,19 @@ module tfu_async_fifo #(
     rd_rst_n_past    <= rd_rst_n;
     rd_in_reset_past <= wr_in_reset_at_rd;
     rd_stop_past     <= wr_stop_at_rd;
+    rd_zero_past     <= wr_gray_at_rd == 3'd0;
   end
 
   assign rd_other_reset_held = wr_in_reset_at_rd && rd_in_reset_past;
   assign rd_other_out_held   = !wr_in_reset_at_rd && !rd_in_reset_past;
   assign rd_other_stop_held  = wr_stop_at_rd && rd_stop_past;
+  assign rd_zero_held        = wr_gray_at_rd == 3'd0 && rd_zero_past;
   assign rd_reset_starts     = !rd_rst_n && rd_rst_n_past;
-  assign rd_drain_ends       = rd_rst_n && rd_other_reset_seen && rd_other_out_held && rd_other_stop_held;
+  assign rd_drain_ends       = rd_rst_n && rd_other_reset_seen && rd_other_out_held && rd_other_stop_held &&
+                               rd_zero_held;
 
   always_ff @(posedge rd_clk) begin
+    rd_in_reset         <= !rd_rst_n;
     rd_other_reset_seen <= rd_other_reset_held || (rd_other_reset_seen && !rd_reset_starts);
     rd_drain            <= !rd_rst_n || (rd_drain && !rd_drain_ends);
   end
