@@ -9,6 +9,22 @@ if {[env_var_exists_and_non_empty GRT_CAP_MARGIN]} {
     set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
 }
 
+# LEGALISATION OVER THE BANK COLUMN
+# The stage's design repair can put a wire repeater midway on a net across
+# the bank column, where no row lies, and the legaliser's stock window of
+# 500 sites by 100 rows does not reach the column's edge (DPL-0036 on
+# wire13393 in run make_signoff_clean12). A failed legalisation is run once
+# more with a window of 2,500 sites by 500 rows, wider than the column.
+if {[info commands tfu_stock_detailed_placement] eq ""} {
+    rename detailed_placement tfu_stock_detailed_placement
+    proc detailed_placement {args} {
+        if {[catch {tfu_stock_detailed_placement {*}$args} message]} {
+            puts "Legalisation failed ($message); run again with a window of 2500 sites by 500 rows"
+            tfu_stock_detailed_placement -max_displacement {2500 500} {*}$args
+        }
+    }
+}
+
 # NETS ACROSS THE BANKS
 # No row lies between or over the banks, so a net from one side of the bank
 # column to the other cannot be repeated midway. After routing, such nets
