@@ -120,12 +120,14 @@ SIGNOFF_INPUTS_revb = $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2
 	  $(BANK_ECO_RESULTS)/6_final.gds bank-handoff
 
 .PHONY: signoff-stages bank-line reva-signoff reva-checks revb-signoff revb-checks check-xprop
-.PHONY: check-xprop-bank check-xprop-reva check-xprop-revb check-scan-bank check-scan-reva check-scan-revb
+.PHONY: check-xprop-bank check-xprop-reva check-xprop-revb check-xprop-netlist-reva check-xprop-netlist-revb check-scan-bank check-scan-reva check-scan-revb
 .PHONY: check-ir-reva check-ir-revb check-handoff-reva check-handoff-revb
 .PHONY: check-handoff-check-reva check-handoff-check-revb
 
-# Four-state reset simulation of each RTL, one at a time
-check-xprop: check-xprop-bank .WAIT check-xprop-reva .WAIT check-xprop-revb
+# Four-state reset simulation of each RTL, one at a time, and of each
+# revision's synthesised top netlist with the bank's
+check-xprop: check-xprop-bank .WAIT check-xprop-reva .WAIT check-xprop-revb .WAIT check-xprop-netlist-reva \
+	  .WAIT check-xprop-netlist-revb
 
 check-xprop-bank:
 	$(STAGE_TIME) xprop_bank $(SUBMAKE) xprop-bank
@@ -135,6 +137,14 @@ check-xprop-reva:
 
 check-xprop-revb: revb-sources
 	$(STAGE_TIME) xprop_revb $(SUBMAKE) xprop-top XPROP_RTL_ROOT=$(CURDIR)/$(REVB_WORK) XPROP_WORK=$(CURDIR)/build/xprop/revb
+
+check-xprop-netlist-reva: $(TOP_RESULTS)/1_synth.odb
+	$(STAGE_TIME) xprop_netlist_reva $(SUBMAKE) xprop-top-netlist XPROP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
+	  XPROP_BANK_NETLIST=$(BANK_RESULTS)/1_2_yosys.v
+
+check-xprop-netlist-revb: $(REVB_SYNTH_RESULTS)/1_2_yosys.v
+	$(STAGE_TIME) xprop_netlist_revb $(SUBMAKE) xprop-top-netlist XPROP_NETLIST=$(REVB_SYNTH_RESULTS)/1_2_yosys.v \
+	  XPROP_BANK_NETLIST=$(BANK_RESULTS)/1_2_yosys.v XPROP_WORK=$(CURDIR)/build/xprop/revb
 
 # Scan shift through every chain; the top's chains run through the bank's
 # final netlist.

@@ -77,7 +77,7 @@ Where no run measured it, the time is marked as an estimate.
      - The Murphi protocol models (outside CI).
      - 1
      - about 5 min
-   * - ``make scan-flush-bank``, ``make scan-flush-top``, ``make xprop-top``, ``make xprop-bank``
+   * - ``make scan-flush-bank``, ``make scan-flush-top``, ``make xprop-top``, ``make xprop-bank``, ``make xprop-top-netlist``
      - The project's own netlist checks.
      - 1
      - minutes

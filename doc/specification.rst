@@ -234,7 +234,9 @@ Each reset is synchronised into both clock domains by two flops, and logic uses 
 The rules at the ports are in the interface description (section Clocks, resets and modes). We add the following.
 
 * ``core_rst_n`` and ``hresetn`` are each held low for at least 4 cycles of both clocks (10 ns at the nominal clocks), so that both synchronisers and both sides of each wrapper FIFO see the reset.
-* Each wrapper FIFO empties on either reset through a handshake between its sides. The read side drains from its reset on: it gives no word and copies the write pointer. The write side stops while it is in reset and while it sees the drain. The read side ends the drain once it is out of reset, has seen the write side in reset since its own reset began, and sees the write side out of reset and stopped. The write side runs again once it sees the drain end. Neither pointer is cleared, so neither side sees a pointer jump that it uses, whichever clock is faster. Each handshake flag is used only after it has held at two edges.
+* Each wrapper FIFO empties on either reset through a handshake between its sides. The read side drains from its reset on: it gives no word and copies the write pointer. The write side stops while it is in reset and while it sees the drain. The write side clears its pointer while it sees the read side in reset. The read side ends the drain once it is out of reset, has seen the write side in reset since its own reset began, sees the write side out of reset and stopped, and sees the write pointer cleared. The write side runs again once it sees the drain end.
+* The write pointer jumps only while the read side drains, and the read pointer moves several steps only in the drain, while the write side stops. So neither side sees a pointer jump that it uses, whichever clock is faster. Each handshake flag is used only after it has held at two edges.
+* Both pointers take known values in each reset, from any start.
 * The AHB-Lite slave pushes a command only while the command FIFO runs, and the configuration registers take a command only while the response FIFO runs.
 * A core reset takes effect two to three core cycles after ``core_rst_n`` falls. In those cycles the unit still runs, and the fill arbiter can send an L2 request.
 * A short core reset is therefore allowed only when the unit is idle (STATUS idle read as 1 with ``req_valid`` held low since), no L2 request is outstanding and every credit has returned.

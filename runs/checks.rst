@@ -42,6 +42,18 @@ Four-state reset
 * Top: ``tex_mask`` unknown in all 200 cycles, because its output register had no reset. Fixed in commit 27c08c0; then all 6 outputs known.
 * An RTL copy without the ``bret_count`` reset (bank) and one without the ``release_count`` reset (top) each failed.
 
+Since commit 56e19f5 the top bench also drives the AHB-Lite bus (``tests/xprop/xprop_ahb.sv``): a transfer at the first hclk edge after the release (two-cycle ERROR), a write and read back of CTRL from edge 30, a read of STATUS (idle), both resets again for 10 ns, a read at edge 4 that waits for the FIFO handshake and reads CTRL's reset value, and a write and read back from edge 30.
+Each transfer must end within 16 hclk cycles, and every control output is watched from the first release to the end of the run.
+``make xprop-top-netlist`` runs the same bench on the synthesised top netlist with the bank's netlist and the ASAP7 kit's cell models, every flop and SRAM starting unknown (``tests/xprop/xprop_cells.py``).
+Run xprop_transfer1:
+
+* RTL of commit e795216 (FIFO pointers never cleared): FAIL. The write of CTRL sampled at 83.750 ns did not end within 16 hclk cycles; ``hreadyout`` stayed low and known, so the six output watches passed. Five more transfers failed behind it.
+* Netlists of commit e795216: FAIL, 10 checks. ``req_ready`` unknown from 28.110 ns, ``l2_req_valid`` from 43.102 ns, ``hreadyout`` and ``hresp`` from 90.000 ns, and the six transfers behind them.
+* RTL and netlists of commit 56e19f5 (revision A and revision B): PASS, 14 checks each. A plain transfer took 6 hclk cycles, the read at edge 4 took 10, an ERROR 2. The netlist run took 16 s to compile and 21 s to simulate.
+* An RTL mutant (CTRL reset value 0, ERROR without ``hresp`` in its last cycle) failed three transfers; a bench that expects a result line that is not printed fails; a netlist run without the bank netlist fails ("masters without a model: tfu_bank").
+
+The SRAM models of ``tb/models`` treat an unknown enable as no access, which is optimistic in the netlist run.
+
 Icarus 13 does not accept a write to one member of a struct held in an array (``tfu_bank_return``); the script simulates a copy that writes the whole entry in one statement, which is the same logic.
 
 Flat timing

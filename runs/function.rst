@@ -605,6 +605,48 @@ The bench has no metastability: each synchroniser releases after two edges, so t
 
 With the new bench and RTL (commit a312794), ``signoff run signoff/tfu_top.toml --only lock,design,bench,coverage,mutants`` passes: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (608 s); the one control survivor is ``u_front.count_ge16``'s reset value, as before.
 
+Pointer clear in the reset handshake
+------------------------------------
+
+The kept form above never cleared a pointer, so after every reset both pointers of each FIFO stayed unknown in four-state simulation.
+In four-state RTL simulation a write of CTRL 30 hclk cycles after the release never ended: the slave stayed in PUSH with ``hreadyout`` low while the command FIFO's full flag was unknown.
+On the synthesised top netlist, ``req_ready`` and ``l2_req_valid`` were unknown from about 30 ns with the bus idle.
+The four-state reset check (``make xprop-top``) passed, since it drove no transfer. It now drives transfers and runs on the netlists as well (``runs/checks.rst``, section Four-state reset, run xprop_transfer1).
+
+The mend (commit 56e19f5, described in the specification, section Resets):
+
+* The read side sends ``rd_in_reset`` with its pointer and drain flag.
+* The write side clears its pointer while it sees ``rd_in_reset`` at two edges, and does not push then.
+* The read side ends its drain only once it also sees the write pointer at 0 at two edges.
+
+The write side sees every read-side reset, since each reset is held for at least 4 cycles of both clocks.
+A clear that comes after the read side has seen the pointer at 0 finds it at 0, since the write side has stopped since its reset or the drain.
+
+Forms tried (run fifo_bmc3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bounded copy of ``tests/formal/tfu_async_fifo_reset.sby`` (mode bmc, smtbmc with yices, depth 90), run by hand on each form.
+Each failing form was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+     - Cause in the trace
+   * - Clear while the write side sees the read side in reset; the write side echoes that sight; the drain ends once the echo was seen since the read side's reset began and is gone
+     - ``resp``: FAIL, ``read_side_gray_step`` at step 74
+     - The echo's power-up value was seen during the read side's first reset; the write side saw that reset late and cleared after the drain had ended.
+   * - The same, with the echo counted only from the read side's last edge in reset on
+     - ``resp``: FAIL, ``pop_takes_unread_word`` at step 74
+     - The tail of the previous reset's echo was seen at that edge; the new echo arrived after the drain had ended, and the read side popped a slot from before the clear.
+   * - Clear while the write side sees the read side in reset; the drain ends once the write pointer reads 0 at two edges (kept)
+     - all four tasks PASS at depth 90 and at depth 160
+     - 
+
+A bounded run is no proof: the proofs of the kept form are below.
+
+
 Mutant survivors
 ----------------
 

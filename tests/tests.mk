@@ -1,15 +1,17 @@
 # PROJECT CHECKS
 # Scan shift through every chain of the placed netlists, and four-state
-# reset simulation of the RTL. Each target fails when a check fails or
-# cannot run.
+# reset simulation of the RTL or of the synthesised netlists. Each target
+# fails when a check fails or cannot run.
 PYTHON ?= python3
 SCAN_FLUSH_WORK ?= $(CURDIR)/build/scan_flush
 SCAN_BANK_ODB ?= $(CURDIR)/build/tfu_bank/results/asap7/tfu_bank/base/3_place.odb
 SCAN_TOP_ODB ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/base/3_place.odb
 XPROP_WORK ?= $(CURDIR)/build/xprop
 XPROP_RTL_ROOT ?= $(CURDIR)
+XPROP_NETLIST ?= $(CURDIR)/build/tfu_top/results/asap7/tfu_top/base/1_2_yosys.v
+XPROP_BANK_NETLIST ?= $(CURDIR)/build/tfu_bank/results/asap7/tfu_bank/base/1_2_yosys.v
 
-.PHONY: scan-flush-bank scan-flush-top xprop-bank xprop-top
+.PHONY: scan-flush-bank scan-flush-top xprop-bank xprop-top xprop-top-netlist
 
 # SCAN SHIFT
 # The top's chains run through the bank netlist written from SCAN_BANK_ODB.
@@ -27,6 +29,12 @@ xprop-bank:
 
 xprop-top:
 	$(PYTHON) tests/xprop/xprop.py tfu_top --rtl-root $(XPROP_RTL_ROOT) --work $(XPROP_WORK)/top
+
+# The same bench on the synthesised top netlist, with the bank netlist for
+# its four macros and the ASAP7 kit's cell models. Not part of make test.
+xprop-top-netlist:
+	$(PYTHON) tests/xprop/xprop.py tfu_top --netlist $(XPROP_NETLIST) \
+	  --bank-netlist $(XPROP_BANK_NETLIST) --work $(XPROP_WORK)/top_netlist
 
 # FORMAL
 # The proof behind the multicycle path to the descriptor SRAM's wd_in pins,

@@ -78,27 +78,27 @@ module xprop_bank_tb;
 
   // CHECKS
   xprop_watch #(.NAME("tfu_bank breq_hold")) watch_breq_hold (
-    .clock (core_clk), .enable (rst_n), .value (breq_hold), .done (done[0])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (breq_hold), .done (done[0])
   );
 
   xprop_watch #(.NAME("tfu_bank bmiss_valid")) watch_bmiss_valid (
-    .clock (core_clk), .enable (rst_n), .value (bmiss_valid), .done (done[1])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (bmiss_valid), .done (done[1])
   );
 
   xprop_watch #(.NAME("tfu_bank bret_count"), .WIDTH(3)) watch_bret_count (
-    .clock (core_clk), .enable (rst_n), .value (bret_count), .done (done[2])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (bret_count), .done (done[2])
   );
 
   xprop_watch #(.NAME("tfu_bank bevt_hit")) watch_bevt_hit (
-    .clock (core_clk), .enable (rst_n), .value (bevt_hit), .done (done[3])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (bevt_hit), .done (done[3])
   );
 
   xprop_watch #(.NAME("tfu_bank bevt_miss")) watch_bevt_miss (
-    .clock (core_clk), .enable (rst_n), .value (bevt_miss), .done (done[4])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (bevt_miss), .done (done[4])
   );
 
   xprop_watch #(.NAME("tfu_bank bevt_merge")) watch_bevt_merge (
-    .clock (core_clk), .enable (rst_n), .value (bevt_merge), .done (done[5])
+    .clock (core_clk), .enable (rst_n), .stop (1'b0), .value (bevt_merge), .done (done[5])
   );
 
   initial begin
