@@ -18,7 +18,7 @@ Where no run measured it, the time is marked as an estimate.
      - Threads
      - Time
    * - ``make test``
-     - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the floorplan and scan target check, and the four-state reset check. ``.ci/run`` installs what it needs and runs this.
+     - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the floorplan and scan target check, the four-state reset check and the AHB-Lite port proof. ``.ci/run`` installs what it needs and runs this.
      - 4 (the bank's flow)
      - about 20 min (a fresh clone took 15.1 min at commit b3eafc8, 60 checks passed)
    * - ``make -k signoff``
@@ -94,13 +94,13 @@ Where no run measured it, the time is marked as an estimate.
      - 4
      - about 25 min
    * - ``make proof-fifo-reset``
-     - The wrapper FIFO under independently timed resets on abc pdr, four tasks. Not part of ``make test`` (Function runs).
+     - The wrapper FIFO under independently timed resets on abc pdr, four tasks, and a bad input that must fail. Not part of ``make test`` (Function runs).
      - 1
-     - 13 min to 1 h a task
+     - 27 to 41 min a task (run fifo_reset3)
    * - ``make proof-fifo-port``
-     - The AHB-Lite port across the wrapper FIFOs under both resets: a bounded run and an abc pdr proof for each of five set-ups, the wiring test and two bad inputs. Not part of ``make test`` (Function runs).
+     - The AHB-Lite port across the wrapper FIFOs under both resets: a bounded run and a k-induction proof with the check's lemmas for each of five set-ups, the wiring test and three bad inputs. Part of ``make test`` (Function runs).
      - 1
-     - hours
+     - 7 min (run fifo_port3)
 
 Sign-off build
 --------------

@@ -17,13 +17,16 @@ SLAVE = ROOT / "rtl" / "top" / "tfu_ahb_slave.sv"
 MUTANT = WORK / "tfu_ahb_slave_mutant.sv"
 LATE = WORK / "tfu_ahb_slave_late.sv"
 
-# Bounded runs of 120 steps took 1 s to 49 min on a loaded machine. A run
-# still going after its limit is undecided and fails.
-TRACE_SECONDS = 3600
-PROOF_SECONDS = 3600
+# In run fifo_port3 the bounded runs of 120 steps took 14 to 43 s, and the
+# proofs 28 to 90 s, on a machine loaded by a layout run. A run still going
+# after its limit is undecided and fails.
+TRACE_SECONDS = 600
+PROOF_SECONDS = 600
 
-# Each of these must be proven on abc pdr. A bounded run of the same set-up
-# goes first, since a counterexample ends the test sooner than the proof.
+# Each of these must be proven by k-induction on smtbmc with Yices, its
+# base case and its induction step both passing, with the lemmas of the
+# check. A bounded run of the same set-up goes first, since a
+# counterexample ends the test sooner than the proof.
 PROOFS = ["powerup", "fabric_strict", "core_strict", "fabric_slow_strict", "core_slow_strict"]
 
 # Instances that the probe copies from tfu_top. Ports that it leaves open are
@@ -59,6 +62,12 @@ def status(task):
 def failed_assertions(stdout):
     marker = f"failed assertion {TOP}."
     return {line.split(marker)[1].split()[0] for line in stdout.splitlines() if marker in line}
+
+
+def lemmas():
+    """Names of the lemmas of the check."""
+    text = (FORMAL / f"{TOP}.sv").read_text()
+    return set(re.findall(r"\b(lemma_\w+):\s*assert", text))
 
 
 def assert_failed(task, result, assertions):
@@ -105,7 +114,8 @@ def test_port_proven(task):
     assert "DONE (PASS, rc=0)" in trace.stdout
 
     proof = run_task(task, PROOF_SECONDS)
-    assert "engine_0 (abc pdr) returned PASS" in proof.stdout
+    assert "engine_0 (smtbmc yices) returned pass for basecase" in proof.stdout
+    assert "engine_0 (smtbmc yices) returned pass for induction" in proof.stdout
     assert "DONE (PASS, rc=0)" in proof.stdout
     assert proof.returncode == 0
     assert status(task) == "PASS"
@@ -117,6 +127,16 @@ def test_mutant_slave_fails():
                    check=True, timeout=60)
     result = run_task("mutant", TRACE_SECONDS)
     assert_failed("mutant", result, {"okay_answered_by_core", "read_data_from_core"})
+
+
+# The proof with its lemmas on the same faulty slave: its base case finds
+# the counterexample, so the proof fails.
+def test_mutant_slave_fails_proof():
+    subprocess.run([sys.executable, str(FORMAL / "tfu_fifo_port_mutant.py"), str(SLAVE), str(MUTANT)],
+                   check=True, timeout=60)
+    result = run_task("mutant_proof", PROOF_SECONDS)
+    assert "engine_0 (smtbmc yices) returned FAIL for basecase" in result.stdout
+    assert_failed("mutant_proof", result, {"okay_answered_by_core", "read_data_from_core"} | lemmas())
 
 
 # A slave whose reset is released two hclk edges after the port takes no

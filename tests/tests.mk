@@ -48,8 +48,9 @@ proof-desc-write:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_desc_hold.py
 
 # The wrapper FIFO under two resets that reach its sides at different
-# times, on abc pdr. Its four tasks take about 1 h 40 min on one thread
-# (runs/function.rst), so make test does not run it.
+# times, on abc pdr, and a bounded run on a FIFO whose drain ends without
+# the cleared pointer, which must fail. Its four proofs take 27 to 41 min
+# each on one thread (run fifo_reset3), so make test does not run it.
 .PHONY: proof-fifo-reset
 
 proof-fifo-reset:
@@ -63,11 +64,13 @@ proof-fifo-reset:
 proof-mutant-equiv:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_mutant_equiv.py
 
-# The AHB-Lite port across the wrapper FIFOs under both resets, on abc pdr
-# after a bounded run of each set-up, and two bad inputs that must fail. It
-# takes hours on one thread (runs/function.rst), so make test does not run
-# it.
+# The AHB-Lite port across the wrapper FIFOs under both resets, by
+# k-induction on smtbmc with the lemmas of the check, after a bounded run of
+# each set-up, and three bad inputs that must fail. Each proof took under
+# 2 min and the whole test 7 min (run fifo_port3); make test runs it.
 .PHONY: proof-fifo-port
+
+test: proof-fifo-port
 
 proof-fifo-port:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_formal_fifo_port.py

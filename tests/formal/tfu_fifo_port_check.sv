@@ -7,7 +7,8 @@ module tfu_fifo_port_check #(
   parameter STRICT           = 0, // 1: the slow clock's period is 2.5 to 3 cycles of
                                   //    the fast one, and each reset is seen low at 4
                                   //    edges of each clock
-  parameter CORE_SLOW        = 0  // 1: core_clk is the slow clock and hclk the fast one
+  parameter CORE_SLOW        = 0, // 1: core_clk is the slow clock and hclk the fast one
+  parameter LEMMAS           = 1  // 0: the lemmas are left out, as for the bad inputs
 ) (
   input        core_rst_port_n,
   input        fabric_rst_port_n,
@@ -171,6 +172,33 @@ module tfu_fifo_port_check #(
   wire [31:0] resp_write_word;
   wire        resp_read;
   wire [1:0]  resp_read_slot;
+  wire [2:0]  slave_state;
+  wire        hrdata_bit;
+  wire        sync_core_fabric_n;
+  wire        sync_core_core_n;
+  wire        sync_fabric_fabric_n;
+  wire        sync_fabric_core_n;
+  wire        fabric_side_rst;
+  wire        core_side_rst;
+  wire [2:0]  cmd_wr_gray;
+  wire [2:0]  cmd_rd_gray;
+  wire [2:0]  cmd_wr_gray_at_rd;
+  wire [2:0]  cmd_rd_gray_at_wr;
+  wire        cmd_wr_run;
+  wire        cmd_wr_clear;
+  wire        cmd_rd_drain;
+  wire        cmd_rd_drain_ends;
+  wire [2:0]  resp_wr_gray;
+  wire [2:0]  resp_rd_gray;
+  wire [2:0]  resp_wr_gray_at_rd;
+  wire [2:0]  resp_rd_gray_at_wr;
+  wire        resp_wr_run;
+  wire        resp_wr_clear;
+  wire        resp_rd_drain;
+  wire        resp_rd_drain_ends;
+  wire [3:0]  resp_word_bits;
+  wire        regs_command;
+  wire        regs_pending;
 
   tfu_fifo_port_probe u_probe (
     .core_clk          (core_clk),
@@ -204,7 +232,34 @@ module tfu_fifo_port_check #(
     .resp_write_slot   (resp_write_slot),
     .resp_write_word   (resp_write_word),
     .resp_read         (resp_read),
-    .resp_read_slot    (resp_read_slot)
+    .resp_read_slot    (resp_read_slot),
+    .slave_state          (slave_state),
+    .hrdata_bit           (hrdata_bit),
+    .sync_core_fabric_n   (sync_core_fabric_n),
+    .sync_core_core_n     (sync_core_core_n),
+    .sync_fabric_fabric_n (sync_fabric_fabric_n),
+    .sync_fabric_core_n   (sync_fabric_core_n),
+    .fabric_side_rst      (fabric_side_rst),
+    .core_side_rst        (core_side_rst),
+    .cmd_wr_gray          (cmd_wr_gray),
+    .cmd_rd_gray          (cmd_rd_gray),
+    .cmd_wr_gray_at_rd    (cmd_wr_gray_at_rd),
+    .cmd_rd_gray_at_wr    (cmd_rd_gray_at_wr),
+    .cmd_wr_run           (cmd_wr_run),
+    .cmd_wr_clear         (cmd_wr_clear),
+    .cmd_rd_drain         (cmd_rd_drain),
+    .cmd_rd_drain_ends    (cmd_rd_drain_ends),
+    .resp_wr_gray         (resp_wr_gray),
+    .resp_rd_gray         (resp_rd_gray),
+    .resp_wr_gray_at_rd   (resp_wr_gray_at_rd),
+    .resp_rd_gray_at_wr   (resp_rd_gray_at_wr),
+    .resp_wr_run          (resp_wr_run),
+    .resp_wr_clear        (resp_wr_clear),
+    .resp_rd_drain        (resp_rd_drain),
+    .resp_rd_drain_ends   (resp_rd_drain_ends),
+    .resp_word_bits       (resp_word_bits),
+    .regs_command         (regs_command),
+    .regs_pending         (regs_pending)
   );
 
   // ARMED
@@ -400,6 +455,304 @@ module tfu_fifo_port_check #(
   always @* begin
     if (hclk_rise && armed_past && fabric_low_sampled >= 3'd4) begin
       fabric_reset_ready: assert (hreadyout_past && !hresp_past);
+    end
+  end
+
+  // LEMMAS
+  // Invariants of the start-up, the reset synchronisers, the slave, both
+  // FIFOs, the registers and the marks. They are assertions like the
+  // properties above and are proven with them; with them the whole set is
+  // inductive, so that k-induction proves it (run fifo_port3). The
+  // registers below only watch the unit and constrain nothing. Design
+  // flops take a clock edge in the step in which the clock rises, the
+  // watching registers one step later, so lemmas that compare the two are
+  // judged in steps without an edge.
+  localparam [2:0] IDLE = 3'd0, PUSH = 3'd1, WAIT = 3'd2, ERROR_FIRST = 3'd3, ERROR_LAST = 3'd4;
+
+  wire quiet = !hclk_rise && !core_rise;
+
+  function [2:0] gray_to_binary(input [2:0] gray);
+    gray_to_binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function [1:0] slot_of(input [2:0] gray);
+    slot_of = gray_to_binary(gray);
+  endfunction
+
+  // Gray steps from one pointer forward to another, modulo 8.
+  function [2:0] ahead(input [2:0] from, input [2:0] to);
+    ahead = gray_to_binary(to) - gray_to_binary(from);
+  endfunction
+
+  // Start-up. Edges of each clock since the start, up to 7. The core port
+  // is low from the start until its first release, so its counters follow
+  // them.
+  reg [2:0] fast_edges = 3'd0;
+  reg [2:0] slow_edges = 3'd0;
+
+  always @($global_clock) begin
+    if (fast_rise && fast_edges != 3'd7) begin
+      fast_edges <= fast_edges + 3'd1;
+    end
+    if (slow_rise && slow_edges != 3'd7) begin
+      slow_edges <= slow_edges + 3'd1;
+    end
+  end
+
+  wire [2:0] hclk_edges = CORE_SLOW ? fast_edges : slow_edges;
+
+  always @* if (LEMMAS) begin
+    lemma_slow_steps: assert (slow_steps != 2'd3);
+    if (!core_released) begin
+      lemma_first_reset_fast: assert (core_low_fast == fast_edges);
+      lemma_first_reset_slow: assert (core_low_slow == slow_edges);
+      lemma_first_reset_hclk: assert (core_low_sampled == hclk_edges);
+    end else begin
+      lemma_first_reset_length: assert (fast_edges >= 3'd4 && slow_edges >= 3'd4);
+      lemma_armed_before_release: assert (armed_past);
+    end
+    if (!core_port_past) begin
+      lemma_core_low_counts: assert (core_low_sampled + 3'd1 >= core_low_slow || core_low_sampled == 3'd7);
+    end
+  end
+
+  // Reset synchronisers. Each output is low once its port was seen low at
+  // three edges of its clock, and only while the port is low or was low at
+  // one of the last three edges.
+  reg [2:0] core_port_at_core = 3'b000;
+  reg [2:0] core_port_at_hclk = 3'b000;
+  reg [2:0] fabric_port_at_core = 3'b000;
+  reg [2:0] fabric_port_at_hclk = 3'b000;
+
+  always @($global_clock) begin
+    if (core_rise) begin
+      core_port_at_core <= {core_port_at_core[1:0], core_port_past};
+      fabric_port_at_core <= {fabric_port_at_core[1:0], fabric_port_past};
+    end
+    if (hclk_rise) begin
+      core_port_at_hclk <= {core_port_at_hclk[1:0], core_port_past};
+      fabric_port_at_hclk <= {fabric_port_at_hclk[1:0], fabric_port_past};
+    end
+  end
+
+  always @* if (LEMMAS) begin
+    if (core_low_sampled >= 3'd3) begin
+      lemma_sync_core_fabric_low: assert (!sync_core_fabric_n);
+    end
+    if (core_low_sampled_fast >= 3'd3) begin
+      lemma_sync_core_core_low: assert (!sync_core_core_n);
+    end
+    if (fabric_low_sampled >= 3'd3) begin
+      lemma_sync_fabric_fabric_low: assert (!sync_fabric_fabric_n);
+    end
+    if (fabric_low_sampled_fast >= 3'd3) begin
+      lemma_sync_fabric_core_low: assert (!sync_fabric_core_n);
+    end
+    if (armed_past && quiet) begin
+      if (!sync_core_fabric_n) begin
+        lemma_sync_core_fabric_port: assert (!core_port_past || core_port_at_hclk != 3'b111);
+      end
+      if (!sync_core_core_n) begin
+        lemma_sync_core_core_port: assert (!core_port_past || core_port_at_core != 3'b111);
+      end
+      if (!sync_fabric_fabric_n) begin
+        lemma_sync_fabric_fabric_port: assert (!fabric_port_past || fabric_port_at_hclk != 3'b111);
+      end
+      if (!sync_fabric_core_n) begin
+        lemma_sync_fabric_core_port: assert (!fabric_port_past || fabric_port_at_core != 3'b111);
+      end
+    end
+  end
+
+  // A reset on its way: a port is low, was low at one of the last three
+  // edges of either clock, or a synchroniser still shows it.
+  wire core_reset_near = !core_rst_port_n || !core_port_past || core_port_at_core != 3'b111 || core_side_rst;
+  wire fabric_reset_near = !fabric_rst_port_n || !fabric_port_past || fabric_port_at_core != 3'b111 ||
+                           fabric_port_at_hclk != 3'b111 || !sync_fabric_fabric_n || !sync_fabric_core_n;
+  wire reset_near = core_reset_near || fabric_reset_near;
+
+  // Slave. Its flops start at any value. They agree with each other and
+  // with the bus from the second edge after it has been reset or has taken
+  // an edge in IDLE or ERROR_LAST, whose branch sets all three.
+  reg       slave_set = 1'b0;
+  reg       slave_sane = 1'b0;
+  reg [2:0] slave_state_past = 3'd0;
+  reg       slave_core_rst_n_past = 1'b0;
+  reg [2:0] slave_core_low = 3'd0; // hclk edges in a row at which the slave saw the core reset
+  reg [2:0] slave_seen = 3'd0;     // hclk edges since the slave first saw the core reset, up to 4
+
+  always @($global_clock) begin
+    slave_state_past <= slave_state;
+    slave_core_rst_n_past <= sync_core_fabric_n;
+    if (hclk_rise && (!fabric_port_past || slave_state_past == IDLE || slave_state_past == ERROR_LAST)) begin
+      slave_set <= 1'b1;
+    end
+    if (hclk_rise && slave_set) begin
+      slave_sane <= 1'b1;
+    end
+    if (hclk_rise) begin
+      slave_core_low <= count_low(slave_core_rst_n_past, 1'b1, slave_core_low);
+    end
+    if (hclk_rise && (slave_seen != 3'd0 || !slave_core_rst_n_past) && slave_seen != 3'd4) begin
+      slave_seen <= slave_seen + 3'd1;
+    end
+  end
+
+  always @* if (LEMMAS) begin
+    if (hclk_edges >= 3'd4) begin
+      lemma_slave_saw_reset: assert ({1'b0, slave_seen} + 4'd3 >= {1'b0, hclk_edges});
+    end
+    if (!hclk_rise && slave_seen >= 3'd1) begin
+      lemma_seen_1: assert (slave_set || slave_state == IDLE || slave_state == ERROR_FIRST ||
+                            slave_state == ERROR_LAST);
+    end
+    if (!hclk_rise && slave_seen >= 3'd2) begin
+      lemma_seen_2: assert (slave_set || slave_state == ERROR_LAST);
+    end
+    if (!hclk_rise && slave_seen >= 3'd3) begin
+      lemma_seen_3: assert (slave_set);
+    end
+    if (!hclk_rise && slave_seen >= 3'd4) begin
+      lemma_seen_4: assert (slave_sane);
+    end
+    if (hclk_edges == 3'd7) begin
+      lemma_sane_after_start: assert (slave_sane);
+    end
+    if (LONG_FIRST_RESET && core_released && slave_core_rst_n_past) begin
+      lemma_sane_after_first_reset: assert (slave_sane);
+    end
+    if (!core_port_past && core_low_sampled >= 3'd4) begin
+      lemma_slave_core_low: assert ({1'b0, slave_core_low} + 4'd3 >= {1'b0, core_low_sampled});
+    end
+    if (!hclk_rise && slave_core_low >= 3'd1) begin
+      lemma_slave_in_core_reset: assert (slave_state == IDLE || slave_state == ERROR_FIRST ||
+                                         slave_state == ERROR_LAST);
+    end
+    if (slave_core_low >= 3'd3) begin
+      lemma_slave_set: assert (slave_set);
+    end
+    if (slave_core_low >= 3'd4) begin
+      lemma_sane_in_core_reset: assert (slave_sane);
+    end
+    if (slave_sane && quiet) begin
+      lemma_slave_state: assert (slave_state <= ERROR_LAST);
+      case (slave_state)
+        IDLE:        lemma_idle_outputs: assert (hreadyout && !hresp);
+        PUSH, WAIT:  lemma_wait_outputs: assert (!hreadyout && !hresp);
+        ERROR_FIRST: lemma_error_first_outputs: assert (!hreadyout && hresp);
+        ERROR_LAST:  lemma_error_last_outputs: assert (hreadyout && hresp);
+        default: ;
+      endcase
+      if (slave_state != IDLE) begin
+        lemma_busy_in_phase: assert (phase_open && phase_transfer);
+      end
+      if (phase_open && !phase_transfer) begin
+        lemma_idle_phase: assert (slave_state == IDLE);
+      end
+      if (phase_transfer && phase_core_reset) begin
+        lemma_core_reset_phase: assert (slave_state == ERROR_FIRST || slave_state == ERROR_LAST);
+      end
+      lemma_error_first_flag: assert (phase_error_first == (slave_state == ERROR_LAST));
+    end
+  end
+
+  // FIFO sides and registers in reset. Edges in a row at which the FIFO
+  // sides on each clock were in reset.
+  reg [2:0] core_side_low = 3'd0;
+  reg [2:0] fabric_side_low = 3'd0;
+  reg       core_side_rst_past = 1'b0;
+  reg       fabric_side_rst_past = 1'b0;
+
+  always @($global_clock) begin
+    core_side_rst_past <= core_side_rst;
+    fabric_side_rst_past <= fabric_side_rst;
+    if (core_rise) begin
+      core_side_low <= count_low(!core_side_rst_past, 1'b1, core_side_low);
+    end
+    if (hclk_rise) begin
+      fabric_side_low <= count_low(!fabric_side_rst_past, 1'b1, fabric_side_low);
+    end
+  end
+
+  wire regs_busy = regs_command || regs_pending;
+
+  always @* if (LEMMAS && quiet) begin
+    if (core_side_low >= 3'd2) begin
+      lemma_core_side_reset: assert (!regs_busy && cmd_rd_drain && !resp_wr_run);
+    end
+    if (fabric_side_low >= 3'd1) begin
+      lemma_fabric_side_reset: assert (resp_rd_drain && !cmd_wr_run);
+    end
+  end
+
+  // FIFOs. Words between the read and the write pointer. A side that runs
+  // sees the other side's pointer no further than where it is. The write
+  // pointer is cleared only while the read side drains, or when it is
+  // already 0, and the drain ends with both pointers at 0 and the write
+  // side stopped.
+  wire [2:0] cmd_words  = ahead(cmd_rd_gray, cmd_wr_gray);
+  wire [2:0] resp_words = ahead(resp_rd_gray, resp_wr_gray);
+
+  always @* if (LEMMAS && core_released) begin
+    if (!cmd_rd_drain) begin
+      lemma_cmd_words: assert (cmd_words <= 3'd4);
+      lemma_cmd_seen_at_rd: assert (ahead(cmd_rd_gray, cmd_wr_gray_at_rd) <= cmd_words);
+    end
+    if (!resp_rd_drain) begin
+      lemma_resp_words: assert (resp_words <= 3'd4);
+      lemma_resp_seen_at_rd: assert (ahead(resp_rd_gray, resp_wr_gray_at_rd) <= resp_words);
+    end
+    if (cmd_wr_run && !cmd_rd_drain) begin
+      lemma_cmd_seen_at_wr: assert (ahead(cmd_rd_gray_at_wr, cmd_rd_gray) <=
+                                   ahead(cmd_rd_gray_at_wr, cmd_wr_gray));
+    end
+    if (resp_wr_run && !resp_rd_drain) begin
+      lemma_resp_seen_at_wr: assert (ahead(resp_rd_gray_at_wr, resp_rd_gray) <=
+                                    ahead(resp_rd_gray_at_wr, resp_wr_gray));
+    end
+    lemma_cmd_clear_in_drain: assert (!cmd_wr_clear || cmd_rd_drain || cmd_wr_gray == 3'd0);
+    lemma_resp_clear_in_drain: assert (!resp_wr_clear || resp_rd_drain || resp_wr_gray == 3'd0);
+    if (cmd_rd_drain && cmd_rd_drain_ends) begin
+      lemma_cmd_drain_ends_empty: assert (cmd_wr_gray == 3'd0 && cmd_wr_gray_at_rd == 3'd0 && !cmd_wr_run);
+    end
+    if (resp_rd_drain && resp_rd_drain_ends) begin
+      lemma_resp_drain_ends_empty: assert (resp_wr_gray == 3'd0 && resp_wr_gray_at_rd == 3'd0 && !resp_wr_run);
+    end
+  end
+
+  // Tokens and marks. A token is a word that a running read side can still
+  // take, or a command that the registers hold. There is at most one, the
+  // one of the transfer that the slave waits for, and in the watched
+  // transfer it carries the mark. Outside WAIT there is none, unless a
+  // reset on its way drops it.
+  wire [2:0] cmd_words_live  = cmd_rd_drain ? 3'd0 : cmd_words;
+  wire [2:0] resp_words_live = resp_rd_drain ? 3'd0 : resp_words;
+  wire [3:0] tokens = {1'b0, cmd_words_live} + {3'd0, regs_busy} + {1'b0, resp_words_live};
+
+  always @* if (LEMMAS) begin
+    lemma_phase_transfer: assert (!phase_transfer || phase_open);
+    lemma_phase_watched: assert (!phase_watched || (phase_transfer && watch_used));
+    lemma_marks_before_watch: assert (watch_used || (command_mark == 4'd0 && !core_mark &&
+                                                     response_mark == 4'd0 && !read_mark));
+    if (slave_sane && quiet && core_released) begin
+      lemma_at_most_one_token: assert (tokens <= 4'd1);
+      if (phase_watched && slave_state == WAIT) begin
+        lemma_command_marked: assert (cmd_words_live != 3'd1 || command_mark[slot_of(cmd_rd_gray)]);
+        lemma_regs_marked: assert (!regs_busy || core_mark);
+        lemma_response_marked: assert (resp_words_live != 3'd1 || response_mark[slot_of(resp_rd_gray)]);
+        lemma_response_word: assert (resp_words_live != 3'd1 ||
+                                     resp_word_bits[slot_of(resp_rd_gray)] == answer_bit);
+      end
+      if (slave_state != WAIT && !fabric_reset_near) begin
+        lemma_no_response_outside_wait: assert (resp_words_live == 3'd0);
+      end
+      if (slave_state != WAIT && !reset_near) begin
+        lemma_no_token: assert (tokens == 4'd0);
+      end
+    end
+    if (slave_sane && quiet && phase_watched && read_mark) begin
+      lemma_read_ends_phase: assert (slave_state == IDLE);
+      lemma_read_word: assert (hrdata_bit == answer_bit);
     end
   end
 

@@ -38,7 +38,36 @@ module tfu_fifo_port_probe (
   output logic [1:0]   resp_write_slot,
   output logic [31:0]  resp_write_word,
   output logic         resp_read,      // the slave takes a response at this hclk edge
-  output logic [1:0]   resp_read_slot
+  output logic [1:0]   resp_read_slot,
+
+  // STATE FOR THE LEMMAS OF THE CHECK
+  output logic [2:0]   slave_state,
+  output logic         hrdata_bit,
+  output logic         sync_core_fabric_n,   // core_rst_n synchronised to hclk
+  output logic         sync_core_core_n,     // core_rst_n synchronised to core_clk
+  output logic         sync_fabric_fabric_n, // hresetn synchronised to hclk
+  output logic         sync_fabric_core_n,   // hresetn synchronised to core_clk
+  output logic         fabric_side_rst,
+  output logic         core_side_rst,
+  output logic [2:0]   cmd_wr_gray,
+  output logic [2:0]   cmd_rd_gray,
+  output logic [2:0]   cmd_wr_gray_at_rd,
+  output logic [2:0]   cmd_rd_gray_at_wr,
+  output logic         cmd_wr_run,
+  output logic         cmd_wr_clear,         // the write side clears its pointer at this edge
+  output logic         cmd_rd_drain,
+  output logic         cmd_rd_drain_ends,    // the read side ends its drain at this edge
+  output logic [2:0]   resp_wr_gray,
+  output logic [2:0]   resp_rd_gray,
+  output logic [2:0]   resp_wr_gray_at_rd,
+  output logic [2:0]   resp_rd_gray_at_wr,
+  output logic         resp_wr_run,
+  output logic         resp_wr_clear,
+  output logic         resp_rd_drain,
+  output logic         resp_rd_drain_ends,
+  output logic [3:0]   resp_word_bits,       // bit 0 of each response slot
+  output logic         regs_command,
+  output logic         regs_pending
 );
 
   // RESET SYNCHRONISERS
@@ -199,5 +228,35 @@ module tfu_fifo_port_probe (
   assign resp_write_word = resp_write_data;
   assign resp_read       = resp_pop && resp_valid;
   assign resp_read_slot  = slot_of(u_resp_fifo.rd_gray);
+
+  // STATE FOR THE LEMMAS OF THE CHECK
+  assign slave_state          = u_ahb_slave.state;
+  assign hrdata_bit           = hrdata[0];
+  assign sync_core_fabric_n   = core_rst_fabric_n;
+  assign sync_core_core_n     = core_rst_core_n;
+  assign sync_fabric_fabric_n = fabric_rst_fabric_n;
+  assign sync_fabric_core_n   = fabric_rst_core_n;
+  assign fabric_side_rst      = !fabric_side_rst_n;
+  assign core_side_rst        = !core_side_rst_n;
+  assign cmd_wr_gray          = u_cmd_fifo.wr_gray;
+  assign cmd_rd_gray          = u_cmd_fifo.rd_gray;
+  assign cmd_wr_gray_at_rd    = u_cmd_fifo.wr_gray_at_rd;
+  assign cmd_rd_gray_at_wr    = u_cmd_fifo.rd_gray_at_wr;
+  assign cmd_wr_run           = u_cmd_fifo.wr_run;
+  assign cmd_wr_clear         = u_cmd_fifo.wr_other_reset_held;
+  assign cmd_rd_drain         = u_cmd_fifo.rd_drain;
+  assign cmd_rd_drain_ends    = u_cmd_fifo.rd_drain_ends;
+  assign resp_wr_gray         = u_resp_fifo.wr_gray;
+  assign resp_rd_gray         = u_resp_fifo.rd_gray;
+  assign resp_wr_gray_at_rd   = u_resp_fifo.wr_gray_at_rd;
+  assign resp_rd_gray_at_wr   = u_resp_fifo.rd_gray_at_wr;
+  assign resp_wr_run          = u_resp_fifo.wr_run;
+  assign resp_wr_clear        = u_resp_fifo.wr_other_reset_held;
+  assign resp_rd_drain        = u_resp_fifo.rd_drain;
+  assign resp_rd_drain_ends   = u_resp_fifo.rd_drain_ends;
+  assign resp_word_bits       = {u_resp_fifo.mem[3][0], u_resp_fifo.mem[2][0], u_resp_fifo.mem[1][0],
+                                 u_resp_fifo.mem[0][0]};
+  assign regs_command         = u_regs.command_valid;
+  assign regs_pending         = u_regs.action_pending;
 
 endmodule
