@@ -8,7 +8,7 @@ Revision B is a functional ECO on revision A (1x2 and 2x1 coalescing under CTRL[
 
 ![tfu_top revision A after its post-route ECO and threshold-voltage stage: banks (blue), SRAMs (green), front end (light blue), east unit (orange), fill arbiter (green), configuration registers (pink)](runs/img/tfu_top_clean9_units.png)
 
-The picture is revision A of run `make_signoff_clean9` (commit 138653e), the last revision A that signed off, drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out. The same picture of make_signoff_clean10 is `runs/img/tfu_top_clean10_units.png`.
+The picture is revision A of run `make_signoff_clean9` (commit 138653e), the last revision A that signed off, drawn by `flow/tfu_top/placement_image.py` with the supply mesh left out. The same picture of make_signoff_clean10 is `runs/img/tfu_top_clean10_units.png`. The routed top of make_signoff_clean12, before its post-route stages, is `runs/img/tfu_top_clean12_route_units.png`.
 
 ## Sign-off state
 
@@ -16,19 +16,21 @@ The picture is revision A of run `make_signoff_clean9` (commit 138653e), the las
 The design is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
 
 Commit 7aee08c changed the RTL of the AHB-Lite slave and the wrapper FIFOs (the slave takes `hresetn` from the port; the FIFOs empty on either reset through a drain handshake), the constraints of both levels (`hresetn` timed on hclk; `scan_en` timed in shift) and the top's global route.
+Commit 56e19f5 changed the wrapper FIFO again: its write side clears its pointer while it sees the read side in reset, and the read side ends its drain only once it sees the write pointer cleared, so that both pointers are known after every reset, also in four-state simulation.
 No run has laid this RTL out and signed it off at every level yet.
 
-Run `make_signoff_clean11`, `make -k signoff` from a clean clone of 7aee08c on an empty build folder, started at 19:03 UTC (`runs/tfu_top.rst`):
+Run `make_signoff_clean12`, `make -k signoff` at commits 56e19f5 and 9ed35de in the build folder of `make_signoff_clean11`, whose bank stages it kept (`runs/tfu_top.rst`):
 
-- The bank: SIGNOFF PASS, 28 checks, setup +3.0 ps, hold +2.1 ps. In shift it now times `scan_en`: setup +5,444 ps at SS, hold +18.3 ps at FF, at 5,555 endpoints.
-- The top: global route with no overflow, setup +0.1 ps after the stage's repair; detailed route with 0 violations in 5,717 s. The run was stopped in the post-route ECO stage's detailed route, before either revision's sign-off.
-- Its stages ran 1.6 to 2.8 times longer than those of `make_signoff_clean10` on this machine, so the run did not reach revision A's or revision B's sign-off.
+- The bank: SIGNOFF PASS, 28 checks, setup +3.0 ps, hold +2.1 ps (its RTL and constraints are unchanged since 7aee08c). In shift it times `scan_en`: setup +5,444 ps at SS, hold +18.3 ps at FF, at 5,555 endpoints.
+- The top: global route with no overflow, setup +0.069 ps after the stage's repair; detailed route with 0 violations in 5,621 s.
+- On the routed top before its threshold-voltage, slew and post-route ECO stages, sign-off's slack check reads setup -108.8 ps at SS (`u_bank3/bret_pass` into `u_east.next_data`), functional hold -34.6 ps at SS (`l2_fill_data[71]`), and shift-mode hold -187.2 ps at SS and -121.6 ps at FF on `scan_en` (run `top_base_slack1`).
+- The run had reached the threshold-voltage stage when this README was written; the post-route ECO and both revisions' sign-off were not reached.
 
-The last complete run, `make_signoff_clean10` (commit e9f2c85), is of the RTL and constraints before 7aee08c: the bank SIGNOFF PASS; revision A SIGNOFF FAIL, 26 checks passing (setup at SS -34.3 ps at 95 endpoints, hold at SS -11.8 ps, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses; stacked IR, the scan flush and the hand-off check passed on both revisions.
+Run `make_signoff_clean11` (commit 7aee08c) reached the top's post-route ECO and was stopped there. The last complete run, `make_signoff_clean10` (commit e9f2c85), is of the RTL and constraints before 7aee08c: the bank SIGNOFF PASS; revision A SIGNOFF FAIL, 26 checks passing (setup at SS -34.3 ps at 95 endpoints, hold at SS -11.8 ps, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses; stacked IR, the scan flush and the hand-off check passed on both revisions.
 
 ## Targets and results
 
-Each figure comes from the run and commit named beside it; those of runs `make_signoff_clean9` (commit 138653e), `make_signoff_clean10` (commit e9f2c85) and `make_signoff_clean11` (commit 7aee08c) are in `runs/tfu_top.rst`.
+Each figure comes from the run and commit named beside it; those of runs `make_signoff_clean9` (commit 138653e), `make_signoff_clean10` (commit e9f2c85), `make_signoff_clean11` (commit 7aee08c) and `make_signoff_clean12` (commit 9ed35de) are in `runs/tfu_top.rst`.
 Figures of runs before 7aee08c are of the RTL and constraints before the reset mend.
 
 | Target | Specification | Measured | Run, commit |
@@ -36,12 +38,13 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 | Hit throughput | 2 samples per cycle | 2.0 | `function_top_fill3`, 08af496 |
 | Hit latency | constant, at most 16 cycles | 16 in every run | `function_top_fill3`, 08af496 |
 | Miss latency | 20 + L2 latency (specification) | 29 cycles at the bench's shortest L2 setting, 28 before the pair registers | design review 3-1, db1bc5e |
-| Core clock, bank | 937 ps | setup +3.0 ps (SS), hold +2.1 ps (FF); SIGNOFF PASS inside `make signoff` from a clean checkout | `make_signoff_clean11`, 7aee08c |
+| Core clock, bank | 937 ps | setup +3.0 ps (SS), hold +2.1 ps (FF); SIGNOFF PASS inside `make signoff` from a clean checkout, and again on the same databases | `make_signoff_clean11`, 7aee08c; `make_signoff_clean12`, 9ed35de |
 | Scan enable, bank | 40% of the 10 ns shift period outside | setup +5,444 ps (SS), hold +18.3 ps (FF) in sign-off | `make_signoff_clean11`, 7aee08c |
-| Scan enable, top | 40% of the 10 ns shift period outside | not timed: the top's sign-off did not run on 7aee08c | (none) |
-| AHB-Lite port after each reset | a transfer in the first cycle after a reset works; no hang; OKAY only with the core side's answer | bench passes (first write after `hresetn`, pairs across a core reset, the first six hclk cycles after either reset at the ends of the clock range); it fails on the RTL before the mend | `function_top_ahbresets1`, a312794 |
-| Wrapper FIFO reset (formal) | proven | all four tasks proven on abc pdr | `fifo_reset2`, 7aee08c |
-| AHB-Lite port (formal) | proven | no counterexample in 120 steps in four set-ups; the proofs undecided (miss) | `fifo_port2`, 7aee08c |
+| Scan enable, top | 40% of the 10 ns shift period outside | hold -187.2 ps (SS), -121.6 ps (FF) at 105 endpoints on the routed top before its ECO (miss; cause under Open items); the top's sign-off did not run | `top_base_slack1`, 9ed35de |
+| AHB-Lite port after each reset | a transfer in the first cycle after a reset works; no hang; OKAY only with the core side's answer | bench passes (first write after `hresetn`, pairs across a core reset, the first six hclk cycles after either reset at the ends of the clock range); it fails on the RTL before the mend | `function_top_ahbresets1`, a312794; bench 16 of 16 again in CI at 37ebcd1 |
+| Four-state reset | every control output known after the release, transfers end | RTL and synthesised netlists of both revisions: 14 of 14 checks; the RTL and netlists before the pointer clear fail | `xprop_transfer1`, 56e19f5 |
+| Wrapper FIFO reset (formal) | proven | all four set-ups proven on abc pdr (27 to 41 min); a bad input fails | `fifo_reset3`, 56e19f5 |
+| AHB-Lite port (formal) | proven | all five set-ups proven, every property, by k-induction with 59 lemmas; three bad inputs fail; 7 min, in `make test` | `fifo_port3`, 56e19f5 |
 | Core clock, top (revision A) | 937 ps | setup -34.3 ps (SS), hold -11.8 ps (SS); SIGNOFF FAIL (miss) | `make_signoff_clean10`, e9f2c85 |
 | Core clock, top (revision A), last pass | 937 ps | setup +5.3 ps (SS), hold +0.9 ps (FF); SIGNOFF PASS, two invocations in one build folder | `make_signoff_clean9`, 138653e |
 | Clock tree, top | port registers within 46.85 ps of the mean; clock-pin slew 60 ps at TT | port skew 48.2 ps at `fill_data[85]` (miss) | `make_signoff_clean10`, e9f2c85 |
@@ -52,23 +55,25 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 | SLVT share | 32% at each level | bank 6.1%, top 13.5% (revision A) | `make_signoff_clean9`, 138653e |
 | Cells | about 120,000 | 122,286 in all (sign-off count, revision A) | `make_signoff_clean9`, 138653e |
 | Die area | bank 13,950 to 14,800 um2, top at most 107,000 um2 | bank 14,375 um2, top 103,912 um2 | `make_signoff_clean9`, 138653e |
-| Bench coverage | 90% lines and branches | top and bank pass sign-off's coverage check | `function_top_ahbresets1` (top, a312794), `make_signoff_clean11` (bank) |
-| Mutants | 85% of 30, 70% of 20 control | top passes with one control survivor (`u_front.count_ge16`'s reset value), bank passes; both earlier survivors proved equivalent | `function_top_ahbresets1` (top, a312794), `make_signoff_clean11` (bank), `mutant_equiv1` |
+| Bench coverage | 90% lines and branches | top and bank pass sign-off's coverage check | CI at 37ebcd1 (both levels) |
+| Mutants | 85% of 30, 70% of 20 control | top passes with one control survivor (`u_front.count_ge16`'s reset value), bank passes; both earlier survivors proved equivalent | CI at 37ebcd1 (both levels), `mutant_equiv1` |
 
 ## Open items
 
-- The layout of 7aee08c is not signed off: run make_signoff_clean11 had not reached revision A's sign-off when this README was written (above).
-- The east strip's clock trunk `core_clk_trunk_0` takes triple spacing from the global route on (`clock_crossing_spaced`, `flow/tfu_top/pre_grt.tcl`); in make_signoff_clean11 the global route then ended with no overflow. Whether this cures the setup miss below is not known until that run's post-route ECO and sign-off.
+- Neither revision of the current RTL is signed off: run make_signoff_clean12 had reached the top's threshold-voltage stage when this README was written (above).
+- `scan_en` misses hold in shift at the top: -187.2 ps at SS, -121.6 ps at FF, at 105 endpoints in the west strip (run top_base_slack1, before the post-route ECO). The shift SDC times `scan_en` from hclk's outside as well as core_clk's; hclk's tree reaches its registers at 143 ps, the west strip's core_clk at 678 ps. The flow's SDC leaves `scan_en` free with the clocks asynchronous, so no stage repairs these paths. The cure is the shift SDC's hclk-referenced `scan_en` constraint in the flow's SDC; it needs a new layout. Not done.
+- The east strip's clock trunk `core_clk_trunk_0` takes triple spacing from the global route on (`clock_crossing_spaced`, `flow/tfu_top/pre_grt.tcl`); in make_signoff_clean11 and make_signoff_clean12 the global route then ended with no overflow. Whether this cures the setup miss below is not known until a post-route ECO and sign-off run on it. Before the ECO, make_signoff_clean12 reads -108.8 ps on the same path.
 - Setup at SS misses by 34.3 ps on revision A of make_signoff_clean10 (95 endpoints, `u_bank3/bret_pass` into `u_east.next_data`). The east strip's clock trunk `core_clk_trunk_0` crosses the bank column on M4 with no spacing rule, and a crossing net ran on the next track for 173 um. The post-route ECO spaced that net, the trunk lost 12.6 fF of coupling, and the east strip's clock came 34.5 ps earlier than the ECO had timed it. The ECO now spaces the trunk too and times it from placement; on a copy that left -30.6 ps, since the router also lengthened the kept net from `place10975` by 5.2 fF (run c10_trunk1). The cure left is a spacing rule on the trunk from the clock-tree stage on, so that its coupling is fixed before the ECO. Not run.
-- Hold at SS misses by 11.8 ps on `l2_fill_data` into `fill_data`, and the port skew of `fill_data[85]` is 48.2 ps against 46.85 ps (make_signoff_clean10). Not followed up.
+- Hold at SS misses by 11.8 ps on `l2_fill_data` into `fill_data`, and the port skew of `fill_data[85]` is 48.2 ps against 46.85 ps (make_signoff_clean10). Before the ECO, make_signoff_clean12 reads -34.6 ps on `l2_fill_data[71]`. Not followed up.
 - In make_signoff_clean9, revision A's hold margin at sign-off was +0.9 ps, at two `breq_addr` paths launched by `u_front.s4_addr[131]` and `[107]`; the flip-flops keep their faster flavour, which their own D needs for setup (run top_fix3).
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
 - Setup at the top is closed only by the post-route ECO stage and the threshold-voltage stage after it (+5.3 ps in make_signoff_clean9).
 - The fast views are hold views: their clock-to-output arcs hold the earliest arrival, so setup read from them at FF is optimistic by up to 12.3 ps (bank) and 14.7 ps (top). Setup is signed off at SS from the slow views (`doc/integration.rst`).
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`). The bank's hold margin in run make_signoff_clean9 is +2.1 ps, under the 4 to 6 ps by which flat timing can read a block's hold worse.
-- The port proof (`make proof-fifo-port`) is undecided on the mended RTL: `core_strict` proved five of seven assertions in 3 h, and `okay_answered_by_core` and `read_data_from_core` stayed open; the other proofs were stopped undecided. The bounded runs of four set-ups find no counterexample in 120 steps, and `powerup_trace` none in the steps it reached (run `fifo_port2`, `runs/function.rst`). The FIFO check (`make proof-fifo-reset`) is proven. Neither is in `make test`.
+- The port proof checks safety only: a transfer that never ends is caught by the benches and the four-state check, not by the proof. The FIFO reset proof (`make proof-fifo-reset`, about 2 h 10 min in all) is not in `make test`.
+- Comments in both FIFO checks say both reset ports are low at the start, while only the core port is assumed low; the port check's lemmas cover a fabric port high from the start.
 - The bench runs the synchronisers without metastability, so it covers the release after exactly two edges; the spread of two to three edges is covered by the formal checks only.
-- The FIFO pointers have no reset: they work from any value (proven), and stay unknown in four-state simulation, where no watched output depends on them with the bus idle.
+- The four-state netlist check reads the SRAM models of `tb/models`, which treat an unknown enable as no access; that is optimistic.
 - The front end's mutant proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal (`make proof-mutant-equiv`).
 - The top bench judges `breq_hold` in the stall run's split half only in the windows after stalls of 8 cycles or more (48 of 1,084 cycles, run `function_top_stallsplit1`).
 - The RTL assertion in `tfu_fill` (configuration load with misses in flight) fires before reset in a Verilator build with random initial values (`+verilator+rand+reset+2`); sign-off's runs do not use that setting.
@@ -79,9 +84,9 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 
 `signoff`, the machine's sign-off command, is a tool this project needs, with OpenROAD-flow-scripts, OpenROAD, Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
-    make test        # the CI checks; .ci/run installs what they use and runs this (about 20 minutes)
+    make test        # the CI checks; .ci/run installs what they use and runs this (about 35 minutes)
 
-`make test` runs the model tests, the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the top through synthesis with `signoff run --early`, the floorplan and scan checks and the four-state reset check.
+`make test` runs the model tests, the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the top through synthesis with `signoff run --early`, the floorplan and scan checks, the four-state reset check and the AHB-Lite port proof.
 Every other target, with its time, is in `doc/build.rst`.
 `build/` holds every generated file and is not committed.
 
