@@ -24,7 +24,8 @@ Run `make_signoff_clean12`, `make -k signoff` at commits 56e19f5 and 9ed35de in 
 - The bank: SIGNOFF PASS, 28 checks, setup +3.0 ps, hold +2.1 ps (its RTL and constraints are unchanged since 7aee08c). In shift it times `scan_en`: setup +5,444 ps at SS, hold +18.3 ps at FF, at 5,555 endpoints.
 - The top: global route with no overflow, setup +0.069 ps after the stage's repair; detailed route with 0 violations in 5,621 s.
 - On the routed top before its threshold-voltage, slew and post-route ECO stages, sign-off's slack check reads setup -108.8 ps at SS (`u_bank3/bret_pass` into `u_east.next_data`), functional hold -34.6 ps at SS (`l2_fill_data[71]`), and shift-mode hold -187.2 ps at SS and -121.6 ps at FF on `scan_en` (run `top_base_slack1`).
-- The run had reached the threshold-voltage stage when this README was written; the post-route ECO and both revisions' sign-off were not reached.
+- After its threshold-voltage and slew stages the top reads setup -90.8 ps and functional hold -22.6 ps at SS, and the same `scan_en` hold in shift (run `top_slew_slack1`).
+- The run had started the post-route ECO stage when this README was written; both revisions' sign-off was not reached.
 
 Run `make_signoff_clean11` (commit 7aee08c) reached the top's post-route ECO and was stopped there. The last complete run, `make_signoff_clean10` (commit e9f2c85), is of the RTL and constraints before 7aee08c: the bank SIGNOFF PASS; revision A SIGNOFF FAIL, 26 checks passing (setup at SS -34.3 ps at 95 endpoints, hold at SS -11.8 ps, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses; stacked IR, the scan flush and the hand-off check passed on both revisions.
 
@@ -60,7 +61,7 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 
 ## Open items
 
-- Neither revision of the current RTL is signed off: run make_signoff_clean12 had reached the top's threshold-voltage stage when this README was written (above).
+- Neither revision of the current RTL is signed off: run make_signoff_clean12 had reached the top's post-route ECO stage when this README was written (above).
 - `scan_en` misses hold in shift at the top: -187.2 ps at SS, -121.6 ps at FF, at 105 endpoints in the west strip (run top_base_slack1, before the post-route ECO). The shift SDC times `scan_en` from hclk's outside as well as core_clk's; hclk's tree reaches its registers at 143 ps, the west strip's core_clk at 678 ps. The flow's SDC leaves `scan_en` free with the clocks asynchronous, so no stage repairs these paths. The cure is the shift SDC's hclk-referenced `scan_en` constraint in the flow's SDC; it needs a new layout. Not done.
 - The east strip's clock trunk `core_clk_trunk_0` takes triple spacing from the global route on (`clock_crossing_spaced`, `flow/tfu_top/pre_grt.tcl`); in make_signoff_clean11 and make_signoff_clean12 the global route then ended with no overflow. Whether this cures the setup miss below is not known until a post-route ECO and sign-off run on it. Before the ECO, make_signoff_clean12 reads -108.8 ps on the same path.
 - Setup at SS misses by 34.3 ps on revision A of make_signoff_clean10 (95 endpoints, `u_bank3/bret_pass` into `u_east.next_data`). The east strip's clock trunk `core_clk_trunk_0` crosses the bank column on M4 with no spacing rule, and a crossing net ran on the next track for 173 um. The post-route ECO spaced that net, the trunk lost 12.6 fF of coupling, and the east strip's clock came 34.5 ps earlier than the ECO had timed it. The ECO now spaces the trunk too and times it from placement; on a copy that left -30.6 ps, since the router also lengthened the kept net from `place10975` by 5.2 fF (run c10_trunk1). The cure left is a spacing rule on the trunk from the clock-tree stage on, so that its coupling is fixed before the ECO. Not run.
