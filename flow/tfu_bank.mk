@@ -28,7 +28,8 @@ bank_vt = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_share.tcl RUN_LO
 # (tfu_bank-floorplan, tfu_bank-place, tfu_bank-abstract, tfu_bank-views)
 # call ORFS's own targets instead, as they always have.
 BANK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
-BANK_INPUTS = flow/tfu_bank/config.mk flow/tfu_bank/flow.sdc flow/scripts/set_rc.tcl
+# flow.sdc sources the functional SDC, so both are inputs of every stage.
+BANK_INPUTS = flow/tfu_bank/config.mk flow/tfu_bank/flow.sdc flow/scripts/set_rc.tcl constraints/tfu_bank_func.sdc
 
 # $(1) stage, $(2) result, $(3) previous results, $(4) threads, $(5) ORFS
 # targets, $(6) further inputs, $(7) command after the ORFS targets

@@ -81,7 +81,8 @@ $(TOP_FLOORPLAN_DONE): $(call stamp,top_floorplan_files)
 $(eval $(call recheck_outputs,$(TOP_FLOORPLAN_DONE)))
 
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_INPUTS = flow/tfu_top/config.mk flow/tfu_top/flow.sdc flow/scripts/set_rc.tcl $(TOP_BANK_LEF) $(TOP_EARLY_BANK_LIBS)
+# flow.sdc sources the functional SDC, so both are inputs of every stage.
+TOP_INPUTS = flow/tfu_top/config.mk flow/tfu_top/flow.sdc flow/scripts/set_rc.tcl constraints/tfu_top_func.sdc $(TOP_BANK_LEF) $(TOP_EARLY_BANK_LIBS)
 
 # $(1) stage, $(2) result, $(3) previous results, $(4) threads, $(5) ORFS
 # command, $(6) ORFS targets, $(7) further inputs, $(8) command after the
