@@ -270,6 +270,9 @@ In ``shift`` every clock gate is forced open through its test enable (``scan_en`
 The chains are per clock domain, so no lockup latch is needed.
 No chain ends on the first stage of a synchroniser.
 Each bank has four chains. The top has four core chains and one fabric chain (``scan_in[4:0]``).
+In ``shift`` both clocks come from the tester's edge, and ``scan_en`` is timed from either clock's outside.
+``hclk``'s tree is shorter than ``core_clk``'s, so ``scan_en``'s hold paths into ``core_clk`` registers are tightest from ``hclk``.
+The flow's constraints time those paths with ``scan_en``'s minimum delay at ``hclk``'s mean arrival, so that hold repair covers them.
 
 Clocking
 --------

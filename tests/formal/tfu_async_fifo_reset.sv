@@ -40,7 +40,9 @@ module tfu_async_fifo_reset #(
 
   // RESET PORTS
   // Each port falls at any step and stays low for at least 4 rising edges
-  // of each clock. Both are low at the start.
+  // of each clock. Both are low at the start: each port's past value
+  // starts low, so a port high in the first step would be a release after
+  // no low edge, which the minimum length below excludes.
   reg       core_port_past = 1'b0;
   reg       fabric_port_past = 1'b0;
   reg [2:0] core_low_fast = 3'd0;
