@@ -39,6 +39,35 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
+# In shift both clocks come from the tester's edge, and the shift SDC times
+# scan_en from hclk's mean arrival as well as from core_clk's. hclk's tree
+# is shorter, so the hold paths from scan_en to core_clk registers are
+# tightest from hclk. This file treats the two clocks as asynchronous and
+# cuts hold between them, so the flow sees those paths only if scan_en's
+# core_clk-referenced minimum delay moves to hclk's mean arrival. The
+# offset is hclk's mean arrival less core_clk's, at the corner where it is
+# lowest, and never above 0. At the other corner it asks for more delay
+# than sign-off does; scan_en has no setup path in func mode and 4,000 ps
+# of budget in shift. Sign-off's func mode holds scan_en at 0.
+proc scan_en_core_min_delay {} {
+    if {![info exists ::test_ports_free]} {
+        return 0
+    }
+    lassign [::clock_arrival::measure core_clk] core_name core_pins core_means
+    lassign [::clock_arrival::measure hclk] fabric_name fabric_pins fabric_means
+    set offset 0.0
+    dict for {corner core_mean} $core_means {
+        if {[dict exists $fabric_means $corner]} {
+            set offset [expr {min($offset, [dict get $fabric_means $corner] - $core_mean)}]
+        }
+    }
+    return [sta::time_sta_ui $offset]
+}
+# Measured before any input delay is set: a timing update made after an
+# input delay with a reference pin was replaced left OpenSTA with a stale
+# reference, and the next search stopped on signal 11.
+set scan_en_core_min [scan_en_core_min_delay]
+
 # WEST: SAMPLE REQUESTS
 set west_inputs [get_ports {req_valid req_slot* req_x* req_y* req_u0* req_v0* req_u1* req_v1* req_mask* req_lod*}]
 set_input_delay {*}$core_outside -max 420 $west_inputs
@@ -83,34 +112,9 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric_outside -max $fabric_test_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[4]}]
 
-# In shift both clocks come from the tester's edge, and the shift SDC times
-# scan_en from hclk's mean arrival as well as from core_clk's. hclk's tree
-# is shorter, so the hold paths from scan_en to core_clk registers are
-# tightest from hclk. This file treats the two clocks as asynchronous and
-# cuts hold between them, so the flow sees those paths only if scan_en's
-# core_clk-referenced minimum delay moves to hclk's mean arrival. The
-# offset is hclk's mean arrival less core_clk's, at the corner where it is
-# lowest, and never above 0. At the other corner it asks for more delay
-# than sign-off does; scan_en has no setup path in func mode and 4,000 ps
-# of budget in shift. Sign-off's func mode holds scan_en at 0.
-proc scan_en_core_min_delay {} {
-    if {![info exists ::test_ports_free]} {
-        return 0
-    }
-    lassign [::clock_arrival::measure core_clk] core_name core_pins core_means
-    lassign [::clock_arrival::measure hclk] fabric_name fabric_pins fabric_means
-    set offset 0.0
-    dict for {corner core_mean} $core_means {
-        if {[dict exists $fabric_means $corner]} {
-            set offset [expr {min($offset, [dict get $fabric_means $corner] - $core_mean)}]
-        }
-    }
-    return [sta::time_sta_ui $offset]
-}
-
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max $core_test_budget $test_controls
-set_input_delay {*}$core_outside -min [scan_en_core_min_delay] [get_ports scan_en]
+set_input_delay {*}$core_outside -min $scan_en_core_min [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 set_input_delay {*}$fabric_outside -max $fabric_test_budget -add_delay $test_controls
 set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
