@@ -72,7 +72,6 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 - The fast views are hold views: their clock-to-output arcs hold the earliest arrival, so setup read from them at FF is optimistic by up to 12.3 ps (bank) and 14.7 ps (top). Setup is signed off at SS from the slow views (`doc/integration.rst`).
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`). The bank's hold margin in run make_signoff_clean9 is +2.1 ps, under the 4 to 6 ps by which flat timing can read a block's hold worse.
 - The port proof checks safety only: a transfer that never ends is caught by the benches and the four-state check, not by the proof. The FIFO reset proof (`make proof-fifo-reset`, about 2 h 10 min in all) is not in `make test`.
-- Comments in both FIFO checks say both reset ports are low at the start, while only the core port is assumed low; the port check's lemmas cover a fabric port high from the start.
 - The bench runs the synchronisers without metastability, so it covers the release after exactly two edges; the spread of two to three edges is covered by the formal checks only.
 - The four-state netlist check reads the SRAM models of `tb/models`, which treat an unknown enable as no access; that is optimistic.
 - The front end's mutant proof compares entry fields only while `breq_valid` is high and assumes both SRAM copies start equal (`make proof-mutant-equiv`).
