@@ -66,8 +66,8 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 | SLVT share | 32% at each level | bank 6.1%, top 13.5% (revision A) | `make_signoff_clean9`, 138653e |
 | Cells | about 120,000 | 122,286 in all (sign-off count, revision A) | `make_signoff_clean9`, 138653e |
 | Die area | bank 13,950 to 14,800 um2, top at most 107,000 um2 | bank 14,375 um2, top 103,912 um2 | `make_signoff_clean9`, 138653e |
-| Bench coverage | 90% lines and branches | top and bank pass sign-off's coverage check | CI at 37ebcd1 (both levels) |
-| Mutants | 85% of 30, 70% of 20 control | top passes with one control survivor (`u_front.count_ge16`'s reset value), bank passes; both earlier survivors proved equivalent | CI at 37ebcd1 (both levels), `mutant_equiv1` |
+| Bench coverage | 90% lines and branches | top and bank pass sign-off's coverage check | CI at cdf6fdc (both levels) |
+| Mutants | 85% of 30, 70% of 20 control | top passes with one control survivor (`u_front.count_ge16`'s reset value), bank passes; both earlier survivors proved equivalent | CI at cdf6fdc (both levels), `mutant_equiv1` |
 
 ## Open items
 
