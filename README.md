@@ -26,7 +26,7 @@ Run `make_signoff_clean13`, `make -k signoff` at commits 8a1b08d and b2beab0 in 
 - The top: the first global route stopped on signal 11 in OpenSTA; the SDC had measured the clocks after it replaced an input delay with a reference pin. Commit b2beab0 measures first. The second global route had no overflow (setup +0.299 ps after repair); the detailed route ended with 0 violations in 7,526 s.
 - On the routed top before its threshold-voltage, slew and post-route ECO stages, sign-off's slack check reads setup -59.9 ps at SS (`u_bank3/bret_pass` into `u_east.next_data`) and functional hold -37.6 ps at SS (`l2_fill_data[112]`). `scan_en` meets its budget in shift: hold +269.7 ps at SS and +131.4 ps at FF, setup +602.7 ps at SS, at 7,967 endpoints (run `top_base_slack13`).
 - After its threshold-voltage and slew stages the top reads setup -41.5 ps and functional hold -25.6 ps at SS, with `scan_en` unchanged (run `top_slew_slack13`).
-- The run was in its post-route ECO stage when this README was written; both revisions' sign-off was not reached.
+- The run was stopped in its post-route ECO stage, during the detailed route; both revisions' sign-off was not reached.
 - A trial of the post-route ECO stage on make_signoff_clean12's database (run `eco_trial1`) repaired setup and hold in its own timing, and its detailed route ended with 108 violations after a DRT-1231 retry, so the stage wrote no database.
 
 Run `make_signoff_clean12`, `make -k signoff` at commits 56e19f5 and 9ed35de in the build folder of `make_signoff_clean11`, whose bank stages it kept (`runs/tfu_top.rst`):
@@ -71,7 +71,8 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 
 ## Open items
 
-- Neither revision of the current RTL is signed off: run make_signoff_clean13 was in the top's post-route ECO stage when this README was written (above).
+- Neither revision of the current RTL is signed off: run make_signoff_clean13 was stopped in the top's post-route ECO stage (above).
+- The post-route ECO's own timing read no setup miss on make_signoff_clean13's slew-stage database, where sign-off reads -41.5 ps; the flow's timing of that database agrees with sign-off's, so one of the ECO's edits timed from placement reads optimistic. Not isolated (`runs/tfu_top.rst`).
 - The post-route ECO stage's detailed route on the current RTL ended with 108 violations (47 cut spacing, 22 of them on V6 in four columns; 21 metal spacing; 15 shorts), after DRT-1231 sent it to its retry with every signal wire removed (run eco_trial1, on make_signoff_clean12's database). The cause is not found. Until it is, the stage fails, and neither revision can reach sign-off.
 - `scan_en` at the top meets its budget only from b2beab0 on, and only before the post-route ECO has been checked (run top_base_slack13). The flow's SDC uses one offset for both corners, the slow corner's, so at FF it asks for 165 ps more hold than sign-off; the extra delay cells leave `scan_en` +602.7 ps of setup at SS in shift.
 - The stages' content stamps now list the functional SDCs, which `flow.sdc` sources; before, a change there did not run the stages again. In the build folder of make_signoff_clean13, the bank's stamps and the top's stamps of synthesis to clock tree were rewritten with the new inputs' hashes and their dates kept, because the bank's SDC was unchanged and the top's change moved one measurement only (`runs/tfu_top.rst`). A clean build runs every stage.
