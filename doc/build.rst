@@ -117,8 +117,8 @@ Each stage pins its own threads (``NUM_CORES`` on the ORFS command line), and th
 
 * the bank's flow to its routed database alone, with the four-state reset checks (1 thread) and its abstract (4) beside its placement;
 * the routed bank's views (4), from which the top's flow starts (4 a stage), beside the bank's post-route ECO (8);
-* the bank's sign-off (4) and scan flush (1) beside the top's route (10);
-* the top's post-route ECO stage (12) with revision B's synthesis (1) at most beside it;
+* the bank's sign-off (4) and scan flush (1), which end before or within minutes of the top's route (14);
+* the top's post-route ECO stage (14) with revision B's synthesis (1) at most beside it;
 * revision A's sign-off (4) and scan flush (1) beside revision B's layout ECO (10), then revision A's other checks one at a time (at most 3);
 * revision B's sign-off (4) and scan flush (1), then its checks side by side (at most 13).
 
@@ -127,7 +127,7 @@ They differ from the ECO database's views only at the ports that the ECO changes
 The top's threshold-voltage, slew and post-route ECO stages, both revisions' sign-off and the project's checks read the ECO database's views.
 
 Each sign-off run is given 4 cores (``signoff run -j 4``) and ``--record``, so it writes its figures to ``runs/signoff.csv`` of the checkout it runs in; a lock file keeps two runs from writing that file at once.
-Detailed routing depends on the thread count, so each route and ECO stage always runs at its own pinned count: the bank's route and ECO at 8, the top's route at 10, the top's post-route ECO at 12, revision B's layout ECO at 10.
+Detailed routing depends on the thread count, so each route and ECO stage always runs at its own pinned count: the bank's route and ECO at 8, the top's route at 14, the top's post-route ECO at 14, revision B's layout ECO at 10.
 
 .. list-table::
    :header-rows: 1

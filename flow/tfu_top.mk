@@ -24,9 +24,10 @@ TOP_FINAL_RESULTS = $(TOP_VARIANTS)/$(TOP_FINAL_STAGE)
 # whole list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Thread count is pinned per stage, since detailed routing depends on it.
-# The route stage takes 10, beside the bank's sign-off (4) and scan flush (1).
+# The route stage takes 14: the bank's sign-off (4) and scan flush (1)
+# end before or within minutes of its start.
 TOP_CORES = 4
-TOP_ROUTE_CORES = 10
+TOP_ROUTE_CORES = 14
 TOP_ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) OR_SEED=17
 TOP_ORFS = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_EARLY = $(TOP_ORFS) BANK_LIB_DIR=$(BANK_ROUTE_VIEWS)
@@ -306,15 +307,16 @@ TOP_ECO_ARGS = ECO_ODB=$(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb ECO_OUT=$(TO
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_HOLD_SETUP_FLOOR_PS=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
 	  ECO_CLOCK_STUB_UM=40 ECO_CLOCK_STUB_PS=35 ECO_REROUTE_PINS="$(TOP_ECO_REROUTE_PINS)" \
 	  ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) ECO_CLOCK_SPLIT_UM=30 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+	  WIRE_RC_MIN_FF=5 WIRE_RC_MIN_NETS=50 WIRE_RC_RATIO_MIN=0.5 WIRE_RC_RATIO_MAX=2.5 \
 	  FILL_CELLS="$(TOP_ECO_FILL_CELLS)"
 STAMP_INPUTS_top_eco_stage = $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.odb $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.spef \
 	flow/scripts/eco.tcl flow/scripts/route_retry.tcl flow/tfu_top/eco_final.tcl flow/tfu_top/crossing.tcl \
-	flow/tfu_top/flow.sdc $(TOP_BANK_LIBS)
+	flow/tfu_top/wire_rc_calibration.tcl flow/tfu_top/flow.sdc $(TOP_BANK_LIBS)
 STAMP_SETTINGS_top_eco_stage = $(TOP_ECO_ARGS)
 $(call stamp,top_eco_stage): | $(TOP_VARIANTS)/$(TOP_ECO_START)/6_final.gds $(BANK_VIEWS_DONE)
 
-# The stage runs alone on the critical path of make signoff: 12 threads.
-$(TOP_ECO_RESULTS)/6_final.gds: private TOP_CORES = 12
+# The stage runs alone on the critical path of make signoff: 14 threads.
+$(TOP_ECO_RESULTS)/6_final.gds: private TOP_CORES = 14
 $(TOP_ECO_RESULTS)/6_final.gds: $(call stamp,top_eco_stage)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(STAGE_TIME) top_eco_route $(TOP_ORFS_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_final $(TOP_ECO_ARGS)

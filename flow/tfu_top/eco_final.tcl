@@ -104,6 +104,15 @@ proc eco_parasitics {} {
 eco_parasitics
 read_sdc $::env(FLOW_SDC_PATH)
 
+# The per-unit wire capacitance of placement estimates is scaled to the
+# extraction before any edit (flow/tfu_top/wire_rc_calibration.tcl).
+source [file join [file dirname [info script]] wire_rc_calibration.tcl]
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  lappend spef_files $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+calibrate_wire_rc $block [lmap net $touched_nets {$net getName}] $spef_files
+
 # CLOCK STUBS
 # A candidate leaf has the same root (clock gate or port), drives
 # registers, and arrives within ECO_CLOCK_STUB_PS of the register's own
