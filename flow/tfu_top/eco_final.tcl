@@ -96,6 +96,22 @@ proc eco_parasitics {} {
   }
 }
 
+# SETUP READINGS
+# The stage's own setup reading is printed after each group of edits, so
+# that the step at which it parts from sign-off's reading can be read off
+# the log. One line per step: worst endpoint, its startpoint and slack,
+# over both corners.
+proc report_eco_setup {step} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 963 "ECO: no setup path to report after $step"
+  }
+  set path [lindex $paths 0]
+  set slack_ps [expr {[get_property $path slack] * 1000.0}]
+  puts [format "ECO setup after %s: %.1f ps, %s to %s" $step $slack_ps \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # The port budgets count from the register nearest the mean clock arrival
 # when the SDC is read. flow/scripts/eco.tcl reads it before the
 # extraction, where the register differs from sign-off's and input-port hold
@@ -103,6 +119,7 @@ proc eco_parasitics {} {
 # the extraction.
 eco_parasitics
 read_sdc $::env(FLOW_SDC_PATH)
+report_eco_setup "port buffers"
 
 # The per-unit wire capacitance of placement estimates is scaled to the
 # extraction before any edit (flow/tfu_top/wire_rc_calibration.tcl).
@@ -112,6 +129,10 @@ foreach corner $::env(CORNERS) {
   lappend spef_files $corner $::env(ECO_SPEF_[string toupper $corner])
 }
 calibrate_wire_rc $block [lmap net $touched_nets {$net getName}] $spef_files
+# The calibration reads the extraction last; the nets that the edits above
+# changed are estimated again, now with the scaled capacitance.
+eco_parasitics
+report_eco_setup "wire calibration"
 
 # CLOCK STUBS
 # A candidate leaf has the same root (clock gate or port), drives
@@ -343,6 +364,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $clock_spaced clock nets across the bank column spaced"
 eco_parasitics
+report_eco_setup "clock stubs, port registers and crossing spacing"
 set before [eco_masters $block]
 
 # CLOCK BRANCHES
@@ -514,10 +536,14 @@ dict for {net_name pins} [slow_clock_nets $block $::env(ECO_CLOCK_SLEW_PS)] {
 }
 puts "ECO: $branches clock branches"
 eco_parasitics
+report_eco_setup "clock branches"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_parasitics
+report_eco_setup "design repair"
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {capacitance slew fanout} -digits 4
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal
 eco_parasitics
+report_eco_setup "setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -skip_pin_swap
 
 # HOLD BY DELAY CELLS
