@@ -107,7 +107,8 @@ proc report_eco_setup {step} {
     utl::error FLW 963 "ECO: no setup path to report after $step"
   }
   set path [lindex $paths 0]
-  set slack_ps [expr {[get_property $path slack] * 1000.0}]
+  # The ASAP7 libraries give time in ps, so the slack reads in ps.
+  set slack_ps [get_property $path slack]
   puts [format "ECO setup after %s: %.1f ps, %s to %s" $step $slack_ps \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }

@@ -15,29 +15,25 @@ The picture is revision A of run `make_signoff_clean9` (commit 138653e), the las
 **The design is not signed off, and release 1.0 is not made.**
 The design is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and revision and the project's own checks pass on its databases.
 
-Commit 7aee08c changed the RTL of the AHB-Lite slave and the wrapper FIFOs (the slave takes `hresetn` from the port; the FIFOs empty on either reset through a drain handshake), the constraints of both levels (`hresetn` timed on hclk; `scan_en` timed in shift) and the top's global route.
-Commit 56e19f5 changed the wrapper FIFO again: its write side clears its pointer while it sees the read side in reset, and the read side ends its drain only once it sees the write pointer cleared, so that both pointers are known after every reset, also in four-state simulation.
-Commits 8a1b08d and b2beab0 changed the top's flow constraints: the flow times `scan_en`'s hold into core_clk registers from hclk's outside, as the shift SDC does, so that the flow's hold repair covers it. Sign-off's SDCs are unchanged.
-No run has laid this RTL out and signed it off at every level yet.
+**The last layout that ran to its end is `make_signoff_clean10`, of commit e9f2c85.**
+Its netlists and GDS are of the RTL before the reset mends, and they carry three faults:
 
-Run `make_signoff_clean13`, `make -k signoff` at commits 8a1b08d and b2beab0 in the same build folder (`runs/tfu_top.rst`):
+1. A write whose address phase is sampled at the first hclk edge after `hresetn` rises ends OKAY with no effect (serious).
+2. Under a core reset in mid-traffic, a read can end OKAY with a word that the core side never wrote for it (serious).
+3. With core_clk slower than hclk, a transfer 1 to 3 hclk cycles after either reset is never answered, and `hreadyout` holds the bus.
 
-- The bank: its stages kept their results; SIGNOFF PASS, 28 checks, again.
-- The top: the first global route stopped on signal 11 in OpenSTA; the SDC had measured the clocks after it replaced an input delay with a reference pin. Commit b2beab0 measures first. The second global route had no overflow (setup +0.299 ps after repair); the detailed route ended with 0 violations in 7,526 s.
-- On the routed top before its threshold-voltage, slew and post-route ECO stages, sign-off's slack check reads setup -59.9 ps at SS (`u_bank3/bret_pass` into `u_east.next_data`) and functional hold -37.6 ps at SS (`l2_fill_data[112]`). `scan_en` meets its budget in shift: hold +269.7 ps at SS and +131.4 ps at FF, setup +602.7 ps at SS, at 7,967 endpoints (run `top_base_slack13`).
-- After its threshold-voltage and slew stages the top reads setup -41.5 ps and functional hold -25.6 ps at SS, with `scan_en` unchanged (run `top_slew_slack13`).
-- The run was stopped in its post-route ECO stage, during the detailed route; both revisions' sign-off was not reached.
-- A trial of the post-route ECO stage on make_signoff_clean12's database (run `eco_trial1`) repaired setup and hold in its own timing, and its detailed route ended with 108 violations after a DRT-1231 retry, so the stage wrote no database.
+Both of its revisions fail sign-off: revision A SIGNOFF FAIL, 26 checks passing (setup -34.3 ps at SS at 95 endpoints, hold -11.8 ps at SS, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses. Its bank gives SIGNOFF PASS.
 
-Run `make_signoff_clean12`, `make -k signoff` at commits 56e19f5 and 9ed35de in the build folder of `make_signoff_clean11`, whose bank stages it kept (`runs/tfu_top.rst`):
+The mends are in the RTL since commits 7aee08c and 56e19f5: the AHB-Lite slave takes `hresetn` from the port, and each wrapper FIFO empties on either reset through a drain handshake and clears its pointers.
+On the RTL and on synthesised netlists of both revisions, the top bench's reset tests, the four-state check with transfers, and the FIFO and port proofs pass, and each fails on the RTL before the mend (table below).
+No layout of the current RTL has reached sign-off at the top, so faults 1 to 3 stay open in the delivered layout.
 
-- The bank: SIGNOFF PASS, 28 checks, setup +3.0 ps, hold +2.1 ps (its RTL and constraints are unchanged since 7aee08c). In shift it times `scan_en`: setup +5,444 ps at SS, hold +18.3 ps at FF, at 5,555 endpoints.
-- The top: global route with no overflow, setup +0.069 ps after the stage's repair; detailed route with 0 violations in 5,621 s.
-- On the routed top before its threshold-voltage, slew and post-route ECO stages, sign-off's slack check reads setup -108.8 ps at SS (`u_bank3/bret_pass` into `u_east.next_data`), functional hold -34.6 ps at SS (`l2_fill_data[71]`), and shift-mode hold -187.2 ps at SS and -121.6 ps at FF on `scan_en` (run `top_base_slack1`).
-- After its threshold-voltage and slew stages the top reads setup -90.8 ps and functional hold -22.6 ps at SS, and the same `scan_en` hold in shift (run `top_slew_slack1`).
-- The run was stopped in its post-route ECO stage; both revisions' sign-off was not reached.
+Where the layouts of the current RTL stand (`runs/tfu_top.rst`):
 
-Run `make_signoff_clean11` (commit 7aee08c) reached the top's post-route ECO and was stopped there. The last complete run, `make_signoff_clean10` (commit e9f2c85), is of the RTL and constraints before 7aee08c: the bank SIGNOFF PASS; revision A SIGNOFF FAIL, 26 checks passing (setup at SS -34.3 ps at 95 endpoints, hold at SS -11.8 ps, port skew 48.2 ps against 46.85 ps); revision B SIGNOFF FAIL, 27 checks passing, with the same misses; stacked IR, the scan flush and the hand-off check passed on both revisions.
+- Run `make_signoff_clean15` (commits 8735907 and 732bf5c, from a clean clone): bank SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps. Top: global route with no overflow; detailed route 0 violations in 4,448 s; post-route ECO route clean in its first try. Revision A: SIGNOFF FAIL, 27 passed, failed: crossings. Revision B's layout ECO failed (exit 1). The ECO's own setup reading goes from -51.6 ps to +5.2 ps in its design repair step, where sign-off read -41.5 ps before the ECO; that step's new nets, timed from placement, read optimistic.
+
+- Earlier runs of the current RTL (`make_signoff_clean11` to `make_signoff_clean14`) were stopped in or before the top's post-route ECO stage, or lost with their machine. The bank gave SIGNOFF PASS, 28 checks, in each that reached its sign-off.
+- A trial of the post-route ECO stage (run `eco_trial1`) ended its detailed route with 108 violations after a DRT-1231 retry, so the stage wrote no database.
 
 ## Targets and results
 
@@ -72,10 +68,9 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 ## Open items
 
 - Neither revision of the current RTL is signed off: run make_signoff_clean13 was stopped in the top's post-route ECO stage (above).
-- The post-route ECO's own timing read no setup miss on make_signoff_clean13's slew-stage database, where sign-off reads -41.5 ps; the flow's timing of that database agrees with sign-off's, so one of the ECO's edits timed from placement reads optimistic. Not isolated (`runs/tfu_top.rst`).
-- The post-route ECO stage's detailed route on the current RTL ended with 108 violations (47 cut spacing, 22 of them on V6 in four columns; 21 metal spacing; 15 shorts), after DRT-1231 sent it to its retry with every signal wire removed (run eco_trial1, on make_signoff_clean12's database). The cause is not found. Until it is, the stage fails, and neither revision can reach sign-off.
+- The post-route ECO's own timing read no setup miss on make_signoff_clean13's slew-stage database, where sign-off reads -41.5 ps; the flow's timing of that database agrees with sign-off's, so one of the ECO's edits timed from placement reads optimistic. Not isolated. The stage now scales the wire capacitance of its placement estimates to the extraction before its first edit (`flow/tfu_top/wire_rc_calibration.tcl`), and prints its worst setup path after each group of edits, so that the step where its reading parts from sign-off's shows in its log (`runs/tfu_top.rst`).
+- The post-route ECO stage's detailed route on the current RTL ended with 108 violations (47 cut spacing, 22 of them on V6 in four columns; 21 metal spacing; 15 shorts), after DRT-1231 sent it to its retry with every signal wire removed (run eco_trial1, on make_signoff_clean12's database). The cause is not found. Neither the clock rules' relaxation nor a new spacing rule moves the access points of untouched pins in any number (run pin_access_probe1), so they do not explain the DRT-1231 stops. Until the cause is found, the stage can fail, and then neither revision reaches sign-off.
 - `scan_en` at the top meets its budget only from b2beab0 on, and only before the post-route ECO has been checked (run top_base_slack13). The flow's SDC uses one offset for both corners, the slow corner's, so at FF it asks for 165 ps more hold than sign-off; the extra delay cells leave `scan_en` +602.7 ps of setup at SS in shift.
-- The stages' content stamps now list the functional SDCs, which `flow.sdc` sources; before, a change there did not run the stages again. In the build folder of make_signoff_clean13, the bank's stamps and the top's stamps of synthesis to clock tree were rewritten with the new inputs' hashes and their dates kept, because the bank's SDC was unchanged and the top's change moved one measurement only (`runs/tfu_top.rst`). A clean build runs every stage.
 - The east strip's clock trunk `core_clk_trunk_0` takes triple spacing from the global route on (`clock_crossing_spaced`, `flow/tfu_top/pre_grt.tcl`); in make_signoff_clean11 and make_signoff_clean12 the global route then ended with no overflow. Whether this cures the setup miss below is not known until a post-route ECO and sign-off run on it. Before the ECO, make_signoff_clean12 reads -108.8 ps on the same path, make_signoff_clean13 -59.9 ps.
 - Setup at SS misses by 34.3 ps on revision A of make_signoff_clean10 (95 endpoints, `u_bank3/bret_pass` into `u_east.next_data`). The east strip's clock trunk `core_clk_trunk_0` crosses the bank column on M4 with no spacing rule, and a crossing net ran on the next track for 173 um. The post-route ECO spaced that net, the trunk lost 12.6 fF of coupling, and the east strip's clock came 34.5 ps earlier than the ECO had timed it. The ECO now spaces the trunk too and times it from placement; on a copy that left -30.6 ps, since the router also lengthened the kept net from `place10975` by 5.2 fF (run c10_trunk1). The cure left is a spacing rule on the trunk from the clock-tree stage on, so that its coupling is fixed before the ECO. Not run.
 - Hold at SS misses by 11.8 ps on `l2_fill_data` into `fill_data`, and the port skew of `fill_data[85]` is 48.2 ps against 46.85 ps (make_signoff_clean10). Before the ECO, make_signoff_clean12 reads -34.6 ps on `l2_fill_data[71]`, make_signoff_clean13 -37.6 ps on `l2_fill_data[112]`. Not followed up.
