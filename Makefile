@@ -22,8 +22,9 @@ all: tfu_bank-final tfu_top-final
 # The checks that every landing must pass: the model's tests, the benches
 # with coverage and mutants at both levels, the four-state reset check, the
 # bank through placement and the top through synthesis, each held to its SDC
-# by signoff --early, and the placed bank held to its floorplan and scan
-# targets.
+# by signoff --early, the placed bank held to its floorplan and scan
+# targets, and the crossings of the placed top, with its scan chains, held
+# to their [[crossing]] entries.
 test: test-model test-function test-xprop test-flow
 
 test-model:
@@ -43,6 +44,8 @@ test-flow: tfu_bank-place
 	$(MAKE) tfu_bank-views BANK_STAGE=3_place
 	$(MAKE) tfu_top-synth
 	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top_early
+	$(MAKE) tfu_top-ci-place
+	signoff run signoff/tfu_top.toml --only crossings -D stage=base -D database=3_place --out build/ci/top_crossings
 
 # SIGN-OFF
 # Every level and revision from a clean checkout to GDS, sign-off at each,

@@ -18,7 +18,7 @@ Where no run measured it, the time is marked as an estimate.
      - Threads
      - Time
    * - ``make test``
-     - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the floorplan and scan target check, the four-state reset check and the AHB-Lite port proof. ``.ci/run`` installs what it needs and runs this.
+     - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the top through synthesis with ``signoff run --early``, the top through placement with ``signoff run --only crossings`` (``-D stage=base -D database=3_place``), the floorplan and scan target check, the four-state reset check and the AHB-Lite port proof. ``.ci/run`` installs what it needs and runs this.
      - 4 (the bank's flow)
      - about 20 min (a fresh clone took 15.1 min at commit b3eafc8, 60 checks passed)
    * - ``make -k signoff``
@@ -247,7 +247,7 @@ The ORFS stages run ORFS's ``do-`` targets, which skip its own date checks, one 
 A second ``make signoff`` with nothing changed rebuilds nothing, and runs sign-off and the checks again.
 
 The phony targets (``tfu_top-route``, ``tfu_top-vt-stage`` and so on) name the stages' result files.
-CI's targets are the exception: ``tfu_bank-floorplan``, ``tfu_bank-place``, ``tfu_bank-abstract``, ``tfu_bank-views`` and ``tfu_top-synth`` call ORFS's own targets, which compare dates, as before.
+CI's targets are the exception: ``tfu_bank-floorplan``, ``tfu_bank-place``, ``tfu_bank-abstract``, ``tfu_bank-views``, ``tfu_top-synth`` and ``tfu_top-ci-place`` call ORFS's own targets, which compare dates, as before.
 ``make test`` writes the bank's views from its placement into the same files as the sign-off build.
 The views' and abstract's stages keep the SHA-1 of the files they wrote, and run again when those differ, so the top is never built on the views from placement.
 

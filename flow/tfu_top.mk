@@ -366,6 +366,13 @@ tfu_top-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image_$(TOP_STAGE) \
 	  IMAGE_ODB=$(TOP_STAGE).odb IMAGE_PNG=$(CURDIR)/build/tfu_top_$(TOP_STAGE).png
 
+# CI's floorplan and placement of the top on the placed bank's views, with
+# ORFS's own date checks. Placement stitches the scan chains, so that the
+# crossings check reads the scan netlist.
+.PHONY: tfu_top-ci-place
+tfu_top-ci-place: tfu_top-synth
+	$(TOP_ORFS) floorplan place
+
 tfu_top-early:
 	signoff run signoff/tfu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_top
 

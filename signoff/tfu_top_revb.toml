@@ -78,21 +78,34 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
 
 # CROSSINGS
+# Each entry names registers as the synthesised netlist does. Synthesis
+# keeps one register of equal registers, named after one of its nets. Bit 2
+# of each read pointer is named rd_binary[2], since the Gray pointer's top
+# bit equals the binary pointer's. Each write pointer is named after its
+# synchroniser's input. The reset flags of the two FIFOs that come from the
+# same side's reset are one register, with one synchroniser: the command
+# FIFO's read-side flag serves the response FIFO's write side, and its
+# write-side flag serves the response FIFO's read side.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset is synchronised into both clock domains by two flops"
+reason = "the core reset is synchronised into both clock domains by two flops, in every mode, since no scan flop has an asynchronous reset"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["hresetn"]
-modes = ["func"]
-reason = "the fabric reset is released synchronously to hclk and timed on hclk; into core_clk it passes two flops"
+to = ["u_fabric_rst_core.rst_stage1", "u_fabric_rst_fabric.rst_stage1"]
+reason = "the fabric reset is synchronised into both clock domains by two flops, in every mode"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["hreadyout", "hresp", "u_ahb_slave.state"]
+reason = "AHB-Lite releases hresetn synchronously to hclk (ARM AMBA 3 AHB-Lite Protocol Specification, section 7.1.2); the AHB-Lite slave takes it from the port as a synchronous reset on hclk, so that it takes a transfer in the first cycle after the release, and the SDC times it on hclk with the AHB-Lite input budget"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_gray", "u_cmd_fifo.wr_stop", "u_cmd_fifo.wr_in_reset", "u_cmd_fifo.u_wr_gray_sync.d", "u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_drain", "u_cmd_fifo.rd_in_reset", "u_cmd_fifo.u_rd_gray_sync.d", "u_resp_fifo.wr_gray", "u_resp_fifo.wr_stop", "u_resp_fifo.wr_in_reset", "u_resp_fifo.u_wr_gray_sync.d", "u_resp_fifo.rd_gray", "u_resp_fifo.rd_drain", "u_resp_fifo.rd_in_reset", "u_resp_fifo.u_rd_gray_sync.d"]
+from = ["u_cmd_fifo.rd_gray", "u_cmd_fifo.rd_binary[2]", "u_cmd_fifo.rd_drain", "u_cmd_fifo.rd_in_reset", "u_cmd_fifo.u_wr_gray_sync.d", "u_cmd_fifo.wr_stop", "u_cmd_fifo.wr_in_reset", "u_resp_fifo.rd_gray", "u_resp_fifo.rd_binary[2]", "u_resp_fifo.rd_drain", "u_resp_fifo.u_wr_gray_sync.d", "u_resp_fifo.wr_stop"]
 reason = "Gray read and write pointers of the command and response FIFOs and the reset handshake flags that ride with them, each into a two-flop synchroniser"
 
 [[crossing]]

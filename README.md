@@ -31,6 +31,7 @@ No layout of the current RTL has reached sign-off at the top, so faults 1 to 3 s
 Where the layouts of the current RTL stand (`runs/tfu_top.rst`):
 
 - Run `make_signoff_clean15` (commits 8735907 and 732bf5c, from a clean clone): bank SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps. Top: global route with no overflow; detailed route 0 violations in 4,448 s; post-route ECO route clean in its first try. Revision A: SIGNOFF FAIL, 27 passed, failed: crossings. Revision B's layout ECO failed (exit 1). The ECO's own setup reading goes from -51.6 ps to +5.2 ps in its design repair step, where sign-off read -41.5 ps before the ECO; that step's new nets, timed from placement, read optimistic.
+- The crossings failure of make_signoff_clean15's revision A lies in the `[[crossing]]` entries, not in the netlist: names that the netlist does not hold, reset entries limited to `func`, and `hresetn` under the synchroniser scheme into the AHB-Lite slave's registers, which take it as a synchronous reset on hclk. The amended entries pass the crossings check on revision A's synthesised and placed netlists and on revision B's synthesised netlist (runs crossings_synth1, crossings_place1 and crossings_revb_synth1, `runs/tfu_top.rst`). No routed database has been checked with them.
 
 - Earlier runs of the current RTL (`make_signoff_clean11` to `make_signoff_clean14`) were stopped in or before the top's post-route ECO stage, or lost with their machine. The bank gave SIGNOFF PASS, 28 checks, in each that reached its sign-off.
 - A trial of the post-route ECO stage (run `eco_trial1`) ended its detailed route with 108 violations after a DRT-1231 retry, so the stage wrote no database.
@@ -77,6 +78,7 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 - In make_signoff_clean9, revision A's hold margin at sign-off was +0.9 ps, at two `breq_addr` paths launched by `u_front.s4_addr[131]` and `[107]`; the flip-flops keep their faster flavour, which their own D needs for setup (run top_fix3).
 - After routing, the west strip's registers run about 50 ps behind the east strip's; the lag arises below the east strip's clock gates between global route and extraction (`runs/tfu_top.rst`). The ECO stage moves port registers nearer the mean instead.
 - Setup at the top is closed only by the post-route ECO stage and the threshold-voltage stage after it (+5.3 ps in make_signoff_clean9).
+- `hresetn` into the AHB-Lite slave's seven registers is listed as crossing scheme `other`, which sign-off takes on its reason and does not verify. The SDC times that path on hclk, and the top bench's reset tests cover the first transfer after the release.
 - The fast views are hold views: their clock-to-output arcs hold the earliest arrival, so setup read from them at FF is optimistic by up to 12.3 ps (bank) and 14.7 ps (top). Setup is signed off at SS from the slow views (`doc/integration.rst`).
 - The bank is signed off with a BUFx2 on each input; its slow and typical views are timed at the 250 ps input limit and its fast view at 15 ps (`runs/tfu_bank.rst`, `doc/integration.rst`). The bank's hold margin in run make_signoff_clean9 is +2.1 ps, under the 4 to 6 ps by which flat timing can read a block's hold worse.
 - The port proof checks safety only: a transfer that never ends is caught by the benches and the four-state check, not by the proof. The FIFO reset proof (`make proof-fifo-reset`, about 2 h 10 min in all) is not in `make test`.
@@ -94,7 +96,7 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 
     make test        # the CI checks; .ci/run installs what they use and runs this (about 35 minutes)
 
-`make test` runs the model tests, the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the top through synthesis with `signoff run --early`, the floorplan and scan checks, the four-state reset check and the AHB-Lite port proof.
+`make test` runs the model tests, the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the top through synthesis with `signoff run --early`, the top through placement with `signoff run --only crossings`, the floorplan and scan checks, the four-state reset check and the AHB-Lite port proof.
 Every other target, with its time, is in `doc/build.rst`.
 `build/` holds every generated file and is not committed.
 
