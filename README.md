@@ -31,8 +31,8 @@ No layout of the current RTL has reached sign-off at the top, so faults 1 to 3 s
 Where the layouts of the current RTL stand (`runs/tfu_top.rst`):
 
 - Run `make_signoff_clean15` (commits 8735907 and 732bf5c, from a clean clone): bank SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps. Top: global route with no overflow; detailed route 0 violations in 4,448 s; post-route ECO route clean in its first try. Revision A: SIGNOFF FAIL, 27 passed, failed: crossings. Revision B's layout ECO failed (exit 1). The ECO's own setup reading goes from -51.6 ps to +5.2 ps in its design repair step, where sign-off read -41.5 ps before the ECO; that step's new nets, timed from placement, read optimistic.
-- The crossings failure of make_signoff_clean15's revision A lies in the `[[crossing]]` entries, not in the netlist: names that the netlist does not hold, reset entries limited to `func`, and `hresetn` under the synchroniser scheme into the AHB-Lite slave's registers, which take it as a synchronous reset on hclk. The amended entries pass the crossings check on revision A's synthesised and placed netlists and on revision B's synthesised netlist (runs crossings_synth1, crossings_place1 and crossings_revb_synth1, `runs/tfu_top.rst`). No routed database has been checked with them.
-- Run `make_signoff_clean16` (commits d005c2f and 7d13b5a, from a clean clone): bank SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps; the top's global route again with no overflow and 565 hold buffers. The top's later stages were still running at this commit.
+- The crossings failure of make_signoff_clean15's revision A lies in the `[[crossing]]` entries, not in the netlist: names that the netlist does not hold, reset entries limited to `func`, and `hresetn` under the synchroniser scheme into the AHB-Lite slave's registers, which take it as a synchronous reset on hclk. The amended entries pass the crossings check on revision A's synthesised and placed netlists and on revision B's synthesised netlist (runs crossings_synth1, crossings_place1 and crossings_revb_synth1, `runs/tfu_top.rst`). The routed top of make_signoff_clean16 passes too (run crossings_route1); no post-route ECO database has been checked with them.
+- Run `make_signoff_clean16` (commits d005c2f and 7d13b5a, from a clean clone): bank SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +2.1 ps. Top: global route with no overflow and 565 hold buffers; detailed route 0 violations in 5,204 s. The crossings check on that routed top, before its post-route stages, passes 10 of 10 items (run crossings_route1). The run was stopped in the top's threshold-voltage stage; its post-route ECO and both revisions' sign-off did not run.
 
 - Earlier runs of the current RTL (`make_signoff_clean11` to `make_signoff_clean14`) were stopped in or before the top's post-route ECO stage, or lost with their machine. The bank gave SIGNOFF PASS, 28 checks, in each that reached its sign-off.
 - A trial of the post-route ECO stage (run `eco_trial1`) ended its detailed route with 108 violations after a DRT-1231 retry, so the stage wrote no database.
