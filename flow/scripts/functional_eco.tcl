@@ -69,6 +69,37 @@ proc eco_move_pin { iterm net } {
   $iterm connect $net
 }
 
+# The pin that carries the scan chain on from `net`: a scan input, or the
+# input of a buffer or delay cell whose output carries it on alone. Hold
+# repair puts delay cells on the chain (hold13107 after the coalescer's
+# enable, run revb_dry1). Returns one pin, or none when there are none or
+# several.
+proc eco_chain_next { net depth } {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend next $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $depth > 0 && ([string match BUF* $master] || [string match HB* $master]) } {
+      set out [[$inst findITerm Y] getNet]
+      if { $out ne "NULL" && [llength [$out getITerms]] == 2 \
+             && [llength [eco_chain_next $out [expr { $depth - 1 }]]] == 1 } {
+        lappend next $iterm
+      }
+    }
+  }
+  if { [llength $next] != 1 } {
+    return {}
+  }
+  return $next
+}
+
 # A new scan flop on the clock leaf and scan enable of `after`, which it
 # follows in that flop's scan chain. Its output net is `output`.
 proc eco_flop { name master d output after } {
@@ -81,16 +112,14 @@ proc eco_flop { name master d output after } {
   set out [odb::dbNet_create $block $output]
   [$flop findITerm QN] connect $out
 
-  # The chain runs on from the QN of `after` to one scan input.
+  # The chain runs on from the QN of `after` to one scan input, directly or
+  # through buffers and delay cells that carry nothing else. The new flop
+  # takes the QN of `after`, and the chain's next pin takes the new flop's
+  # QN, so the delay cells stay between the new flop and the next one.
   set chain [eco_pin_net $after QN]
-  set next {}
-  foreach iterm [$chain getITerms] {
-    if { [[$iterm getMTerm] getName] eq "SI" } {
-      lappend next $iterm
-    }
-  }
+  set next [eco_chain_next $chain 4]
   if { [llength $next] != 1 } {
-    utl::error FLW 964 "ECO: [$after getName] feeds [llength $next] scan inputs"
+    utl::error FLW 964 "ECO: [$after getName] feeds no single scan chain pin"
   }
   [$flop findITerm SI] connect $chain
   eco_move_pin [lindex $next 0] $out
@@ -170,12 +199,16 @@ eco_cell eco_narrow_load AO33x2_ASAP7_75t_L \
 # READ-BACK
 # Bit 1 of the read data is CTRL[1] when the word address is 0. Every other
 # register reads 0 there in revision A's mux, so the bit gains an OR with
-# CTRL[1] and the decoders. The mux's last gate is a NAND2 or an AOI21, and
-# NAND2(a, b) | c = NAND3(a, b, ~c), so that gate becomes a NAND3 (or an
-# A2O1A1I) whose last input is NAND3(decoders, CTRL[1]), and the read data's
-# path gains no gate.
+# CTRL[1] and the decoders. That OR is folded into the mux's last gate, so
+# that the read data's path gains no gate:
+# - NAND2(a, b) | c = NAND3(a, b, ~c);
+# - AOI21(a1, a2, b) | c = A2O1A1I(a1, a2, b, ~c);
+# - ORn(a, ...) | c = ORn+1(a, ..., c), for n from 2 to 4.
+# The first two take the decoded CTRL[1] inverted (a NAND3), the OR gates
+# take it true (an AND3).
 # As an AO31x2 at the read bit the OR added 81 ps (run signoff_top_revb2),
 # and as an OR2x2 77 ps (run signoff_top_revb3).
+# In the layout of the current RTL this gate is an OR4x1 (run revb_dry1).
 # The four response words must take bit 1 from one net.
 set response_flop [eco_inst {u_resp_fifo.mem\[0\]\[1\]$_DFF_P_}]
 set read_bit [eco_pin_net $response_flop D]
@@ -197,19 +230,49 @@ for { set level 0 } { $level < 8 } { incr level } {
   set mux_net [eco_pin_net $mux_gate A]
 }
 set mux_master [[$mux_gate getMaster] getName]
-set ctrl_value_n [eco_cell eco_ctrl_value_n NAND3x1_ASAP7_75t_L \
-  [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $mux_gate]
 set mux_name [$mux_gate getName]
+
+# The decoded CTRL[1], true or inverted, beside the mux's last gate
+proc eco_ctrl_value { polarity mux_gate } {
+  global is_ctrl_low is_ctrl_high narrow
+  if { $polarity eq "inverted" } {
+    return [eco_cell eco_ctrl_value_n NAND3x1_ASAP7_75t_L \
+      [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $mux_gate]
+  }
+  return [eco_cell eco_ctrl_value AND3x1_ASAP7_75t_L \
+    [list A $is_ctrl_low B $is_ctrl_high C $narrow] Y $mux_gate]
+}
+
+# The OR gate with one input more: the same drive where the library has it,
+# else x2 (OR3 and OR4 have x1, x2 and x4; OR5 has x1 and x2).
+proc eco_wider_or { inputs drive vt } {
+  set wider [expr { $inputs + 1 }]
+  set master OR${wider}x${drive}_ASAP7_75t_$vt
+  if { [[ord::get_db] findMaster $master] eq "NULL" } {
+    set master OR${wider}x2_ASAP7_75t_$vt
+  }
+  return $master
+}
+
 if { [regexp {^NAND2x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
+  set ctrl_value_n [eco_ctrl_value inverted $mux_gate]
   set read_master NAND3x1_ASAP7_75t_$mux_vt
   set read_inputs [list A [eco_pin_net $mux_gate A] B [eco_pin_net $mux_gate B] C $ctrl_value_n]
 } elseif { [regexp {^AOI21x[0-9p]+_ASAP7_75t_([A-Z]+)$} $mux_master -> mux_vt] } {
-  # AOI21(a1, a2, b) | c = A2O1A1I(a1, a2, b, ~c)
+  set ctrl_value_n [eco_ctrl_value inverted $mux_gate]
   set read_master A2O1A1Ixp33_ASAP7_75t_$mux_vt
   set read_inputs [list A1 [eco_pin_net $mux_gate A1] A2 [eco_pin_net $mux_gate A2] \
     B [eco_pin_net $mux_gate B] C $ctrl_value_n]
+} elseif { [regexp {^OR([2-4])x([0-9p]+)_ASAP7_75t_([A-Z]+)$} $mux_master -> or_inputs or_drive mux_vt] } {
+  set ctrl_value [eco_ctrl_value true $mux_gate]
+  set read_master [eco_wider_or $or_inputs $or_drive $mux_vt]
+  set read_inputs {}
+  foreach pin [lrange {A B C D} 0 [expr { $or_inputs - 1 }]] {
+    lappend read_inputs $pin [eco_pin_net $mux_gate $pin]
+  }
+  lappend read_inputs [lindex {A B C D E} $or_inputs] $ctrl_value
 } else {
-  utl::error FLW 969 "ECO: the read bit's last gate $mux_name is $mux_master, not a NAND2 or an AOI21"
+  utl::error FLW 969 "ECO: the read bit's last gate $mux_name is $mux_master, not a NAND2, an AOI21 or an OR2 to OR4"
 }
 foreach iterm [$mux_gate getITerms] {
   if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
