@@ -77,14 +77,14 @@ bank-line: signoff-bank check-scan-bank
 
 reva-signoff: signoff-bank $(TOP_FINAL_RESULTS)/6_final.gds .WAIT signoff-top check-scan-reva
 
-reva-checks: reva-signoff .WAIT check-flat-reva-func-slow .WAIT check-flat-reva-func-fast \
+reva-checks: reva-signoff .WAIT check-xprop-final-reva .WAIT check-flat-reva-func-slow .WAIT check-flat-reva-func-fast \
 	  .WAIT check-flat-reva-shift-slow .WAIT check-flat-reva-shift-fast .WAIT check-ir-reva \
 	  .WAIT check-handoff-check-reva
 
 revb-signoff: signoff-bank $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2_yosys.v \
 	  .WAIT signoff-revb check-scan-revb
 
-revb-checks: revb-signoff reva-checks .WAIT check-flat-revb-func-slow check-flat-revb-func-fast \
+revb-checks: revb-signoff reva-checks .WAIT check-xprop-final-revb check-flat-revb-func-slow check-flat-revb-func-fast \
 	  check-flat-revb-shift-slow check-flat-revb-shift-fast check-ir-revb check-handoff-check-revb
 
 # Sign-off runs are timed here rather than through flow/stage_time.sh, so
@@ -124,6 +124,7 @@ SIGNOFF_INPUTS_revb = $(REVB_SLEW_RESULTS)/6_final.gds $(REVB_SYNTH_RESULTS)/1_2
 
 .PHONY: signoff-stages bank-line reva-signoff reva-checks revb-signoff revb-checks check-xprop
 .PHONY: check-xprop-bank check-xprop-reva check-xprop-revb check-xprop-netlist-reva check-xprop-netlist-revb check-scan-bank check-scan-reva check-scan-revb
+.PHONY: check-xprop-final-reva check-xprop-final-revb
 .PHONY: check-ir-reva check-ir-revb check-handoff-reva check-handoff-revb
 .PHONY: check-handoff-check-reva check-handoff-check-revb
 
@@ -148,6 +149,16 @@ check-xprop-netlist-reva: $(TOP_RESULTS)/1_synth.odb
 check-xprop-netlist-revb: $(REVB_SYNTH_RESULTS)/1_2_yosys.v
 	$(STAGE_TIME) xprop_netlist_revb $(SUBMAKE) xprop-top-netlist XPROP_NETLIST=$(REVB_SYNTH_RESULTS)/1_2_yosys.v \
 	  XPROP_BANK_NETLIST=$(BANK_RESULTS)/1_2_yosys.v XPROP_WORK=$(CURDIR)/build/xprop/revb
+
+# The same four-state check on each revision's final top netlist, the one
+# that sign-off reads, with the bank's final netlist
+check-xprop-final-reva: $(SIGNOFF_INPUTS_reva)
+	$(STAGE_TIME) xprop_final_reva $(SUBMAKE) xprop-top-netlist XPROP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
+	  XPROP_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v XPROP_WORK=$(CURDIR)/build/xprop/final_reva
+
+check-xprop-final-revb: $(SIGNOFF_INPUTS_revb)
+	$(STAGE_TIME) xprop_final_revb $(SUBMAKE) xprop-top-netlist XPROP_NETLIST=$(REVB_SLEW_RESULTS)/6_final.v \
+	  XPROP_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v XPROP_WORK=$(CURDIR)/build/xprop/final_revb
 
 # Scan shift through every chain; the top's chains run through the bank's
 # final netlist.

@@ -110,7 +110,7 @@ The bank goes from synthesis to its post-route ECO and a threshold-voltage stage
 The top goes from synthesis through its threshold-voltage, slew and post-route ECO stages (``base``, ``vt``, ``slew``, ``eco``).
 Revision B is its patched RTL synthesised alone and its layout ECO on revision A's final database, with its own threshold-voltage and slew stages.
 ``signoff run`` then judges the bank, revision A and revision B.
-The project's own checks run on the databases made: flat timing in both modes at SS and FF, stacked IR, scan flush through every chain and the hand-off views with their check for both revisions, and the four-state reset check of the bank's, revision A's and revision B's RTL.
+The project's own checks run on the databases made: flat timing in both modes at SS and FF, stacked IR, scan flush through every chain and the hand-off views with their check for both revisions, the four-state reset check of the bank's, revision A's and revision B's RTL, and the same check on both revisions' synthesised and final top netlists (``check-xprop-netlist-*``, ``check-xprop-final-*``).
 
 The stages run side by side in a make of their own with ``SIGNOFF_JOBS`` jobs (8).
 Each stage pins its own threads (``NUM_CORES`` on the ORFS command line), and the order keeps their sum at or under 15 on this machine's 15 cores:

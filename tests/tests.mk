@@ -30,8 +30,8 @@ xprop-bank:
 xprop-top:
 	$(PYTHON) tests/xprop/xprop.py tfu_top --rtl-root $(XPROP_RTL_ROOT) --work $(XPROP_WORK)/top
 
-# The same bench on the synthesised top netlist, with the bank netlist for
-# its four macros and the ASAP7 kit's cell models. Not part of make test.
+# The same bench on a top netlist, synthesised or final, with a bank netlist
+# for its four macros and the ASAP7 kit's cell models. Not part of make test.
 xprop-top-netlist:
 	$(PYTHON) tests/xprop/xprop.py tfu_top --netlist $(XPROP_NETLIST) \
 	  --bank-netlist $(XPROP_BANK_NETLIST) --work $(XPROP_WORK)/top_netlist
