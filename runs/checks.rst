@@ -52,6 +52,13 @@ Run xprop_transfer1:
 * RTL and netlists of commit 56e19f5 (revision A and revision B): PASS, 14 checks each. A plain transfer took 6 hclk cycles, the read at edge 4 took 10, an ERROR 2. The netlist run took 16 s to compile and 21 s to simulate.
 * An RTL mutant (CTRL reset value 0, ERROR without ``hresp`` in its last cycle) failed three transfers; a bench that expects a result line that is not printed fails; a netlist run without the bank netlist fails ("masters without a model: tfu_bank").
 
+Run xprop_route1: the same bench on routed netlists (``6_final.v``, with scan flops, fill and tap cells), in make_signoff_clean16's checkout at aa76e29.
+
+* make_signoff_clean16's routed top before its post-route stages (``base/6_final.v``), with the bank's synthesised netlist: PASS, 14 of 14 checks; compiled in 21.6 s, simulated in 33.3 s.
+* The same top with the bank's final netlist (``eco/6_final.v``): PASS, 14 of 14 checks.
+
+``make signoff`` runs it on each revision's final top netlist with the bank's final netlist (``check-xprop-final-reva``, ``check-xprop-final-revb``).
+
 The SRAM models of ``tb/models`` treat an unknown enable as no access, which is optimistic in the netlist run.
 
 Icarus 13 does not accept a write to one member of a struct held in an array (``tfu_bank_return``); the script simulates a copy that writes the whole entry in one statement, which is the same logic.

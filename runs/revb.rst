@@ -343,3 +343,14 @@ We ran it on revision A's ECO try top_strip_h5_eco9 at 8 threads, beside other r
 The pins that the router names are on nets the router rips up while it mends violations, so routing the named net again moves the stop to another pin.
 Routing every net again never stopped so (runs revb_eco9, revb_bytebuf).
 The retry now routes every signal net again after the first DRT-1231, so the stage takes one touched-only try and at most one full detailed route (``flow/scripts/route_retry.tcl``, for revision B's layout ECO and for both levels' post-route ECO stages).
+
+Layout ECO on the current RTL's top (runs revb_dry1 to revb_dry3)
+-----------------------------------------------------------------
+
+``flow/scripts/functional_eco.tcl`` with ``ECO_DRY_RUN=1`` (edits and placement, no routing) on make_signoff_clean16's routed top before its post-route stages (``base/6_final.odb``), 2 threads, the settings of ``eco/eco.mk``.
+
+* revb_dry1 (script of 97cc61d): stopped with FLW-0969 about 11 s in. The read mux's last gate on bit 1 of the read data, ``_31544_``, is an OR4x1 (SLVT); the script took only a NAND2 or an AOI21. The current RTL's AHB-Lite slave and registers synthesise that mux differently. Revision B's layout ECO in make_signoff_clean15 ended with exit 1 after 11 s on this RTL; its log was lost with its machine.
+* revb_dry2: an ORn gate (n = 2 to 4) now becomes an ORn+1 of the same flavour, whose new input is ``eco_ctrl_value``, an AND3 of the two decoders and CTRL[1]; ``_31544_`` became the OR5x1 ``eco_ctrl_read``. The script then stopped with FLW-0964: the QN of ``u_front.u_coalescer.coalesce_en`` reaches the next scan input (``u_front.in_flight[1]``) through the delay cell ``hold13107``, which hold repair put there.
+* revb_dry3 (commit aa76e29): the new flop now takes the chain at the QN of the flop it follows, and the chain's next pin takes the new flop's QN; that pin is a scan input, or the input of a buffer or delay cell that carries only the chain. 30 new cells placed, largest displacement 1.7 um, 197 fill and decap cells removed, 64 nets to route again, exit 0.
+
+``[frozen]`` of ``signoff/tfu_top_revb.toml`` names the removed read-mux gate; it now names ``_31544_``.

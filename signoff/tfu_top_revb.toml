@@ -25,8 +25,8 @@ start = "build/tfu_top_reva/results/asap7/tfu_top/$reva_stage/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["cfg_coalesce_narrow$_SDFFE_PN0P_", "u_front.u_coalescer.narrow_en$_DFF_P_",
-          "u_front.s*_coarse_*", "u_front.s*_rate_*", "_35575_"]
-reason = "CTRL[1] and its copy at the coalescer are new flops on existing clock leaves; the rate registers keep their cells, places and clocks under revision B's names; _35575_, the AOI21 that ends the read mux on bit 1 of the read data, is replaced by the A2O1A1I eco_ctrl_read, which takes CTRL[1]'s read-back on its last input"
+          "u_front.s*_coarse_*", "u_front.s*_rate_*", "_31544_"]
+reason = "CTRL[1] and its copy at the coalescer are new flops on existing clock leaves; the rate registers keep their cells, places and clocks under revision B's names; _31544_, the OR4 that ends the read mux on bit 1 of the read data, is replaced by the OR5 eco_ctrl_read, which takes CTRL[1]'s read-back on its last input"
 
 # At most 300 top-level cells added or moved by the ECO
 [[goal]]
