@@ -353,4 +353,6 @@ Layout ECO on the current RTL's top (runs revb_dry1 to revb_dry3)
 * revb_dry2: an ORn gate (n = 2 to 4) now becomes an ORn+1 of the same flavour, whose new input is ``eco_ctrl_value``, an AND3 of the two decoders and CTRL[1]; ``_31544_`` became the OR5x1 ``eco_ctrl_read``. The script then stopped with FLW-0964: the QN of ``u_front.u_coalescer.coalesce_en`` reaches the next scan input (``u_front.in_flight[1]``) through the delay cell ``hold13107``, which hold repair put there.
 * revb_dry3 (commit aa76e29): the new flop now takes the chain at the QN of the flop it follows, and the chain's next pin takes the new flop's QN; that pin is a scan input, or the input of a buffer or delay cell that carries only the chain. 30 new cells placed, largest displacement 1.7 um, 197 fill and decap cells removed, 64 nets to route again, exit 0.
 
+* revb_dry4 (commit aa76e29): the same on make_signoff_clean16's post-route ECO database (``eco_route/6_final.odb``): ``_31544_`` became ``eco_ctrl_read``, 30 new cells placed, 204 fill and decap cells removed, 64 nets to route again, exit 0.
+
 ``[frozen]`` of ``signoff/tfu_top_revb.toml`` names the removed read-mux gate; it now names ``_31544_``.
