@@ -24,7 +24,7 @@ Where no run measured it, the time is marked as an estimate.
    * - ``make -k signoff``
      - Every level and revision from a clean checkout, sign-off at each and the project's own checks on the databases made (next section).
      - at most 15 at a time
-     - about 6 to 6.5 h (from the stage times below); no run has completed from a clean checkout (``runs/tfu_top.rst``)
+     - about 11 h (from make_signoff_clean16's stage times below); make_signoff_clean16 ran from a clean clone in two invocations with its checkout moved on the way, and no uninterrupted run at one commit has completed (``runs/tfu_top.rst``)
    * - ``make -f flow/tfu_bank.mk tfu_bank-final`` (or ``-synth``, ``-cts``, ``-grt``, ``-route``)
      - The bank's flow to that stage, in ``build/tfu_bank``.
      - 4, route 8
@@ -35,20 +35,20 @@ Where no run measured it, the time is marked as an estimate.
      - see the next section
    * - ``make -f flow/tfu_top.mk tfu_top-final`` (or ``-floorplan``, ``-place``, ``-cts``, ``-grt``, ``-route``)
      - The top's flow to that stage, in ``build/tfu_top``. It needs the bank's abstract and views, which it builds first.
-     - 4, route 8
+     - 4, route 14
      - see the next section
    * - ``make -f flow/tfu_top.mk tfu_top-vt-stage``
      - The threshold-voltage stage (``flow/scripts/vt_swap.tcl``, FLOW_VARIANT ``vt``): cells on failing setup paths take faster twins of the same footprint and cells on paths under 2 ps of hold slack slower ones, in sessions of one corner each, up to 8 passes, with no route changed; then extraction and GDS.
      - 2
-     - 15.5 min (run top_next_g1_vt)
+     - 17.7 min (run make_signoff_clean16)
    * - ``make -f flow/tfu_top.mk tfu_top-slew-stage``
      - The slew stage (``flow/scripts/slew_swap.tcl``, FLOW_VARIANT ``slew``) on the ``vt`` database: the driver of each standard-cell pin over 310 ps at SS takes its faster twin of the same footprint, with no route changed; then extraction and GDS. Pins left over the limit are reported and left to sign-off (``TOP_SLEW_KEEP_GOING=0`` makes the stage fail on them).
      - 2
-     - 4 min (run top_next_g1_slew)
+     - 8.5 min (run make_signoff_clean16)
    * - ``make -f flow/tfu_top.mk tfu_top-eco-stage``
      - The post-route ECO stage (``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, FLOW_VARIANT ``eco``) on the ``slew`` database: registers far from their clock leaf move to a near leaf, then slew, setup and hold are repaired on the extraction, and only the touched nets are routed again; then extraction and GDS.
-     - 8
-     - 44 min beside revision B's layout (run top_strip_h5_eco3)
+     - 14
+     - 75 min, route clean in its first try, then its threshold-voltage stage 12.4 min (run make_signoff_clean16)
    * - ``make -f flow/tfu_top.mk tfu_top-reva``
      - Revision A's final database, the variant named by ``TOP_FINAL_STAGE`` (``eco``).
      - as its stages
@@ -56,11 +56,11 @@ Where no run measured it, the time is marked as an estimate.
    * - ``make revb-synth``
      - Revision B's patched RTL synthesised alone (Yosys with the top's settings), the reference of its ECO.
      - 1
-     - 1 min 35 s (run revb_synth1)
+     - 2.8 min (run make_signoff_clean16)
    * - ``make revb-eco``
      - Revision B's layout ECO (``flow/scripts/functional_eco.tcl``) on revision A's final database, then extraction and GDS (FLOW_VARIANT ``revb``), its own threshold-voltage stage (``revb_vt``) and slew stage (``revb_slew``, which its sign-off reads).
-     - 8, then 2
-     - 69.5 min (run revb_bytebuf), 6 min (run revb_vt), about 5 min (estimate)
+     - 10, then 2
+     - 96 min, route clean in its first try, then 16 min and 7.8 min (run make_signoff_clean16)
    * - ``make flat-timing FLAT_CORNER=slow FLAT_MODE=func``
      - Flat timing of the whole hierarchy from both levels' sign-off netlists and SPEF (``FLAT_VARIANT`` names the revision).
      - 2
@@ -139,83 +139,83 @@ Detailed routing depends on the thread count, so each route and ECO stage always
    * - Bank synthesis to global route
      - ORFS ``do-`` targets of each stage
      - 4
-     - 14 min (run make_signoff_clean2, with other runs beside it)
+     - 31 min (run make_signoff_clean16: synthesis 112 s, floorplan 134 s, placement 517 s, clock tree 286 s, global route 798 s)
    * - Bank route
      - ORFS ``do-5_2_route`` to ``do-5_route.sdc``
      - 8
-     - 29 min (run bank_route3), 39 min (run make_signoff_clean2)
+     - 85.5 min (run make_signoff_clean16, with CI beside it)
    * - Bank finish and ECO
      - ``do-finish do-gds``, ``flow/scripts/eco.tcl``
      - 4, ECO 8
-     - finish 2.5 min and ECO 12 to 24 min (run make_signoff_clean2; about 80 min from synthesis to the ECO database in all)
+     - finish 6 min and ECO 42.6 min (run make_signoff_clean16)
    * - Bank threshold-voltage stage
      - ``flow/scripts/vt_swap.tcl`` on the ECO database, sessions of one corner, then finish and GDS
      - 2
-     - 6 min (run bank_vt1)
+     - 9.4 min (run make_signoff_clean16)
    * - Bank abstract and views
      - ``flow/scripts/write_abstract.tcl``, ``flow/scripts/write_views.tcl`` at three corners
      - 4
-     - about 3 min (estimate)
+     - abstract 31 s and views 122 s (run make_signoff_clean16)
    * - Routed bank's views
      - ``flow/scripts/write_views.tcl`` at SS and FF on the bank's routed database, one session a corner
      - 4
-     - 1 min (run bank_view_diff)
+     - 124 s (run make_signoff_clean16)
    * - Bank sign-off
      - ``signoff run signoff/tfu_bank.toml``
      - 4
-     - 6 min (run signoff_bank1)
+     - 26 to 30 min (run make_signoff_clean16, twice)
    * - Top synthesis
      - ORFS ``do-yosys-canonicalize do-yosys do-1_synth``
      - 4
-     - 1 min (run top_next_g1)
+     - 3.3 min (run make_signoff_clean16)
    * - Top floorplan and placement
      - ``do-floorplan``, ``do-place``
      - 4
-     - 9 min (run top_next_g1)
+     - floorplan 2.6 min, placement 23 min (run make_signoff_clean16)
    * - Top clock tree
      - ``do-cts``
      - 4
-     - 7 min (run top_next_g1_cts); other runs of the top took up to 25 min (estimate)
+     - 15.7 min (run make_signoff_clean16)
    * - Top global route
      - ``do-grt``
      - 4
-     - 16 min (run top_next_g1_grt2); up to 30 min (estimate)
+     - 26.6 min (run make_signoff_clean16)
    * - Top route
      - ``do-5_2_route`` to ``do-5_route.sdc``
-     - 10
-     - 43 min at 8 threads (run top_next_g1_route, from the router's log)
+     - 14
+     - 86.7 min at 14 threads (run make_signoff_clean16)
    * - Top finish
      - ``do-finish do-gds``
      - 4
-     - 3 min (run top_next_g1_route)
+     - 6.6 min (run make_signoff_clean16)
    * - Top threshold-voltage stage
      - ``flow/scripts/vt_swap.tcl``, up to 8 passes
      - 2
-     - 15.5 min (run top_next_g1_vt)
+     - 17.7 min (run make_signoff_clean16)
    * - Top slew stage
      - ``flow/scripts/slew_swap.tcl``
      - 2
-     - 4 min (run top_next_g1_slew)
+     - 8.5 min (run make_signoff_clean16)
    * - Top post-route ECO stage
      - ``flow/scripts/eco.tcl`` with ``flow/tfu_top/eco_final.tcl``, finish and GDS
-     - 12
-     - 43 min at 8 threads (run top_strip_h5_eco6), 73 min at 8 beside other runs (run top_strip_h5_eco9)
+     - 14
+     - 75 min, route clean in its first try, then its threshold-voltage stage 12.4 min (run make_signoff_clean16)
    * - Revision A sign-off
      - ``signoff run signoff/tfu_top.toml``
      - 4
-     - 31 min (run signoff_top_base)
+     - 122 min (run make_signoff_clean16), DRC 122 min of it
    * - Revision B synthesis
      - Yosys alone
      - 1
-     - 1 min 35 s (run revb_synth1)
+     - 2.8 min (run make_signoff_clean16)
    * - Revision B layout ECO
      - ``flow/scripts/functional_eco.tcl``, finish and GDS
-     - 8
-     - 69.5 min (run revb_bytebuf)
+     - 10
+     - 96 min, route clean in its first try (run make_signoff_clean16)
    * - Revision B threshold-voltage and slew stages
      - as revision A's
      - 2
-     - 6 min (run revb_vt), about 5 min (estimate)
+     - 16 min and 7.8 min (run make_signoff_clean16)
    * - Revision B sign-off
      - ``signoff run signoff/tfu_top_revb.toml``
      - 4
@@ -226,7 +226,7 @@ Detailed routing depends on the thread count, so each route and ECO stage always
      - about 20 min a revision one at a time (estimate)
 
 The longest path runs through the bank's flow, its views, the top's flow, revision B's layout, its stages, sign-off and checks.
-With the times above and the top's post-route ECO stage (43 min, run top_strip_h5_eco6) it takes about 6 to 6.5 h, which is over the 6 h bound.
+With make_signoff_clean16's times it takes about 11 h: the bank to its route 1.9 h, the top to its final database 2.7 h, its post-route stages 1.9 h, revision B's layout and stages 2.0 h, its sign-off about 2 h and its checks.
 
 Every tool command of a stage goes through ``flow/stage_time.sh``, which appends ``stage,start,end,seconds,status`` to ``build/signoff_times.csv`` and passes on the command's exit status.
 Sign-off runs are timed by their recipe and recorded the same way.
