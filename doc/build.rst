@@ -20,7 +20,7 @@ Where no run measured it, the time is marked as an estimate.
    * - ``make test``
      - The CI checks: model tests, the stacked IR script's tests and the multicycle proof, ``signoff run --only lock,design,bench,coverage,mutants`` at both levels, the bank through placement with ``signoff run --early``, the top through synthesis with ``signoff run --early``, the top through placement with ``signoff run --only crossings`` (``-D stage=base -D database=3_place``), the floorplan and scan target check, the four-state reset check and the AHB-Lite port proof. ``.ci/run`` installs what it needs and runs this.
      - 4 (the bank's flow)
-     - about 75 min (a fresh clone took 75.4 min at commit 7d13b5a, beside a detailed route on 8 threads, 65 checks passed; run ci_7d13b5a)
+     - about 64 min (a fresh clone took 63.6 min at commit e4d012b, beside a sign-off run on 4 threads, 65 checks passed; run ci_e4d012b)
    * - ``make -k signoff``
      - Every level and revision from a clean checkout, sign-off at each and the project's own checks on the databases made (next section).
      - at most 15 at a time

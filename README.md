@@ -82,7 +82,7 @@ Figures of runs before 7aee08c are of the RTL and constraints before the reset m
 
 `signoff`, the machine's sign-off command, is a tool this project needs, with OpenROAD-flow-scripts, OpenROAD, Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
-    make test        # the CI checks; .ci/run installs what they use and runs this (75 minutes at 7d13b5a, run ci_7d13b5a)
+    make test        # the CI checks; .ci/run installs what they use and runs this (64 minutes at e4d012b, run ci_e4d012b)
 
 `make test` runs the model tests, the multicycle proof, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through placement with `signoff run --early`, the top through synthesis with `signoff run --early`, the top through placement with `signoff run --only crossings`, the floorplan and scan checks, the four-state reset check and the AHB-Lite port proof.
 Every other target, with its time, is in `doc/build.rst`.
