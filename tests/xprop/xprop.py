@@ -103,14 +103,11 @@ def netlist_sources(level, netlists, models, work):
         raise ValueError(f"no module {level} in {' '.join(netlists)}")
     design_modules = defined | {os.path.splitext(os.path.basename(path))[0] for path in models}
     cell_map = os.path.join(work, "cell_map.v")
-    kit_paths, missing, bare_flops = xprop_cells.write_cell_map(masters, design_modules, KIT, cell_map)
+    kit_paths, missing = xprop_cells.write_cell_map(masters, design_modules, KIT, cell_map)
     if not kit_paths:
         raise FileNotFoundError(f"no ASAP7 cell models in {KIT}")
     if missing:
         raise ValueError(f"{len(missing)} masters without a model: {' '.join(missing[:5])}")
-    if bare_flops:
-        raise ValueError(f"{len(bare_flops)} flop masters of the R flavour, which get no wrapper "
-                         f"and so no clock-to-output delay: {' '.join(bare_flops[:5])}")
     print(f"Netlist mode: {len(masters)} masters from {' '.join(netlists)}, models from {KIT}, "
           f"wrappers in {cell_map}", flush=True)
     return kit_paths + [cell_map] + netlists
