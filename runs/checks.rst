@@ -59,6 +59,12 @@ Run xprop_route1: the same bench on routed netlists (``6_final.v``, with scan fl
 
 ``make signoff`` runs it on each revision's final top netlist with the bank's final netlist (``check-xprop-final-reva``, ``check-xprop-final-revb``).
 
+Run xprop_final1, on make_signoff_clean16's final netlists with the bank's final netlist:
+
+* Revision B's netlist was refused: its threshold-voltage stage gives ``cfg_coalesce_narrow`` an ``SDFHx1_ASAP7_75t_R``, and an R flop had no wrapper, so no clock-to-output delay. ``tests/xprop/xprop_cells.py`` now renames the kit's R model in a copy of its kit file in the work folder and wraps it as it wraps the L and SL flops.
+* With that: revision B PASS, 14 of 14; revision A PASS, 14 of 14.
+* Revision B's netlist with the D input of ``hreadyout``'s flop tied to x: FAIL; ``req_ready``, ``l2_req_valid``, ``hreadyout`` and ``hresp`` unknown, and no transfer answered.
+
 The SRAM models of ``tb/models`` treat an unknown enable as no access, which is optimistic in the netlist run.
 
 Icarus 13 does not accept a write to one member of a struct held in an array (``tfu_bank_return``); the script simulates a copy that writes the whole entry in one statement, which is the same logic.

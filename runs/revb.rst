@@ -356,3 +356,24 @@ Layout ECO on the current RTL's top (runs revb_dry1 to revb_dry3)
 * revb_dry4 (commit aa76e29): the same on make_signoff_clean16's post-route ECO database (``eco_route/6_final.odb``): ``_31544_`` became ``eco_ctrl_read``, 30 new cells placed, 204 fill and decap cells removed, 64 nets to route again, exit 0.
 
 ``[frozen]`` of ``signoff/tfu_top_revb.toml`` names the removed read-mux gate; it now names ``_31544_``.
+
+Revision B in make_signoff_clean16
+----------------------------------
+
+The layout ECO ran inside ``make -k signoff`` (second invocation of make_signoff_clean16, script of aa76e29) on revision A's final database (``eco/6_final.odb``), 10 threads, beside revision A's sign-off.
+
+* Layout ECO 5,764 s with finish and GDS: 30 new cells, 204 fill and decap cells removed, 64 touched nets routed again in detail; the route ended in its first try (427, 28, 12 and 0 violations; the first two passes took 33 and 32 min).
+* Threshold-voltage stage (``revb -> revb_vt``) 961 s: 72 swaps. Its own timing reads hold -0.6 ps at SS on ``l2_fill_data[114]`` into ``fill_data[114]``, with no cell left to slow: the path is the port, ``input70`` (BUFx2, already RVT) and the flop's D pin.
+* Slew stage (``revb_vt -> revb_slew``) 465 s: 2 swaps. Threshold mix of 36,799 cells: SLVT 4,787 (13.0%).
+* Scan flush (479 s): 7,375, 7,377, 7,375, 7,380 and 259 flops, each pattern bit seen after exactly the chain's length; chain 1 holds the two new flops.
+* Picture: ``runs/img/tfu_top_clean16_revb_units.png``.
+* Sign-off, ``signoff run signoff/tfu_top_revb.toml -D reva_stage=eco`` (6,956 s, 4 cores): **SIGNOFF FAIL tfu_top-revb: 28 passed; failed: slack**; not applicable: lock, antenna, rebuilt, faults, record.
+
+  * slack fails on one endpoint in two items: hold -0.6 ps at SS in func and in shift, ``l2_fill_data[114]`` into ``fill_data[114]``; every other item of 36 passes: setup +5.2 ps at SS (``u_regs.command_word[5]`` into ``u_resp_fifo.mem[1][12]``), hold +5.4 ps at TT and +1.2 ps at FF.
+  * Cause: the port budgets count from the register at core_clk's mean arrival. In revision B that register (``u_east.time_delayed[3]``) is clocked at 0.5479 ns at SS, 0.9 ps earlier than revision A's (``bfill_data[463]``, 0.5488 ns), so the port's earliest data arrive 0.9 ps earlier against an unchanged capture clock (0.6365 ns). The data path is the port, ``input70`` (BUFx2, already RVT) and the flop's D pin, so the threshold-voltage stage has no cell to slow. Revision A reads +0.4 ps on the same path.
+  * frozen 11 of 11 items (``_31544_`` listed); the ECO goal: 36 cells added, 0 moved, of 300; equivalence, crossings (10 of 10, 329 crossings), DRC, LVS, gate-level bench 24 of 24, clocks (port skew 46.1 ps at SS against 46.85 ps), electrical (worst slew 0.3035 ns at ``eco_ctrl_write_now/A``), IR 1.99% all pass.
+  * ``scan_en`` in shift: hold +269.8 ps at SS and +131.5 ps at FF, setup +600.7 ps at SS, over 7,969 endpoints.
+
+  Excerpts: ``runs/reports/tfu_top_clean16_revb_signoff_summary.txt`` and ``runs/reports/tfu_top_clean16_revb_signoff_paths.txt``.
+* Project checks: flat timing met at FF in both modes (hold +1.2 ps) and missed at SS in both (hold -0.6 ps on the same path, setup +5.2 ps at SS in func); stacked IR 2.598% at ``u_bank0`` VDD; hand-off and its check (57 checks) pass; the four-state check on the final netlists passes 14 of 14 (run xprop_final1, by hand).
+* Mends not run: a delay cell ahead of ``fill_data[114]/D`` by a scripted ECO on the routed database (a detailed route of about 80 min, as revision B's layout ECO took, then sign-off again, about 2 h), or a hold margin on port paths in revision B's threshold-voltage stage that also takes the capture register's clock leaf. Swapping ``fill_data[114]`` to its RVT twin was timed on sign-off's netlist and SPEF with an own OpenSTA session: its hold read 0.3 ps worse, so that swap is no mend (run revb_hold_probe1).
