@@ -219,11 +219,11 @@ Detailed routing depends on the thread count, so each route and ECO stage always
    * - Revision B sign-off
      - ``signoff run signoff/tfu_top_revb.toml``
      - 4
-     - 24 min (run signoff_top_revb6)
+     - 116 min (run make_signoff_clean16)
    * - Flat timing, stacked IR, hand-off, scan flush, four-state reset
      - the targets in the table above
      - 1 to 3 each
-     - about 20 min a revision one at a time (estimate)
+     - 24 min for revision A one at a time, 8 min for revision B side by side (run make_signoff_clean16)
 
 The longest path runs through the bank's flow, its views, the top's flow, revision B's layout, its stages, sign-off and checks.
 With make_signoff_clean16's times it takes about 11 h: the bank to its route 1.9 h, the top to its final database 2.7 h, its post-route stages 1.9 h, revision B's layout and stages 2.0 h, its sign-off about 2 h and its checks.
