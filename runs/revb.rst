@@ -375,5 +375,5 @@ The layout ECO ran inside ``make -k signoff`` (second invocation of make_signoff
   * ``scan_en`` in shift: hold +269.8 ps at SS and +131.5 ps at FF, setup +600.7 ps at SS, over 7,969 endpoints.
 
   Excerpts: ``runs/reports/tfu_top_clean16_revb_signoff_summary.txt`` and ``runs/reports/tfu_top_clean16_revb_signoff_paths.txt``.
-* Project checks: flat timing met at FF in both modes (hold +1.2 ps) and missed at SS in both (hold -0.6 ps on the same path, setup +5.2 ps at SS in func); stacked IR 2.598% at ``u_bank0`` VDD; hand-off and its check (57 checks) pass; the four-state check on the final netlists passes 14 of 14 (run xprop_final1, by hand).
+* Project checks: flat timing met at FF in both modes (hold +1.2 ps) and missed at SS in both (hold -0.6 ps on the same path, setup +5.2 ps at SS in func); stacked IR 2.598% at ``u_bank0`` VDD; hand-off and its check (57 checks) pass; the four-state check on the final netlists passes 14 of 14 (run xprop_final1, a separate make).
 * Mends not run: a delay cell ahead of ``fill_data[114]/D`` by a scripted ECO on the routed database (a detailed route of about 80 min, as revision B's layout ECO took, then sign-off again, about 2 h), or a hold margin on port paths in revision B's threshold-voltage stage that also takes the capture register's clock leaf. Swapping ``fill_data[114]`` to its RVT twin was timed on sign-off's netlist and SPEF with an own OpenSTA session: its hold read 0.3 ps worse, so that swap is no mend (run revb_hold_probe1).
